@@ -1,0 +1,6 @@
+module pad_corner;
+
+  (* keep *)
+  sg13g2_Corner u_cell ();
+
+endmodule
