@@ -35,6 +35,7 @@ module control_unit
   input  logic                   det_drop,
   input  logic                   stale,
   input  logic                   write_lost,
+  input  logic                   hyp_done,
   input  logic                   rpt_valid,
   input  logic [REPORT_BITS-1:0] rpt_data
 );

@@ -328,6 +328,7 @@ module rx_core
     .det_drop(det_drop),
     .stale(stale),
     .write_lost(write_lost),
+    .hyp_done(res_first),
     .rpt_valid(rpt_valid),
     .rpt_data(rpt_data)
   );

@@ -82,6 +82,8 @@ package rx_pkg;
   localparam logic [13:0] ADDR_SET_COUNT = 14'h0013;
   localparam logic [13:0] ADDR_COUNTERS = 14'h0014;
   localparam logic [13:0] ADDR_FRAME_ERRORS = 14'h0015;
+  localparam logic [13:0] ADDR_HYPOTHESES = 14'h0016;
+  localparam logic [13:0] ADDR_HYPOTHESIS_TIME = 14'h0017;
   localparam logic [13:0] ADDR_CODE_BASE = 14'h0800;
   localparam logic [13:0] ADDR_REPLICA_BASE = 14'h1000;
 

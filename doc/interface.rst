@@ -1,0 +1,352 @@
+Mauchline-RX interface
+======================
+
+Mauchline-RX takes baseband samples of four hydrophone channels on an
+8-bit sample bus and answers a host over a one-bit serial ring. The host
+loads tag codes and their replicas, starts the search and reads one report
+for each refined burst. This document gives everything that is seen at
+the ports and registers. The signal processing behind the reports is in
+the Mauchline-RX specification, section Signal processing.
+
+Ports
+-----
+
+All signal ports are 1.2 V CMOS through the kit's I/O cells. Inputs are
+sampled on the rising edge of the clock named in the table.
+
+================== ===== ========== ==========================================
+port               dir   clock      function
+================== ===== ========== ==========================================
+``clk_core``       in    --         core clock, 120 MHz (8.333 ns)
+``rst_n``          in    async      chip reset, active low
+``clk_sample``     in    --         sample clock, 20 MHz (50 ns)
+``smp_frame``      in    clk_sample high with the first byte of a sample set
+``smp_data[7:0]``  in    clk_sample sample bytes
+``clk_ring``       in    --         ring clock, 10 MHz (100 ns)
+``ring_rx_frame``  in    clk_ring   high for every bit of a host packet
+``ring_rx_data``   in    clk_ring   host packet bits, most significant first
+``ring_tx_frame``  out   clk_ring   high for every bit of a response
+``ring_tx_data``   out   clk_ring   response bits, most significant first
+``irq``            out   clk_ring   report waiting and interrupt enabled
+``scan_in[7:0]``   in    group      scan chain inputs (test modes only)
+``scan_en``        in    static     shift when high, in scan mode
+``test_mode[1:0]`` in    static     00 or 11 functional, 01 scan, 10 MBIST
+``scan_out[7:0]``  out   see below  scan chain outputs, MBIST result
+================== ===== ========== ==========================================
+
+The three clocks are asynchronous to each other. Outputs on ``clk_ring``
+change after its rising edge, so the host samples them on the next rising
+edge.
+
+Sample bus
+----------
+
+A sample set carries one complex sample of each channel in 16 bytes, on 16
+consecutive ``clk_sample`` cycles. ``smp_frame`` is high with byte 0 and low
+with bytes 1 to 15. Each 16-bit value is two's complement, high byte first.
+
+====== ===============================
+bytes  content
+====== ===============================
+0, 1   channel 0 I
+2, 3   channel 0 Q
+4, 5   channel 1 I
+...    ...
+14, 15 channel 3 Q
+====== ===============================
+
+A new set may start on the cycle after byte 15, so the bus can carry one
+set every 16 sample clocks. The customer's front end sends one set every
+125 sample clocks (160 kS/s).
+
+A set is malformed when ``smp_frame`` rises again before byte 15, or when
+``smp_frame`` is high on byte 1 to 15 of a set. A malformed set is dropped
+whole, the frame error counter (``FRAME_ERRORS``) counts it, and a frame
+seen in that cycle starts a new set. Bytes that arrive with no set open are
+ignored.
+
+Each accepted set is given the next sample-set number, which counts from 0
+after a core reset. The set number is the time base of every report: one
+set is 6.25 us at the customer's rate.
+
+Ring
+----
+
+The ring carries one packet at a time from the host and one response back.
+``ring_rx_frame`` is high for every bit of a packet and low for at least one
+``clk_ring`` cycle between packets. Bits are sent most significant first.
+
+Packets
+~~~~~~~
+
+Every packet starts with a 16-bit header.
+
+========= =====================================================
+bits      field
+========= =====================================================
+15:14     operation: 00 read, 01 write, 10 and 11 malformed
+13:0      word address
+========= =====================================================
+
+A read packet is the header alone (16 bits). A write packet is the header
+followed by one or more 32-bit data words, written to the address and the
+addresses after it, one word each. A write therefore takes 16 + 32n bits.
+
+Responses
+~~~~~~~~~
+
+The chip answers every packet with a 34-bit response on ``ring_tx_frame``
+and ``ring_tx_data``. The response starts within 12 ``clk_ring`` cycles after
+``ring_rx_frame`` falls.
+
+======= ============================================================
+bits    field
+======= ============================================================
+33:32   status: 00 ok, 01 not ready, 10 refused, 11 malformed
+31:0    read data, or for a write the number of words written
+======= ============================================================
+
+The host must wait for the end of a response before it raises
+``ring_rx_frame`` again. A packet that starts while a response is still
+pending or being sent is ignored without a response, and counted as
+malformed in ``RING_STATUS``.
+
+Status
+~~~~~~
+
+=========== ===================================================================
+status      meaning
+=========== ===================================================================
+ok          read or write done
+not ready   the packet addressed a core register (address 0x0010 and up)
+            while the core domain was in reset; nothing was written
+refused     read of a write-only or unknown address, write of a read-only or
+            unknown address, a memory load while the search runs, or a report
+            read with no report waiting; nothing was read or written
+malformed   operation 10 or 11, fewer than 16 bits, a read longer than
+            16 bits, or a write whose data bits are not a multiple of 32
+=========== ===================================================================
+
+A write is carried out word by word as the words arrive. If a write is
+refused at a word, that word and the rest of the packet are not written,
+and the response counts the words written before it. A malformed write
+still writes its complete words, and the response gives their number.
+Every malformed packet increments the malformed packet count in
+``RING_STATUS``.
+
+Registers
+---------
+
+Addresses are 32-bit word addresses. Registers at 0x0000 to 0x000F are in
+the ring domain and answer whenever ``rst_n`` is high. Registers from
+0x0010 are in the core domain. Reset values apply after the domain's reset.
+
+=========== ================ ==== ===========================================
+address     name             type function
+=========== ================ ==== ===========================================
+0x0000      ``ID``           R    0x4D52 in 31:16, DILATIONS in 15:8, version 1 in 7:0
+0x0001      ``RESET``        RW   bit 0 core soft reset, bit 1 sample soft reset; 0 after ``rst_n``
+0x0002      ``IRQ_ENABLE``   RW   bit 0 enables ``irq``; 0 after ``rst_n``
+0x0003      ``RING_STATUS``  R    7:0 malformed packets (wraps), 11:8 reports waiting (0 to 8), 12 core in reset
+0x0004-7    ``REPORT0-3``    R    words 0 to 3 of the oldest report; reading ``REPORT3`` removes it
+0x0010      ``CONTROL``      RW   see below
+0x0011      ``THRESHOLD``    RW   17:0 detection threshold; 0x3FFFF after reset
+0x0012      ``DIL_MASK``     RW   bit d enables dilation d in the search; all ones after reset
+0x0013      ``SET_COUNT``    R    sample sets accepted since the core reset
+0x0014      ``COUNTERS``     R    7:0 overruns, 15:8 detections dropped, 23:16 reports dropped, 31:24 stale detections
+0x0015      ``FRAME_ERRORS`` R    7:0 malformed sample sets, 8 lost capture write
+0x0016      ``HYPOTHESES``   R    hypotheses completed since the core reset (wraps)
+0x0017      ``HYP_TIME``     R    core cycle count when the last hypothesis completed
+0x0800-     ``CODE``         W    code c, word w at 0x0800 + 4c + w
+0x1000-     ``REPLICA``      W    replica row k, word w at 0x1000 + 8k + w
+=========== ================ ==== ===========================================
+
+``HYP_TIME`` samples a free-running 32-bit count of core cycles, which
+starts at 0 when the core reset ends, so the host can measure the search
+rate from two reads of ``HYPOTHESES`` and ``HYP_TIME``. A hypothesis is
+completed when its lane results are copied, which is also when it is
+counted.
+
+Counters in ``COUNTERS`` and ``FRAME_ERRORS`` wrap at 256 and clear on a
+core reset. The malformed-set count in ``FRAME_ERRORS`` clears on a sample
+or core reset. Bit 8 of ``FRAME_ERRORS`` is sticky and is set if a sample
+set arrived while the previous set of a channel still waited for its bank;
+the design never sets it at the bus's maximum rate.
+
+``CONTROL`` fields, all 0 after reset except where stated:
+
+====== =============== =======================================================
+bits   field           function
+====== =============== =======================================================
+0      ``search``      1 runs the search; memory loads are refused while 1
+3:1    ``shift``       sample shift s: the 8-bit sample is bits 15-s to 8-s,
+                       saturated
+6:4    ``fraction``    release fraction f: a held detection is queued only if
+                       its magnitude times 2^f is at least the channel's peak
+                       (2 after reset)
+11:8   ``kp``          loop phase gain shift (2 after reset)
+15:12  ``ki``          loop rate gain shift (6 after reset)
+====== =============== =======================================================
+
+Memories
+--------
+
+Code memory
+~~~~~~~~~~~
+
+Code c (0 to 3) is 127 chips in four words. Bit j of word w is chip
+32w + j, with 0 for +1 and 1 for -1. Bit 31 of word 3 is not used.
+
+Replica memory
+~~~~~~~~~~~~~~
+
+Row k (0 to 255) holds sample k of all 4D replicas, two bits per lane.
+Lane i = D c + d serves code c at dilation d. Word w of row k holds lanes
+16w to 16w + 15, lane 16w + j in bits 2j + 1 to 2j. A row has D/4 words
+(four at D = 16). The two bits give the replica value:
+
+==== =====
+bits value
+==== =====
+00   +1
+01   +j
+10   -1
+11   -j
+==== =====
+
+The host computes each replica from its code, the dilation and the
+carrier's Doppler rotation, as the specification's section Replicas shows.
+Words may be written in any order. The memories keep their contents
+through every reset and hold unknown values after power-up.
+
+Loads during the search
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to the code or replica memory while ``CONTROL.search`` is 1 is
+refused, so a hypothesis never mixes two loads. Clearing ``search`` stops
+new hypotheses at once. A hypothesis in progress ends without a result, a
+refinement in progress completes and reports, and detections in the queue
+are kept and refined.
+
+Reports
+-------
+
+A report is four 32-bit words, read as ``REPORT0`` to ``REPORT3``.
+
+====== ======== ================================================================
+word   bits     content
+====== ======== ================================================================
+0      31:0     arrival, whole sample sets (set number of chip 0's start)
+1      31:16    arrival, fraction of a set (unsigned, 2^-16)
+1      15:0     0
+2      31:0     Doppler scale: loop rate, raw samples per resampled sample,
+                unsigned, 16 fraction bits
+3      31:30    channel
+3      29:28    code
+3      27:23    dilation of the detection
+3      22:18    0
+3      17:0     peak magnitude of the detection
+====== ======== ================================================================
+
+Reports wait in a queue of eight. ``irq`` is high while at least one report
+waits and ``IRQ_ENABLE`` bit 0 is 1. Reading ``REPORT3`` removes the oldest
+report. Reading any report word while none waits is refused. A report that
+finds the queue full is dropped and counted in ``COUNTERS`` 23:16, so the
+receiver never waits for the host.
+
+Contention
+----------
+
+================================ =============================================
+case                             outcome
+================================ =============================================
+capture write and a read on      the read goes first; the write waits in a
+the same raw-buffer bank         one-word register and is done in the next free
+                                 cycle of that bank
+correlator and refinement on one the correlator finishes the hypothesis it is
+channel                          reading, then hands the channel over; it takes
+                                 no new hypothesis of that channel until the
+                                 refinement ends
+memory load while searching      refused (above)
+report queue full                report dropped and counted
+detection queue full             detection dropped and counted
+report read while none waits     refused, data 0
+two reads of ``REPORT3``         each removes one report, oldest first
+register access while the core   core registers answer not ready; ring registers
+is in reset                      answer normally
+packet during a response         ignored, counted as malformed
+================================ =============================================
+
+Resets
+------
+
+There are three domain resets, each released through its own synchronizer.
+The minimum length of ``rst_n`` and of each soft reset is four ``clk_ring``
+cycles (400 ns) with all three clocks running.
+
+=============== ================================= ===================================================
+reset           asserted by                       clears
+=============== ================================= ===================================================
+ring            ``rst_n``                         ring interface, ``RESET``, ``IRQ_ENABLE``, the
+                                                  malformed packet count
+core            ``rst_n``, ``RESET`` bit 0        every core register and counter, the search, the
+                                                  detection and report queues, the refinement, the
+                                                  set number, and the ring half of every core-ring
+                                                  crossing
+sample          ``rst_n``, ``RESET`` bit 1        the set being received and the core half of the
+                                                  sample crossing (the set in flight is dropped)
+=============== ================================= ===================================================
+
+``rst_n`` asserts all three at once, asynchronously. A soft reset is taken
+into each domain that it clears through that domain's synchronizer, and
+asserts and releases there on that domain's clock, so no logic of the
+other domains sees a partial reset. A core reset also clears the sample
+half of the sample crossing, and a sample reset the core half, so both
+halves of every crossing start together. The set number and the raw
+buffer's write position are core state and survive a sample reset.
+
+While a domain is in reset its ports accept nothing:
+
+* Ring: a packet whose frame rises fewer than three ``clk_ring`` cycles after
+  ``rst_n`` rises is ignored whole, without a response. The host must wait
+  three cycles.
+* Core registers: a packet answered while the core is in reset returns not
+  ready. The core is ready for any packet that starts after the response to
+  the write that clears ``RESET`` bit 0, and in every case 8 ``clk_ring``
+  cycles after ``rst_n`` rises.
+* Sample bus: a set whose ``smp_frame`` comes while the sample domain is in
+  reset, or fewer than three ``clk_sample`` cycles after its release, is
+  ignored whole. A set in progress when a sample or core reset asserts is
+  dropped.
+
+After a core reset the search is stopped, the threshold is at its maximum
+and the report queue is empty. The replica and code memories keep their
+contents.
+
+Test modes
+----------
+
+``test_mode`` and ``scan_en`` are static in each mode. They change only
+while ``clk_core`` is stopped low.
+
+======== =========== ========= ====================================================
+mode     test_mode   scan_en   scan_out
+======== =========== ========= ====================================================
+func     00 or 11    0         all 0
+shift    01          1         chain outputs
+capture  01          0         chain outputs
+mbist    10          0         bit 0 done, bit 1 fail, bits 7:2 low
+======== =========== ========= ====================================================
+
+In scan mode, the chip's flip-flops form eight chains in four groups, two
+chains a group. Group g is clocked on core cycle 4n + g in shift and all
+groups on cycle 4n in capture, so one scan bit moves every four core
+cycles (30 MHz at 120 MHz). ``scan_in`` is forced low outside scan mode.
+``rst_n`` is held high in both scan modes, and every domain reset then
+follows ``rst_n`` directly. The test-mode note gives the tester's protocol.
+
+In MBIST mode the memory test starts when the core reset ends and runs a
+March C- over every macro through its test port. ``done`` rises when it
+ends and ``fail`` is high if any read differed. Both pass through a
+two-stage synchronizer into ``clk_ring`` and a register. The ring and its
+registers work in MBIST mode. The memories' contents are lost.
