@@ -35,6 +35,7 @@ module test_control
   logic       core_sample_reset_n;
   logic       sample_core_reset_n;
   logic       ring_core_reset_n;
+  logic       soft_either;
   logic       mbist_done_sync;
   logic       mbist_fail_sync;
   logic       mbist_done_result;
@@ -138,17 +139,26 @@ module test_control
   );
 
   // crossing resets, both halves cleared by either domain's reset
+  // the two soft bits are joined in a ring-domain flop, so a write that changes both cannot glitch
+  always_ff @(posedge clk_rng or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      soft_either <= 1'b0;
+    end else begin
+      soft_either <= soft_core || soft_sample;
+    end
+  end
+
   reset_sync u_core_sample_reset_sync (
     .clk(clk_group[TEST_GROUP]),
     .arst_n(rst_n),
-    .release_n(!(soft_core || soft_sample)),
+    .release_n(!soft_either),
     .rst_n(core_sample_reset_n)
   );
 
   reset_sync u_sample_core_reset_sync (
     .clk(clk_smp),
     .arst_n(rst_n),
-    .release_n(!(soft_core || soft_sample)),
+    .release_n(!soft_either),
     .rst_n(sample_core_reset_n)
   );
 
@@ -161,12 +171,47 @@ module test_control
   );
 
   // scanned synchronizers carry chain data in scan mode, so every domain reset follows rst_n there
-  assign rst_core_n = scan_mode ? rst_n : core_reset_n;
-  assign rst_smp_n = scan_mode ? rst_n : sample_reset_n;
-  assign rst_ring_n = scan_mode ? rst_n : ring_reset_n;
-  assign rst_core_smp_n = scan_mode ? rst_n : core_sample_reset_n;
-  assign rst_smp_core_n = scan_mode ? rst_n : sample_core_reset_n;
-  assign rst_ring_core_n = scan_mode ? rst_n : ring_core_reset_n;
+  reset_mux u_core_reset_mux (
+    .rst_func_n(core_reset_n),
+    .rst_test_n(rst_n),
+    .select_test(scan_mode),
+    .rst_out_n(rst_core_n)
+  );
+
+  reset_mux u_sample_reset_mux (
+    .rst_func_n(sample_reset_n),
+    .rst_test_n(rst_n),
+    .select_test(scan_mode),
+    .rst_out_n(rst_smp_n)
+  );
+
+  reset_mux u_ring_reset_mux (
+    .rst_func_n(ring_reset_n),
+    .rst_test_n(rst_n),
+    .select_test(scan_mode),
+    .rst_out_n(rst_ring_n)
+  );
+
+  reset_mux u_core_sample_reset_mux (
+    .rst_func_n(core_sample_reset_n),
+    .rst_test_n(rst_n),
+    .select_test(scan_mode),
+    .rst_out_n(rst_core_smp_n)
+  );
+
+  reset_mux u_sample_core_reset_mux (
+    .rst_func_n(sample_core_reset_n),
+    .rst_test_n(rst_n),
+    .select_test(scan_mode),
+    .rst_out_n(rst_smp_core_n)
+  );
+
+  reset_mux u_ring_core_reset_mux (
+    .rst_func_n(ring_core_reset_n),
+    .rst_test_n(rst_n),
+    .select_test(scan_mode),
+    .rst_out_n(rst_ring_core_n)
+  );
 
   // memory test result into the ring domain
   sync_2ff u_mbist_done_sync (
