@@ -11,7 +11,7 @@ the Mauchline-RX specification, section Signal processing.
 Ports
 -----
 
-All signal ports are 1.2 V CMOS through the kit's I/O cells. Inputs are
+All signal ports are 3.3 V CMOS through the kit's I/O cells (IOVDD). Inputs are
 sampled on the rising edge of the clock named in the table.
 
 ================== ===== ========== ==========================================
@@ -202,8 +202,8 @@ Replica memory
 
 Row k (0 to 255) holds sample k of all 4D replicas, two bits per lane.
 Lane i = D c + d serves code c at dilation d. Word w of row k holds lanes
-16w to 16w + 15, lane 16w + j in bits 2j + 1 to 2j. A row has D/4 words
-(four at D = 16). The two bits give the replica value:
+16w to 16w + 15, lane 16w + j in bits 2j + 1 to 2j. A row has ceil(D/4)
+words (four at D = 16). The two bits give the replica value:
 
 ==== =====
 bits value

@@ -5,8 +5,9 @@ This section defines every value that the receiver computes, to the bit.
 The reference model and the RTL both follow it, and the testbench compares
 them exactly. Arithmetic is on signed integers of unlimited width unless a
 width is given. ``a >>> k`` is an arithmetic shift right (floor division by
-2^k), ``a << k`` a shift left. ``|z|`` of a complex value z = (re, im) is
-the magnitude estimate
+2^k), ``a << k`` a shift left. the magnitude estimate ``|z|`` of a complex value z = (re, im) is
+
+::
 
     |z| = max(abs(re), abs(im)) + (min(abs(re), abs(im)) >>> 1)
 
@@ -17,6 +18,8 @@ The raw buffer holds the last 1,024 sample sets of each channel, at index
 n mod 1024 for set number n. Both the search and the refinement use the
 8-bit sample of a 16-bit value v, for the shift s of ``CONTROL``:
 
+::
+
     x = clamp(v >>> (8 - s), -128, 127)
 
 applied to I and Q alike.
@@ -25,6 +28,8 @@ Replicas
 --------
 
 Lane i = D c + d correlates code c at dilation d (0 to D - 1). Its scale is
+
+::
 
     a_d = 1 + (d - (D - 1) / 2) * 0.012 / (D - 1)
 
@@ -54,7 +59,7 @@ r_k      r_k x_k
 ======== ===============
 
 The lane's result is the sum of the 256 products, (S_I, S_Q), each a 17-bit
-signed value. Its magnitude is m_i = |(S_I, S_Q)|, 18 bits.
+signed value. Its magnitude is m_i = ``|(S_I, S_Q)|``, 18 bits.
 
 Hypotheses are scheduled as follows. Set numbers and their differences are
 taken modulo 2^32, and a difference is read as signed.
@@ -116,11 +121,13 @@ channel and the refinement runs 127 chips. Its state is a position o
 (signed, 16 fraction bits, in raw samples from s) and a rate r
 (unsigned, 16 fraction bits, raw samples per resampled sample):
 
+::
+
     o_0 = 0
     r_0 = round(65536 a_d), rounded half away from zero
 
 The code's chips are b_n, +1 for bit 0 and -1 for bit 1. Accumulators E, L
-and P (complex) start at 0, and |P| before chip 0 is 0.
+and P (complex) start at 0, and ``|P|`` before chip 0 is 0.
 
 For each chip n = 0 to 126:
 
@@ -149,7 +156,7 @@ For each chip n = 0 to 126:
        L = L - (L >>> 3) + l
        P = P - (P >>> 3) + p
 
-4. Discriminator: g is the bit length of |P| as it was after the previous
+4. Discriminator: g is the bit length of ``|P|`` as it was after the previous
    chip (0 for 0, else floor(log2) + 1), and::
 
        v = clamp(((|E| - |L|) << 10) >>> g, -2048, 2047)
@@ -172,8 +179,11 @@ dilation and magnitude.
 Loop timing
 -----------
 
-The loop from o_n to o_n+1 closes in at most 24 core cycles. Chip n's last
-new raw sample is read at most 4 cycles after o_n is known (the channel's
-two banks are the refinement's alone), the SRAM and its output register
-take 2, and the path through the Farrow, despreading, discriminator and
-filter takes the rest. The RTL asserts the bound on every chip.
+The loop from o_n to o_n+1 closes in at most 24 core cycles. The
+refinement holds the channel's two banks alone, and prefetches raw samples
+into a window of 16 recent samples ahead of need, since a chip moves the
+position by at most 4 r + 0.5 samples. No SRAM read is therefore inside
+the loop, which closes in 21 cycles: the four sample points, their window
+reads for I and Q, the Farrow coefficients, three multiply-adds, the
+despread and accumulation, the magnitudes, the discriminator and the loop
+filter. The RTL asserts the bound on every chip.

@@ -1,0 +1,245 @@
+Mauchline-RX design review
+==========================
+
+The architecture was reviewed before design work by reviewers who had only
+the requirements and the plan. Each finding below comes with a failing case
+that was worked through the plan, and the plan was corrected before any
+RTL. A second review of the corrected plan found the cases S1 to S5, and
+their fixes are part of the Mauchline-RX specification.
+
+The last column names the bench run, assertion or flow check that covers
+each case. It does not record a result. A run marked planned does not exist
+yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - With the correlator still reading the channel under refinement, the
+       four new samples of a chip fall in banks A, A, B, B while the
+       correlator holds one bank each cycle and a capture write takes the
+       other. The last read issues up to 8 cycles late and the loop needs
+       26 cycles. A five-sample chip at +0.6% needs 25 even without a write.
+     - The correlator takes no hypothesis of the channel under refinement.
+       Refinement reads beat capture writes, which wait in a one-word
+       register per channel. The budget, restated for five reads, is 22 of
+       24 cycles.
+     - RTL assertion in the refinement unit that each chip closes within
+       24 cycles, active in every bench run. Bench run ``bursts`` refines
+       detections at every dilation, both extremes included, while the
+       correlator searches.
+   * - R2
+     - serious
+     - A burst 4 dB over the threshold puts every dilation lane of its code
+       over it, each a local maximum over delay, so one channel fills the
+       queue of four and the other three channels are lost.
+     - Best lane per code for each hypothesis, then threshold and local
+       maximum per channel and code, a queue of eight and a drop counter.
+       S2 replaces the local maximum.
+     - Bench run ``workload``: one burst on all four channels must give
+       exactly four detections, one a channel, and reports equal to the
+       model's. Bench run ``errors`` fills the queue of eight and checks the
+       drop count.
+   * - R3
+     - serious
+     - A sample spine registered every eight lanes delivers sample k to the
+       near lanes three cycles before the far ones, while every lane gets
+       replica row k in the same cycle, so 48 of 64 lanes correlate a
+       shifted window.
+     - Registered fan-out tree of equal depth, replica row read early by
+       that depth, replica bits registered at each lane.
+     - Bench run ``bursts`` observes a detection from each of the 4D lanes
+       and compares every report with the model. Correlator assertions
+       check that replica row k meets sample k at the lanes.
+   * - R4
+     - serious
+     - Scanned reset synchronizer outputs and soft-reset bits carry random
+       chain data in shift, so the first 0 on them clears a whole domain in
+       the middle of the shift.
+     - In shift and capture each domain reset comes from ``rst_n`` through
+       a mux after its synchronizer, the soft-reset bits are masked, and
+       the stagger sequencer is reset from the pad alone and not scanned.
+     - Planned: shift simulation of all eight chains on the routed
+       netlist. Bench run ``shift`` on the RTL checks that the chip works
+       after a scan session, but the RTL has no stitched chains.
+   * - R5
+     - serious
+     - A core soft-reset bit written through the core half of the ring
+       handshake either clears itself in a runt pulse and replays the write,
+       or holds the core in reset with no way out.
+     - Soft-reset bits in the ring half of ``control_unit``, cleared only by
+       ``rst_n``. Core registers answer not ready while the core is in
+       reset.
+     - Bench run ``bursts`` checks not ready during both soft resets and an
+       access on the first cycle after the release. Bench run
+       ``reset_soft`` applies each soft reset in mid-traffic.
+   * - R6
+     - serious
+     - A core reset alone with five reports read zeroes the write pointer
+       but not the read pointer, and the ring sees eleven entries in a FIFO
+       of eight. A sample reset alone flips the request toggle, the core
+       takes a phantom set and every later arrival moves by 6.25 µs.
+     - Every crossing is one reset unit. Both halves are cleared when either
+       domain resets, the far half through its own synchronizer. A core
+       reset empties the report FIFO and a sample reset drops the set in
+       flight.
+     - Bench run ``reset_soft``: core reset with reports queued, sample
+       reset with sets arriving, both together. Bench run ``reset_sweep``:
+       each soft reset swept over the cycles of a set hand-over, ``rst_n``
+       over a ring access. Bench run ``reset_pin``: all resets at the
+       minimum length.
+   * - R7
+     - serious
+     - ``scan_en`` with a 13 ns input delay changes in the middle of a
+       shift frame, so groups 2 and 3 load one bit short and unload one bit
+       early, and no timing mode sees the change.
+     - ``scan_en`` changes only while ``clk_core`` is stopped low after
+       slot 3 and before the next slot 0, case analysis holds it in every
+       mode, and the test-mode note gives the protocol.
+     - Planned: routed-netlist shift simulation with one load, capture and
+       unload pattern under that protocol. Bench run ``shift`` drives the
+       same protocol on the RTL.
+   * - R8
+     - serious
+     - A 1.70 mm core needs a die of at least 2.373 mm once the 337 µm edge
+       stack is counted, and a core sized on flops before the scan swap
+       starts at 57 to 58% utilization rather than 53%.
+     - Starting utilization defined after the scan flop swap. Core about
+       1.73 mm and die about 2.40 mm at D = 16 (1.78 and 2.46 mm at
+       D = 20), final figures in the floorplan document.
+     - Floorplan check in CI (``make check-floorplan``) of starting
+       utilization, keep-out, pad sides and macros. Planned: a die area
+       goal at RTL freeze.
+   * - R9
+     - serious
+     - A lane takes about 7,200 µm², so a lane column of 24.5 by 400 µm is
+       73% full before the spine and peak detector, over the placer's
+       density.
+     - Band height from the synthesized lane area at no more than 60% local
+       density, about 500 to 530 µm. Lane pitch 22.48 µm.
+     - Planned: placement density and congestion at global route, in the
+       run record.
+   * - R10
+     - minor
+     - With capture clocks staggered like shift, a hold path between the
+       core tree and the muxed ring or sample tree is timed with 8.3 ns of
+       margin, while in silicon both edges coincide.
+     - Capture group clocks have coincident edges at core cycle 4n, period
+       33.333 ns.
+     - Planned: sign-off hold in capture at the fast corner.
+   * - R11
+     - minor
+     - The core center falls inside a raw-buffer macro, and no vertical
+       route can cross a macro, so a clock root there can't be reached.
+     - Clock root and group gates just above the lane band at mid-width,
+       fed up the channel between the replica macros.
+     - Planned: insertion delay and skew checks, and the layout picture.
+   * - R12
+     - minor
+     - A third replica macro mirrored like the south pair faces its pins
+       away from its lanes.
+     - The third macro is placed in R0 with its pins facing south.
+     - Floorplan check of macro orientation. It exercises this case only at
+       D above 16, and then still requires every replica macro in MX on the
+       south edge, so it must learn the third macro's place first.
+   * - R13
+     - minor
+     - MBIST ``done`` and ``fail`` leave through a single ``clk_ring`` flop,
+       a one-stage synchronizer into a port, and scan outputs held low
+       outside scan modes would hide them.
+     - ``sync_2ff`` into ``clk_ring``, then the output register.
+       ``scan_out`` is low only in func.
+     - Bench run ``mbist`` checks ``done``, ``fail`` and the low bits of
+       ``scan_out`` on the RTL. Planned: sign-off crossing check in mbist,
+       and MBIST simulation on the final netlist.
+   * - R14
+     - minor
+     - A 60 µm channel between facing raw-buffer macros leaves 20 µm of
+       rows after halos for 64 output flops and the port logic beside 376
+       pins.
+     - Channel of about 100 µm.
+     - Planned: congestion at global route.
+   * - R15
+     - minor
+     - A sustained run at the customer's sample rate measures 375 cycles per
+       hypothesis rather than the correlator, and a run at the bus's
+       maximum rate overruns the buffer within 0.5 ms.
+     - The workload feeds one set per 64 sample clocks for a window far
+       shorter than the buffer's slack, and the figure counts the
+       hypotheses completed in that window.
+     - Bench run ``workload`` prints ``FIGURE hypothesis_cycles`` from
+       ``HYPOTHESES`` and ``HYP_TIME`` and fails above 256. The sign-off
+       limits hold the same figure to at most 256.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - Real-valued replicas miss fast tags. A 40 kchip/s tag needs a carrier
+       of at least about 40 kHz, so at 0.6% dilation a 240 Hz offset
+       remains after mixing. The phase turns by 0.76 cycle over the
+       3.175 ms burst, and a real replica sums to about 28% of the peak.
+     - Replica values +1, +j, -1 and -j, so each dilation's replica carries
+       the carrier's Doppler rotation. Each lane swaps and negates I and Q.
+     - Bench runs ``bursts`` and ``workload`` send bursts on a 60 kHz
+       carrier with the Doppler offset of their dilation, and compare
+       code, dilation and report with the model.
+   * - S2
+     - serious
+     - Sidelobes of a strong burst are over the threshold and local maxima
+       over delay, so they fill the detection queue before the burst's main
+       peak arrives.
+     - The strongest candidate of each channel and code is held for 127
+       hypotheses and queued only if its magnitude times 2^f is at least the
+       channel's peak.
+     - Bench run ``workload``: one strong burst on all four channels must
+       give exactly one detection a channel.
+   * - S3
+     - serious
+     - An asynchronous soft-reset assertion clears a crossing's toggle and
+       seen flags at slightly different instants while the other domain
+       runs, which leaves a phantom or lost transfer.
+     - Soft resets are taken synchronously into every domain they clear,
+       through that domain's reset synchronizer. Only ``rst_n`` asserts
+       asynchronously.
+     - Bench run ``reset_sweep``: each soft reset swept across a sample-set
+       hand-over, the sample reset on every sample cycle, with the set
+       counted once or not at all.
+   * - S4
+     - serious
+     - The refinement can start on a channel while the correlator is still
+       reading it, and the loop then misses its 24 cycles.
+     - The refinement requests its channel, and the correlator grants it
+       after the last read of any hypothesis in progress on that channel.
+     - RTL assertions that the correlator and the refinement never read one
+       channel in the same cycle and that each chip closes within 24
+       cycles, active in bench runs ``workload`` and ``bursts``.
+   * - S5
+     - minor
+     - A report that finds the report FIFO full has no defined outcome, so
+       the refinement could wait on the host and hold its channel.
+     - The report is dropped and counted in ``COUNTERS``, so the refinement
+       never waits for the host.
+     - Bench run ``errors``: sixteen detections at once with the host not
+       reading. The report queue keeps eight of the nine refined and counts
+       one dropped.

@@ -1,0 +1,673 @@
+==========================
+Mauchline-RX specification
+==========================
+
+Mauchline-RX is a receiver for acoustic telemetry tags on high-speed fish
+and towed instruments. An external front end with four hydrophones delivers
+complex baseband samples of each channel at 160 kS/s. The receiver searches
+each channel for four 127-chip tag codes at 40 kchip/s over time dilations
+of ±0.6%, refines each detection in delay and Doppler scale, and queues a
+report of code, arrival time and scale that a host reads over a one-bit
+serial ring.
+
+The design is a padded IHP SG13G2 die of about 32,000 cells and ten SRAM
+macros, clocked at 120 MHz. It is built and signed off flat as one level,
+``mauchline_rx``. The top module holds the pad ring and one instance
+``u_core`` of ``rx_core``, which contains the logic and all SRAM macros.
+
+What is seen at the ports and registers is given in the Mauchline-RX
+interface. The values that the receiver computes are defined to the bit in
+the section Signal processing below. This specification gives the
+structure that produces them.
+
+Sizing parameter
+================
+
+``DILATIONS`` (D) is the number of time dilations searched for each code.
+It is set in the package ``rx_pkg``. The units and loops take it from the
+package, and the floorplan scripts take D and the macro count from the
+design rather than as typed constants. Lanes are 4D, one for each code and
+dilation, and the replica memory needs ceil(D/8) macros of 256x64.
+
+== ===== ============== ====== ======== ============== ===============
+D  lanes replica macros SRAMs  row bits ring words/row dilation step
+== ===== ============== ====== ======== ============== ===============
+12 48    2              10     96       3              0.109%
+16 64    2              10     128      4              0.080%
+20 80    3              11     160      5              0.063%
+== ===== ============== ====== ======== ============== ===============
+
+D may be 12 to 20 and is planned at 16. It is set once, after the first
+full synthesis, to the value whose cell count is nearest 32,000, and is
+frozen from then on. The search rate does not depend on D, only the
+dilation step does. At D = 16 a tag whose scale falls halfway between two
+dilations drifts by 0.05 chip against the nearer replica over the 127 chips
+of a burst, which is small beside the half-chip step of the delay search.
+
+Units and data flow
+===================
+
+====================== ============ ==========================================
+unit                   clock        function
+====================== ============ ==========================================
+``capture_unit``       sample, core assembles sample sets from the sample bus,
+                                    hands them to the core domain, numbers them
+``raw_buffer``         core         eight 512x32 macros, two banks a channel,
+                                    arbitration, one output register a macro
+``replica_bank``       core         two 256x64 macros (three above D = 16),
+                                    row k holds sample k of every replica
+``correlator``         core         sequencer, sample fan-out tree and 4D
+                                    lanes
+``peak_detector``      core         lane magnitudes, best dilation per code,
+                                    held candidates, detection queue of eight
+``refinement_unit``    core         code store, Farrow resampler, early,
+                                    prompt and late despreaders, delay and
+                                    scale loop, report assembly
+``control_unit``       ring, core   ring interface, registers, report FIFO,
+                                    interrupt, soft resets
+``mbist_controller``   core         March C- of the macros through their
+                                    BIST ports
+``test_control``       core         mode decode, stagger sequencer, group clock
+                                    gates, test clock muxes, reset
+                                    synchronizers
+====================== ============ ==========================================
+
+Each kit cell that the RTL names sits behind a wrapper:
+``sram_512x32``, ``sram_256x64``, ``clock_gate`` (sg13g2_slgcp_1),
+``clock_mux``, ``reset_mux``, ``sync_2ff``, ``reset_sync`` and the pad
+cells.
+
+At the customer's rate a sample set arrives every 125 sample clocks and is
+written into the raw buffer of each channel. The correlator runs one
+hypothesis (a channel and a start sample) in 256 core cycles against all
+4D replicas at once. The peak detector reduces the 4D lane results to one
+candidate per code and queues a detection when a candidate has stayed the
+strongest for 127 hypotheses. The refinement unit takes the oldest
+detection, reads the burst again from the raw buffer of its channel at four
+samples per chip, tracks delay and scale chip by chip and writes a report
+into the report FIFO, where the host reads it over the ring.
+
+In the pipeline tables below, a request presented in cycle t gives data in
+cycle t plus the latency that ``rx_pkg`` states, and each stage ends in a
+register.
+
+Capture unit
+------------
+
+The sample half runs on ``clk_sample``. It registers ``smp_frame`` and
+``smp_data``, counts bytes from the frame, checks the framing rules of the
+Mauchline-RX interface (section Sample bus) and assembles the 16 bytes into
+a 128-bit set. When byte 15 of a good set arrives, the set is copied into a
+held register and the request toggle changes.
+
+The core half synchronizes the toggle in two stages and compares it with its
+seen flag. On a change it presents the held set for one cycle
+(``set_valid``, ``set_data``), with its set number, and then increments the
+set count. The next set can change the held register no sooner than 16
+sample clocks (96 core cycles) later, so no acknowledge returns to the
+sample half.
+
+===== ================ ===============================================
+stage clock            work
+===== ================ ===============================================
+1     ``clk_sample``   input registers
+2     ``clk_sample``   byte count, frame check, byte into the set
+3     ``clk_sample``   held set and request toggle
+4, 5  ``clk_core``     two-stage synchronizer of the toggle
+6     ``clk_core``     ``set_valid`` and ``set_data``, set number
+===== ================ ===============================================
+
+Raw buffer
+----------
+
+Each channel has 1,024 samples of 32 bits (I in bits 31:16, Q in 15:0) in
+two 512x32 macros. Bank A holds the sample indices with bit 1 clear and
+bank B those with bit 1 set, at word address {index[9:2], index[0]}. The
+index of set number n is n mod 1024.
+
+The correlator reads every second sample, so its reads alternate between
+the two banks of a channel and leave one bank free in each cycle. A capture
+write goes to the bank that its index selects. When a read takes that bank
+in the same cycle, the word waits in a one-word holding register of its
+channel and is written in the next free cycle of the bank. The next set is
+at least 96 core cycles away, so the holding register is always empty when
+it arrives (``FRAME_ERRORS`` bit 8 records the contrary). While a burst is
+refined the correlator takes no hypothesis of that channel, so the
+refinement unit has both banks of its channel on each cycle and does not
+wait.
+
+Read data (6.4 ns after the clock at the slow corner) is registered in an
+output register beside each macro before any mux.
+
+===== =====================================================================
+cycle work
+===== =====================================================================
+t     request, bank arbitration (refinement, then correlator, then the
+      write), address and enables at the macro pins
+t+1   macro read, data into the output register beside the macro
+t+2   channel and bank mux to the reader's port, registered
+t+3   ``cor_rd_data`` or ``ref_rd_data`` valid (``RAW_READ_LATENCY`` = 3)
+===== =====================================================================
+
+Replica bank
+------------
+
+Row k (0 to 255) of the replica memory holds sample k of all 4D replicas,
+two bits a lane. Macro m holds lanes 32m to 32m + 31 in the same row, so one
+row address reads sample k of all replicas in one cycle. The host writes
+the memory one 32-bit word at a time through the ring, and the bit mask
+of the 64-bit macro keeps the other half of the row. Writes are refused
+while the search runs, so reads and writes do not meet.
+
+Read data (5.2 ns after the clock at the slow corner) is registered beside
+the macro pins. Each lane's two replica bits are registered directly over
+the two output pins that carry them, so the row is not fanned out.
+
+===== ===================================================================
+cycle work
+===== ===================================================================
+t     row address at the replica macros
+t+1   macro read, each lane's two bits into its register over the pins
+t+2   replica bits valid at the lanes (``REPLICA_READ_LATENCY`` = 2)
+===== ===================================================================
+
+Correlator
+----------
+
+A hypothesis is one channel and one even start sample s, and the
+hypotheses of a channel step through its buffer at half-chip steps. The
+sequencer picks the channel and start as the section Signal processing
+gives. For k = 0 to 255 it reads raw sample s + 2k and replica row k. The
+sample is reduced to 8 bits of I and Q by the programmable shift and
+broadcast through a registered fan-out tree in which all lanes are the same
+number of stages from the root. Row k is requested early by the tree's
+depth, so that row k and sample k reach all lanes in the same cycle.
+
+Each lane multiplies the sample by its replica value and adds the product
+into 17-bit I and Q accumulators. Replica values are +1, +j, -1 and -j
+(codes 00, 01, 10 and 11), so the product is a swap and negation of I and Q
+and needs no multiplier. The replicas are complex because each dilation
+also carries the carrier's Doppler rotation. A tag at 40 kchip/s needs an
+acoustic carrier of at least about 40 kHz. At 0.6% dilation a 240 Hz offset
+remains after mixing, and over the 3.175 ms burst the phase turns by 0.76
+cycle. A real replica would then sum to about 28% of the peak, while the
+four-phase replica that follows the rotation keeps about 90%.
+
+After the product of row 255 each lane copies its sums into a result
+register and starts the next hypothesis on the following cycle, so
+hypotheses run back to back at 256 cycles. Results leave through two shift
+chains, one for lanes 0 to 2D - 1 and one for lanes 2D to 4D - 1, in 2D
+cycles (32 at D = 16), well within the next hypothesis. The chains end at
+the peak detector, which sits at the top center of the lane band, above the
+channel between the replica macros.
+
+================================ ========================================
+stage                            work
+================================ ========================================
+sequencer                        channel choice, start, raw and replica
+                                 read addresses, one row a cycle
+raw read                         3 cycles (Raw buffer)
+input                            raw word registered
+shift                            shift and saturate to 8 bits, registered
+fan-out tree                     registered levels of equal depth, four
+                                 copies a level, three levels at D = 16
+                                 and four above
+lane                             rotate by the replica value and
+                                 accumulate, one cycle
+result                           copy after row 255, then two shift chains
+                                 of 2D stages
+================================ ========================================
+
+When clearing ``CONTROL.search`` stops the search, a hypothesis in progress
+ends without a result.
+
+Peak detector
+-------------
+
+The peak detector takes one result from each chain in each cycle. It forms
+the magnitude of each, keeps the largest enabled magnitude of each code and
+its dilation, and when all lanes are in, updates the held candidate of each
+code on the hypothesis's channel and releases candidates into the
+detection queue by the rules of the section Signal processing, subsection
+Detection.
+
+The detector holds the strongest candidate of each channel and code for 127
+hypotheses and queues it only if its magnitude times 2^f is at least the
+channel's peak. Near a strong burst the correlation has sidelobes above the
+threshold, and many of them are local maxima over delay. Holding the
+strongest candidate and comparing it with the channel's peak gives one
+detection for each channel and burst, so these sidelobes do not fill the
+queue of eight before the main peak arrives. A detection that finds the
+queue full is dropped and counted.
+
+========== ==============================================================
+stage      work
+========== ==============================================================
+1          absolute values of I and Q of both results
+2          magnitude, max plus half of min
+3          compare with the best of the code, ``DIL_MASK`` applied
+candidate  after the last lane, candidate, peak and release steps for
+           each code in turn
+queue      eight entries, read by the refinement unit
+========== ==============================================================
+
+Refinement unit
+---------------
+
+The refinement unit takes the oldest detection from the queue, drops it as
+stale if the burst may already be overwritten, and otherwise requests the
+detection's channel from the correlator (``ref_req``, ``ref_channel``). The
+correlator grants it (``ref_grant``) after the last read of any hypothesis
+in progress on that channel, and takes no new hypothesis of that channel
+until the refinement ends. From the grant on, both banks of the channel
+belong to the refinement unit.
+
+The unit then runs the 127 chips of the code. It reads the raw samples of
+the burst ahead into a window, interpolates four samples per chip with the
+cubic Farrow resampler, despreads them into early, prompt and late sums,
+and updates position and rate once a chip. The code store holds the
+4 x 127 chips that the host loads. The arithmetic is given in the section
+Signal processing, subsection Refinement, and the cycle budget under
+Refinement loop.
+
+The finished report goes into the report FIFO. A report that finds the FIFO
+full is dropped and counted, so the refinement never waits for the host.
+
+Control unit
+------------
+
+The ring half runs on ``clk_ring``. It receives host packets, holds the ring
+registers (``ID``, ``RESET``, ``IRQ_ENABLE``, ``RING_STATUS`` and the report
+words), sends the responses and drives ``irq``. A core register access
+crosses to the core half with a toggle and held address and data, and the
+answer returns with a toggle and held data. The core half holds the core
+registers and counters and writes the code and replica memories.
+
+``HYPOTHESES`` counts completed hypotheses and ``HYP_TIME`` samples a
+free-running core cycle count when each completes. The host measures the
+search rate from two reads of both registers, as cycles per hypothesis
+(the difference of ``HYP_TIME`` over the difference of ``HYPOTHESES``).
+
+Reports cross from the core to the ring through an asynchronous FIFO of
+eight entries of 128 bits with Gray-coded pointers.
+
+MBIST controller
+----------------
+
+In MBIST mode the controller runs a March C- on all macros at once through
+the macros' BIST ports, with solid data backgrounds. The port logic of
+each macro compares the read data in its output register with the expected
+value and reports a mismatch. ``done`` rises at the end of the test, and
+``fail`` is sticky. Both leave through ``sync_2ff`` into ``clk_ring`` and a
+register there.
+
+Test control
+------------
+
+The test control decodes ``test_mode``, runs the stagger sequencer, drives
+the four group clock gates at the root of the core clock tree, switches the
+sample and ring trees to a group clock in scan mode, and holds the reset
+synchronizer of each domain. It is described under Test modes.
+
+Memories
+========
+
+=============== ================================ ========== ==========================
+wrapper         kit cell                         count      use
+=============== ================================ ========== ==========================
+``sram_512x32`` RM_IHPSG13_1P_512x32_c2_bm_bist  8          raw buffer, banks A and B
+                                                            of four channels
+``sram_256x64`` RM_IHPSG13_1P_256x64_c2_bm_bist  ceil(D/8)  replicas
+=============== ================================ ========== ==========================
+
+Both are single-port macros with a bit mask and a BIST port. The macros
+keep their contents through all resets and hold unknown values after
+power-up. MBIST destroys the contents.
+
+The raw buffer's banking on sample index bit 1 and word address
+{index[9:2], index[0]} are given under Raw buffer, and the replica layout
+under Replica bank. The host's view of the replica and code memories is in
+the Mauchline-RX interface, section Memories. The code store of 4 x 127
+chips is held in flops of the refinement unit.
+
+Search rate
+===========
+
+The search must keep pace with all four channels at half-chip steps.
+
+==================================== =============================
+quantity                             value
+==================================== =============================
+samples per chip                     160 kS/s / 40 kchip/s = 4
+hypothesis step                      half a chip, 2 samples
+hypotheses per channel               80,000/s
+hypotheses needed                    4 x 80,000/s = 320,000/s
+core cycles available per hypothesis 120 MHz / 320,000/s = 375
+core cycles used per hypothesis      256
+in hand                              (375 - 256) / 375 = 32%
+==================================== =============================
+
+The margin also covers the hypotheses of a channel that wait while its
+burst is refined. A refinement takes at most 127 x 24 cycles (3,048
+cycles), about three hypotheses of that channel at full load, which the
+channel catches up on afterwards. When a channel falls behind by more than
+its buffer holds, the search moves to the newest complete window and counts
+an overrun.
+
+The workload of the testbench feeds sets faster than the correlator can
+serve them, for a window far shorter than the buffer's slack, so that the
+correlator runs saturated and the measured cycles per hypothesis must be
+256.
+
+Refinement loop
+===============
+
+The loop from the position register back to the position register must
+close within 24 cycles, because the next chip's sample positions depend on
+it. The Farrow multiplies sit inside the loop and can't be pipelined away.
+
+The budget below holds when the new raw samples of a chip are read inside
+the loop, and is counted for the last of them. A chip needs four new raw
+samples, or five at the extreme dilation.
+
+====================================================== ========
+step                                                   cycles
+====================================================== ========
+position to sample address and fraction                1
+new samples issued one a cycle, loop closes on the     3 to 4
+last
+macro read and output register, then the port mux      2
+Farrow window and coefficient adds                     1
+three Horner multiply-adds, at most one register       6
+inside each
+despread into early, prompt and late                   1
+discriminator (early minus late power, normalized by   4
+a gain from the previous chip)
+loop filter, position and rate                         2
+position register update                               1
+total                                                  21 to 22
+====================================================== ========
+
+The cycle in which the last sample is issued and the two that follow make
+up ``RAW_READ_LATENCY`` (3). The loop has 2 to 3 cycles in hand.
+
+The refinement unit goes further and takes the read out of the loop. It
+reads the raw samples of the burst in order, one a cycle, into a window of
+16 samples ahead of the oldest sample in use. The position moves by about
+four samples a chip, so the four neighbours of every point are in the
+window before the loop needs them, and a chip takes 21 cycles from one
+position update to the next. The RTL asserts the bound of 24 on each chip,
+and that every point's samples are in the window when it is used.
+
+.. include:: signal_processing.rst
+
+Clocks and crossings
+====================
+
+============== ==================== ========= ============================
+clock          source               period    domain
+============== ==================== ========= ============================
+``clk_core``   pad, south           8.333 ns  all units but the two below
+``clk_sample`` pad, west, forwarded 50 ns     sample half of
+               with the sample bus            ``capture_unit``
+``clk_ring``   pad, east            100 ns    ring half of
+                                              ``control_unit``
+============== ==================== ========= ============================
+
+The three clocks are mutually asynchronous. Setup uncertainty is 0.25 ns
+and hold uncertainty 0.05 ns in all modes.
+
+================================ ===================== ==============================
+crossing                         direction             method
+================================ ===================== ==============================
+sample set                       sample to core        request toggle and seen flag,
+                                                       set held until the next set
+malformed-set count              sample to core        Gray-coded count, one
+                                                       ``sync_2ff`` a bit
+register command                 ring to core          toggle, address and data held
+register answer                  core to ring          toggle, data held
+reports                          core to ring          FIFO of eight, Gray-coded
+                                                       pointers
+core in reset, MBIST done and    core to ring          ``sync_2ff``
+fail
+soft resets, ``rst_n`` release   ring or pad to each   ``reset_sync`` of the domain
+                                 domain
+================================ ===================== ==============================
+
+Toggles, seen flags and pointers are synchronized in two stages. The
+delay of each crossing path, held data included, is bounded to one core
+period (8.333 ns). Held data is then stable at least one cycle of the
+receiving clock before the receiver uses it, and the bits of a Gray
+pointer arrive in the order they changed.
+
+Resets
+======
+
+Three domain resets serve the core, sample and ring domains. ``rst_n``
+asserts all of them asynchronously, and each is released through the
+``reset_sync`` of its domain. The ring domain is reset by ``rst_n``
+alone.
+
+The two soft-reset bits (``RESET`` bit 0 for the core, bit 1 for the
+sample domain) are ring registers, cleared only by ``rst_n``. A soft reset
+is taken synchronously into each domain that it clears, through that
+domain's synchronizer, and asserts and releases there on that domain's
+clock. Only ``rst_n`` asserts asynchronously. An asynchronous soft-reset
+assertion would clear the toggle and seen flags of a crossing at slightly
+different instants while the other domain runs, and leave the crossing
+with a phantom or lost transfer.
+
+Every crossing is one reset unit. When either of its domains is reset, both
+halves of the crossing are cleared, the far half through the far domain's
+synchronizer, so that toggles, seen flags and pointers agree when the
+reset ends.
+
+=================== ============== =============================== ==============================
+reset signal        clock          asserted by                     clears
+=================== ============== =============================== ==============================
+``rst_ring_n``      ``clk_ring``   ``rst_n``                       ring domain
+``rst_core_n``      ``clk_core``   ``rst_n``, ``RESET`` bit 0      core domain
+``rst_smp_n``       ``clk_sample`` ``rst_n``, ``RESET`` bit 1      sample domain
+``rst_core_smp_n``  ``clk_core``   ``rst_n``, ``RESET`` bit 0 or 1 core half of the sample
+                                                                   crossing
+``rst_smp_core_n``  ``clk_sample`` ``rst_n``, ``RESET`` bit 0 or 1 sample half of the sample
+                                                                   crossing
+``rst_ring_core_n`` ``clk_ring``   ``rst_n``, ``RESET`` bit 0      ring half of the core-ring
+                                                                   crossings, the report FIFO's
+                                                                   read side
+=================== ============== =============================== ==============================
+
+The ring half of the core-ring crossings is released only after the core
+domain itself has left reset, so the ring does not issue a core access into
+a core still in reset. Both halves of the sample crossing are reset by
+either soft-reset bit. The two bits are joined in one ring-domain flop
+before the synchronizers, so that a write that changes both bits can't
+glitch their join.
+
+The effect of each reset, its minimum length and the first access after it
+are given in the Mauchline-RX interface, section Resets. The minimum
+length of four ``clk_ring`` cycles with all clocks running covers the
+two-stage synchronizer of the slowest clock and leaves all domains that a
+reset clears in reset together for at least two ``clk_ring`` cycles.
+
+In shift and capture each domain reset is taken straight from ``rst_n``
+through a ``reset_mux`` after its ``reset_sync``, which also masks the
+soft-reset bits, so no scanned flop can reset a domain while the chains
+move. The stagger sequencer is reset from the pad alone and is not scanned.
+
+Test modes
+==========
+
+======== ============= =========== ===========================================
+mode     ``test_mode`` ``scan_en`` clocking
+======== ============= =========== ===========================================
+func     00 or 11      0           functional
+shift    01            1           group g pulses on core cycle 4n + g
+capture  01            0           all groups pulse together on core cycle 4n
+mbist    10            0           functional, macros on their BIST ports
+======== ============= =========== ===========================================
+
+All flops except those of the stagger sequencer are scanned. Four group clock
+gates at the root of the core clock tree form groups 0 to 3. In scan modes
+the sample tree takes the clock of group 0 and the ring tree that of group
+1 through ``clock_mux``, so each scan flop belongs to one group.
+Functional clock gates take ``scan_en`` on their test enable.
+
+Groups and chains
+-----------------
+
+There are eight chains, two in each group. Chain c is loaded from
+``scan_in[c]`` and unloaded on ``scan_out[c]``, and belongs to group
+floor(c / 2). The chains are within 5% of each other in length, and the
+groups are balanced by moving lanes between them with the lane splits in
+``rx_pkg``.
+
+===== ======== ======================================================
+group chains   contents
+===== ======== ======================================================
+0     0, 1     ``test_control``, ``capture_unit``, ``raw_buffer``,
+               ``mbist_controller``, lanes 0 to D - 1
+1     2, 3     ``control_unit``, ``peak_detector``, lanes D to 2D - 1
+2     4, 5     ``refinement_unit``, lanes 2D to 3D - 1
+3     6, 7     correlator sequencer, ``replica_bank``, lanes 3D to
+               4D - 1
+===== ======== ======================================================
+
+Staggered shift
+---------------
+
+In shift the stagger sequencer enables group g on core cycle 4n + g, so
+each group receives one core pulse in four and the chains shift at 30 MHz
+(33.333 ns), while only a quarter of the flops switch in any core cycle.
+The timing constraints name the group clocks ``clk_scan_g0`` to
+``clk_scan_g3``, generated on the gate outputs with edges one core period
+apart.
+
+A chain may cross only from group g into group g - 1, the group that pulses
+one slot earlier in the frame. Such a crossing has 25 ns of setup and
+8.3 ns of hold. A crossing into a later group would shift two stages in one
+frame, because the later group captures in the same frame what the earlier
+one has just launched. Static timing can't see that, so the shift
+simulation on the routed netlist is its check.
+
+``scan_en`` and ``test_mode`` change only while ``clk_core`` is stopped low,
+after slot 3 and before the next slot 0. Each timing mode then holds them
+constant by case analysis, and no frame is ever split between shift and
+capture. The protocol and its settle time are in the Mauchline-RX
+test-mode note.
+
+Capture
+-------
+
+In capture all four groups pulse together on core cycle 4n, and the group
+clocks have coincident edges with a period of 33.333 ns. Each path between
+clock domains then becomes a path between the core tree and the muxed
+sample or ring tree on the same edge. These hold paths exist in no
+functional mode, so hold repair is run with the shift and capture
+constraints as well as the functional ones.
+
+Scan inputs and outputs
+-----------------------
+
+``scan_in`` is forced low outside scan mode. ``scan_out`` is low in func,
+carries the chains in shift and capture, and in mbist carries ``done`` on
+bit 0 and ``fail`` on bit 1, timed on ``clk_ring``. ``rst_n`` is held high
+in both scan modes.
+
+MBIST
+-----
+
+In mbist the design runs on its functional clocks, and the macros are
+connected to their BIST ports. The test starts when the core reset ends, runs
+a March C- over all macros and ends with ``done`` high and ``fail``
+showing whether any read differed. The ring and its registers work in
+mbist, and the memories' contents are lost.
+
+Power grid
+==========
+
+The grid has Metal1 rails, vertical straps on TopMetal1 and horizontal
+straps on TopMetal2, and a core ring on both top metals joined to all ten core
+supply pads. Each macro gets Metal5 straps over its Metal4 supply pins,
+joined up to TopMetal1. Signals route on Metal1 to Metal5 only, so the grid
+above them crosses the whole core, the clear corner included.
+
+The static IR drop limit is 2% of 1.2 V at 1.25 times the power of each
+workload. Static drop is linear in current, so the limit at the workload's
+own power is
+
+    2% / 1.25 = 1.6%, or 19.2 mV of 1.2 V, on each rail.
+
+The design is signed off flat, so the whole 1.6% belongs to this one level.
+It is checked for two workloads, with the activity of the testbench:
+
+============== =================================================================
+workload       activity
+============== =================================================================
+functional     all channels streaming, correlator continuously busy, refinement
+peak           running
+shift          random chain data at 30 MHz in the staggered groups
+============== =================================================================
+
+Main sizes and margins
+======================
+
+Starting utilization is the standard-cell area after the scan flop swap
+plus the macro area, over the core area less the clear corner, measured at
+the floorplan before placement, clock tree and repair. It is 53%. The
+figures below are for D = 16 and are planned. The floorplan document,
+section Core and die, derives the figures of each run from its synthesis.
+
+================================================ =================
+quantity                                         value
+================================================ =================
+standard cells after the scan flop swap          about 0.68 mm²
+8 raw-buffer macros, 416.64 x 191.34 µm          0.638 mm²
+2 replica macros, 784.48 x 118.78 µm             0.186 mm²
+cells and macros                                 1.50 mm²
+at 53% utilization                               2.83 mm²
+clear corner, 400 x 400 µm                       0.16 mm²
+core area                                        2.99 mm²
+core side                                        about 1.73 mm
+================================================ =================
+
+The core width also holds the two replica macros side by side on the south
+edge with a channel of about 160 µm between them (2 x 784.48 µm + 160 µm =
+1,729 µm). At D = 20 the third macro and the extra lanes bring the core to
+about 1.78 mm.
+
+Each side adds 337 µm from the core to the die edge:
+
+======================== =========
+layer of the edge        width
+======================== =========
+core ring                16.5 µm
+pad cell                 180 µm
+bond pad                 70 µm
+seal-ring offset         70 µm
+total                    336.5 µm
+======================== =========
+
+The die is therefore about 1.73 + 2 x 0.337 = 2.40 mm a side at D = 16, and
+2.46 mm at D = 20. It is core-limited. Between the 180 µm corner cells each
+side has about 1,760 µm for pads of 80 µm, room for 22, and the fullest
+side, the south, carries 16.
+
+The first synthesis at D = 16 has about half as much cell area again as
+planned, so the core and die of the floorplan document are larger than the
+figures here.
+
+================================ ==============================================
+margin                           figure
+================================ ==============================================
+search rate                      119 of 375 cycles a hypothesis (32%)
+refinement loop                  2 to 3 of 24 cycles a chip
+static IR drop                   limit of 19.2 mV a rail, hand estimate of
+                                 about 3 mV in the floorplan document
+pad ring                         22 pad sites a side, 16 used on the south
+================================ ==============================================
+
+The height of the core must hold the replica macros, the lane band and two
+raw-buffer pairs stacked in each column. The floorplan document, section
+Macros, shows that the stack fits at the synthesized lane area, so no pair
+moves.
