@@ -98,16 +98,8 @@ foreach {row names} [list IO_WEST $west IO_EAST $east IO_NORTH $north IO_SOUTH $
   place_pads -row $row {*}[lmap name $names {string map {[ \\[ ] \\]} $name}]
 }
 
-# the netlist's own corner cells take the places that place_corners finds
+# corner cells carry no logic, so the floorplan adds them
 place_corners sg13g2_Corner
-foreach {corner side} {ne NORTH_EAST nw NORTH_WEST se SOUTH_EAST sw SOUTH_WEST} {
-  set made [$block findInst IO_CORNER_${side}_INST]
-  set inst [$block findInst u_corner_$corner.u_cell]
-  $inst setOrient [$made getOrient]
-  $inst setLocation {*}[$made getLocation]
-  $inst setPlacementStatus FIRM
-  odb::dbInst_destroy $made
-}
 
 # fillers close every gap, so no supply pad abuts another pad
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {

@@ -83,11 +83,6 @@ module mauchline_rx (
   pad_iovdd u_pad_iovdd_south ();
   pad_iovss u_pad_iovss_south ();
 
-  pad_corner u_corner_sw ();
-  pad_corner u_corner_se ();
-  pad_corner u_corner_nw ();
-  pad_corner u_corner_ne ();
-
   rx_core u_core (
     .clk_core(core_clk_core),
     .rst_n(core_rst_n),
