@@ -79,7 +79,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bursts",
+      "+test=errors",
+      "+test=reset_pin",
+      "+test=reset_soft",
+      "+test=reset_sweep",
+      "+test=shift",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 package rx_pkg;
 
   // sizing
-  localparam int DILATIONS = 16;
+  localparam int DILATIONS = 12;
   localparam int CODES = 4;
   localparam int CHANNELS = 4;
   localparam int LANES = CODES * DILATIONS;
