@@ -33,22 +33,23 @@ package rx_pkg;
   localparam int STALE_LIMIT = 980;
 
   // shift groups: which group clock drives each unit in scan modes
+  // balanced on the flop counts of the synthesized die at 12 dilations
   localparam int SAMPLE_GROUP = 0;
   localparam int RING_GROUP = 1;
   localparam int TEST_GROUP = 0;
   localparam int CAPTURE_GROUP = 0;
   localparam int RAW_GROUP = 0;
   localparam int MBIST_GROUP = 0;
+  localparam int SEQUENCER_GROUP = 0;
+  localparam int REPLICA_GROUP = 0;
   localparam int CONTROL_GROUP = 1;
-  localparam int PEAK_GROUP = 1;
   localparam int REFINE_GROUP = 2;
-  localparam int SEQUENCER_GROUP = 3;
-  localparam int REPLICA_GROUP = 3;
+  localparam int PEAK_GROUP = 3;
 
   // lanes below LANE_SPLIT_1 go to group 0, and so on
-  localparam int LANE_SPLIT_1 = LANES / 4;
-  localparam int LANE_SPLIT_2 = LANES / 2;
-  localparam int LANE_SPLIT_3 = 3 * LANES / 4;
+  localparam int LANE_SPLIT_1 = LANES / 6;
+  localparam int LANE_SPLIT_2 = LANES / 2 + 1;
+  localparam int LANE_SPLIT_3 = 6 * LANES / 7;
 
   function automatic int lane_group(input int lane);
     if (lane < LANE_SPLIT_1) return 0;
