@@ -525,13 +525,17 @@ groups are balanced by moving lanes between them with the lane splits in
 ===== ======== ======================================================
 group chains   contents
 ===== ======== ======================================================
-0     0, 1     ``test_control``, ``capture_unit``, ``raw_buffer``,
-               ``mbist_controller``, lanes 0 to D - 1
-1     2, 3     ``control_unit``, ``peak_detector``, lanes D to 2D - 1
-2     4, 5     ``refinement_unit``, lanes 2D to 3D - 1
-3     6, 7     correlator sequencer, ``replica_bank``, lanes 3D to
-               4D - 1
+0     0, 1     ``test_control``, ``capture_unit`` (with the sample
+               domain), ``raw_buffer``, ``mbist_controller``, correlator
+               sequencer, ``replica_bank``, lanes 0 to 7
+1     2, 3     ``control_unit`` (with the ring domain), lanes 8 to 24
+2     4, 5     ``refinement_unit``, lanes 25 to 40
+3     6, 7     ``peak_detector``, lanes 41 to 47
 ===== ======== ======================================================
+
+The lane ranges are those of 12 dilations. They were set from the flop
+counts of the synthesized die, which put every group within 3% of 2,537
+flops.
 
 Staggered shift
 ---------------
