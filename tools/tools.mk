@@ -11,3 +11,18 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 # equivalence of the last netlist of the flow against the RTL
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = tools/eqcheck.yml
+
+# tie the scan_en pad's core net low in both copies, because eqcheck holds only top inputs and compares
+# pads as boxes, so scan_en: 0 alone would stop at the pad and leave the SCE of every scan flop free
+EQUIVALENCE_HOLD_SCAN_EN = perl -0pi -e 's/(\\u_pad_scan_en\.u_cell\s+\(\s*)\.p2c\(\s*([^()]*?)\s*\)/$$net = $$2; "$$1.p2c()"/e or die "$$ARGV: no core net on the scan_en pad\n"; s/\bendmodule\b/  sg13g2_tielo scan_en_hold (.L_LO($$net));\nendmodule/'
+
+# GDS merge, fill and seal ring run in KLayout with the kit's technology
+KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout QT_QPA_PLATFORM=offscreen klayout -n sg13g2 -zz -r
+SEAL_RING = $(KLAYOUT) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
+
+# the router's tree builder bounds skew only when told, and spends it on timing otherwise
+export CTS_SKEW_OPTION = -max_skew
+
+# gate-level test simulations, four-state, with the macros' functional models:
+# $(call GATE_SIMULATION,TOP,FILE_LIST,INCLUDE_DIR)
+GATE_SIMULATION = poppy sim -nospecify -DFUNCTIONAL --threads $(THREADS) --top $(1) -f $(2) $(if $(3),+incdir+$(3))
