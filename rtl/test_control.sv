@@ -49,10 +49,10 @@ module test_control
   assign test_en = scan_en && scan_mode;
 
   // stagger sequencer, reset from the pad only and never scanned
-  // slot 1 in reset puts slot 0 on the third clk_core edge after rst_n rises, where the tester expects it
+  // slot 3 in reset puts slot 0 on the first clk_core edge after rst_n rises, as the test-mode note says
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      stagger_slot <= 2'd1;
+      stagger_slot <= 2'd3;
     end else begin
       stagger_slot <= stagger_slot + 2'd1;
     end
