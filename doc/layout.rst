@@ -1,0 +1,235 @@
+======
+Layout
+======
+
+The back end takes the placed database of the floorplan document through
+scan stitching, the clock trees, timing repair, routing, the final
+database, an ECO round and the GDS. Each stage is a script of OpenROAD
+commands in ``flow/``, reads the database of the stage before it and writes
+its own database and DEF under ``build/layout``. A stage runs again only
+when the content of its input DEF, its scripts, the constraints or a flow
+setting given to make changes. Every script finds its objects by query
+(group gates, chain tails, clock pads, lanes, macros), so it follows the
+RTL of the run.
+
+=========================== ========================= ================== ============
+stage                       script                    database           make target
+=========================== ========================= ================== ============
+scan stitching              ``flow/scan_stitch.tcl``  ``3_2_stitch``     ``scan``
+clock trees                 ``flow/cts.tcl``          ``4_1_cts``        ``cts``
+timing repair               ``flow/repair.tcl``       ``4_2_repair``     ``cts``
+global route, antennas,     ``flow/route.tcl``        ``5_1_grt``        ``grt``
+fill cells
+detailed route              ``flow/route.tcl``        ``5_2_route``      ``route``
+final database, timing      ``flow/finish.tcl``       ``6_final``        ``finish``
+ECO round                   ``flow/eco.tcl``          ``7_eco``,         ``eco``
+                                                      ``final``
+GDS, fill, seal ring        ``flow/gds.py``           ``mauchline_rx``   ``gds``
+hand-off views              ``flow/handoff.tcl``      ``build/handoff``  ``handoff``
+=========================== ========================= ================== ============
+
+``make layout`` runs every stage and draws the final layout. Timing after
+the clock tree is read in three modes (``func``, ``shift`` and ``capture``)
+at the slow and the fast corner at once, as six scenes set up by
+``flow/scenes.tcl``. The SDC files are read with ``clock_tree_built`` set,
+so port budgets that follow the tree are taken from it.
+
+Scan stitching
+==============
+
+Every scan flop is traced back through buffers, clock gates and the clock
+muxes to one of the four group clock gates, and that gate gives its shift
+group. In scan mode the clock muxes pass their test input, so the sample
+tree belongs to group 0 and the ring tree to group 1. The stagger counter is
+a plain flop and is left out.
+
+Each group has two chains. When the group sizes allow chains within 5% of
+each other, each group is split into its own two chains and no chain
+crosses. Otherwise all flops are sliced in falling group order into eight
+equal chains, so a chain crosses only from a group into the one that pulses
+before it in the frame. The flops of a group are ordered in serpentine
+stripes of 200 µm before slicing, and each chain is then ordered by nearest
+neighbour from its head.
+
+Chain ``i`` starts at the gated scan input that feeds
+``u_core.u_test_control.u_chain_tail<i>``, and its last Q drives that tail
+buffer, which is disconnected from the head. The placement stage may remove
+the tail buffers, and the head is then traced from the scan input pad
+through buffers and inverters to the gate that joins the scan-mode decode.
+Its other loads become the chain's end.
+
+Two rules keep the shift paths timed in every mode:
+
+* The flops of the sample domain lead their chain. The functional
+  constraints bound paths from the sample to the core domain, but not the
+  reverse, so a shift path never enters a sample flop from another domain.
+* A synchronizer's first stage (``*sync*.stage1``) never ends a chain. The
+  last flop of a chain is swapped with the nearest earlier flop of its group
+  that is not such a stage.
+
+``build/layout/scan_chains.rpt`` lists the flops of each group and, for each
+chain, its groups from head to tail, its length and its first and last flop.
+After stitching the scan enable and the long scan wires are buffered by
+``repair_design``.
+
+The groups of the current RTL are too unequal to split without crossing
+(results below). The chains then cross, and a crossing chain has its head or
+tail in a group other than the one its scan port is timed against in
+``constraints/scan_ports.sdc``. Those port paths miss setup in ``shift`` by
+up to 16 ns. The cure is in the RTL, by moving lanes and units between
+groups until each group holds a quarter of the flops.
+
+Clock trees
+===========
+
+The four group gates and the two stagger flops are placed side by side at
+mid-width, 15 µm above the top of the lane band. The band top is the 95th
+percentile of the lane cells' upper edges after placement. The gates are set
+``dont_touch`` so the tree builder keeps them there, and the core clock comes
+from the ``clk_core`` pad up the channel between the replica macros.
+
+=============================== =========== ==============================================
+setting                         value       reason
+=============================== =========== ==============================================
+``CTS_CLUSTER_SIZE``            8           fanout limit of the library, on clocks too
+``CTS_CLUSTER_DIAMETER``        100 µm      fewer leaf buffers than at 60 µm, same slew
+``CTS_BUF_DISTANCE``            1200 µm     200 µm gave 34 levels and 4.8 ns of latency
+``CTS_MAX_SKEW``                0.15 ns     keeps half the 0.6 ns target for routing
+``CTS_BUFFERS``                 buf_1 to 16 every drive, so each stage is sized to its load
+non-default rules               none        the clock nets route with the signal rules
+=============================== =========== ==============================================
+
+With a buffer distance of 200 µm the builder padded every branch to the
+slowest gated one and reached 34 levels (4.7 to 4.8 ns). Longer wires
+between buffers cost little on Metal4 and Metal5 at these lengths, so the
+distance was raised until the latency fell under the 3.5 ns target with
+margin. Skew is judged without on-chip variation, as the spread of the
+rising-edge arrivals at the registers of one clock at the slow corner.
+Insertion delay counts from the input of the clock pad, because the board
+driver of the constraints adds about 1 ns ahead of it.
+
+Timing repair
+=============
+
+After the tree, ``repair_design`` mends slew and load, then
+``repair_timing`` repairs setup and then hold over all six scenes, with a
+hold margin of 0.1 ns (``HOLD_SLACK_MARGIN``), which the SRAM inputs need at
+the fast corner. The names of the cells that hold repair adds go to
+``build/layout/hold_buffers.txt``, and the ECO round adds its own, so their
+share of the cell area can be checked on the final DEF.
+
+Routing
+=======
+
+Signals and clocks route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry
+the power grid only. Global routing takes the capacity adjustments of the
+floorplan settings (0.65 on Metal2, 0.5 on Metal3 and 0.15 above). If setup
+in any mode misses by over 0.1 ns or hold misses at global route, timing is
+repaired once more inside an incremental global route. Antennas are then
+repaired with ``sg13g2_antennanp`` diodes at a ratio margin of 30%, and the
+rows are filled with ``sg13g2_fill_*`` cells, without decaps, before
+detailed routing, so the router sees the final rows. Detailed routing runs
+to its end and writes its markers to ``build/layout/route_drc.rpt``.
+
+Note that the core ring ends exactly at the 16.5 µm of core ring space, so
+at some core sizes the via stacks at its outer edge come within a cut space
+of the pads' own supply vias. The router then reports Via1 and Via2
+spacing markers along the inner edge of a pad row, which routing cannot
+remove. With ``PDN_RING_OFFSET=3.5`` (1 µm further inside) every core size
+tried routed without a marker.
+
+Final database and ECO
+======================
+
+``flow/finish.tcl`` fills any gap left by the router's own repairs, writes
+the database, DEF and netlist, and then extracts the wires with the
+platform's RC rules. It writes the timing of every scene and the antenna
+check to ``final_timing.rpt``, and the rising-edge clock arrivals of every
+clock of every mode at the slow corner to ``clock_latency.rpt``.
+
+``flow/eco.tcl`` reads that database and, where they are newer than it,
+the parasitics that sign-off wrote for the slow and fast corners
+(``SIGNOFF_SPEF_DIR``). Without them it extracts the wires itself. If any
+scene misses setup or hold, or a slew, load or fanout limit is broken, it
+removes
+the fill, locks every placed cell, repairs inside an incremental global
+route, places only the new and resized cells, takes up the wires of every
+net whose pins changed, repairs antennas, fills and routes again. Its
+database becomes ``final.odb``, ``final.def`` and ``final.v``, which
+sign-off reads. The output pads drive the board's 10 pF, over their own
+Liberty limits, as the sign-off configuration allows, so their pins do not
+count as limit misses.
+
+GDS
+===
+
+``flow/gds.py`` runs in KLayout. It reads ``final.def`` with the kit's LEF
+files and the platform's layer map, and replaces every cell, pad, bond pad
+and SRAM by its drawn view from the kit's GDS. It stops if a placed cell has
+no drawn view. Fill is drawn inside the bond pads' outer edge (70 µm from
+the die edge), clear of the pad ring (pads, corners, I/O fillers and bond
+pads). The SRAMs' own metal reaches Metal4, so they are kept clear of fill
+up to Metal4 and of active and poly fill.
+
+=================== ============================= ================== =================================
+layers              shape                         pitch              clearance
+=================== ============================= ================== =================================
+Metal1, Metal2      2 x 2 µm, then 1 x 1 µm in    2.6 µm, then       0.5 µm from wires, pins and
+                    what is left                  1.6 µm             obstructions
+Metal3 to Metal5    2 x 2 µm, then 1 x 1 µm       3 µm, then 2 µm    0.5 µm from wires, pins and
+                                                                     obstructions
+TopMetal1, 2        5 x 10 µm                     8.05 x 13.05 µm    3 µm from the grid
+Activ               3.4 x 3.4 µm                  5 µm               1.5 µm from every cell outline
+GatPoly             5 x 1.4 µm                    7.5 x 2.5 µm       1.5 µm from every cell outline
+=================== ============================= ================== =================================
+
+The limits are the kit's density rules: at least 35% of the die on Activ
+and on each of Metal1 to Metal5, 15% on GatPoly and 25% on each TopMetal,
+and at least 25% of every 800 µm window on each metal. Routing covers only about 6% of the core on Metal2, and
+its wires cut the free area into narrow strips, so Metal1 and Metal2 are
+filled on a closer pitch and a second pass of small squares takes the
+strips. Every device layer lies inside a cell, so the cell
+outlines stand in for the device layers as the keep-out of the active and
+poly fill, which is far quicker than flattening them. As in the kit's own
+fill script, active and poly fill are drawn independently of each other.
+
+The kit's ``sealring.py`` then draws the seal ring around the whole die and
+writes ``build/layout/mauchline_rx.gds``. Note that it draws its ``width``
+argument along y, so the Makefile passes the die height there.
+
+Hand-off
+========
+
+``make handoff`` copies the GDS into ``build/handoff`` and writes, in one
+session for each corner, the timing view (``mauchline_rx_slow.lib``,
+``mauchline_rx_fast.lib``) and the extracted parasitics of the functional
+mode. The slow session also writes the abstract LEF, the netlist, the
+constraints of every mode (``mauchline_rx_MODE.sdc``) and the pad order and
+pinout (``mauchline_rx_pinout.csv``: side, order along it, pad, port and
+bond pad centre). The platform has one
+set of RC rules, so both SPEF files hold the nominal extraction.
+
+Target checks
+=============
+
+``make targets`` runs the checks below on the files of the last layout run
+and fails if any is over its target. ``make target-cases`` runs each on its
+bad input in ``tests/cases`` and fails unless each fails on its rule.
+
+=============================== ============================== ======================================
+target                          script                         bad input
+=============================== ============================== ======================================
+skew per domain and group       ``check_clock_skew.py``        ``clock_latency_skew.rpt``
+at most 0.6 ns
+insertion from the clock pad    ``check_insertion_delay.py``   ``clock_latency_insertion.rpt``
+at most 3.5 ns
+hold buffers under 8% of the    ``check_hold_buffers.py``      ``hold_buffers.def``,
+cell area                                                      ``hold_buffers.txt``
+eight chains within 5%, none    ``check_scan_chains.py``       ``scan_chains_unequal.v``
+ending on a synchronizer
+starting utilization 53%        ``check_floorplan.py``         ``floorplan_*.def``
+=============================== ============================== ======================================
+
+The chain check traces the final netlist from each flop's scan input
+through buffers and inverters to the flop before it, so it also sees hold
+buffers that repair put into the chains.

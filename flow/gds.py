@@ -1,0 +1,118 @@
+import re
+import sys
+
+import pya
+
+# klayout -rd def=FILE -rd output=FILE -rd lefs="A B" -rd gds="C D" -rd map=FILE -rd margin=UM
+def_file = globals()["def"]
+lef_files = lefs.split()
+gds_files = gds.split()
+fill_margin = float(margin)
+
+# design from the DEF, with the kit's LEF views
+layout = pya.Layout()
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.map_file = map
+lefdef.lef_files = lef_files
+lefdef.read_lef_with_def = False
+lefdef.produce_cell_outlines = False
+lefdef.dbu = 0.001
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# the kit's drawn cells, pads, bond pads and SRAMs take the place of their LEF views
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+drawn = set()
+for path in gds_files:
+    library = pya.Layout()
+    library.read(path)
+    drawn |= {cell.name for cell in library.each_cell()}
+    layout.read(path, merge)
+used = {layout.cell(index).name for index in top.called_cells()}
+missing = sorted(name for name in used if name not in drawn and not name.startswith("VIA"))
+if missing:
+    print(f"cells without a drawn view: {', '.join(missing[:10])}")
+    sys.exit(1)
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+
+def layer(number, datatype=0):
+    return layout.layer(number, datatype)
+
+def region(number, datatypes=(0, 2)):
+    shapes = pya.Region()
+    for datatype in datatypes:
+        shapes += pya.Region(top.begin_shapes_rec(layer(number, datatype)))
+    return shapes
+
+# fill inside the bond pads' outer edge, clear of pads, macros and the seal ring's margin
+units = 1000
+with open(def_file) as text:
+    for line in text:
+        match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+        if match:
+            units = int(match.group(1))
+        area = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+        if area:
+            break
+scale = 1000.0 / units
+die = pya.Box(*[round(int(value) * scale) for value in area.groups()])
+inner = pya.Region(die.enlarged(-int(fill_margin * 1000), -int(fill_margin * 1000)))
+pads = pya.Region()
+macros = pya.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        pads.insert(instance.bbox())
+    elif name.startswith("RM_IHPSG13"):
+        macros.insert(instance.bbox())
+pads.merge()
+macros.merge()
+
+def fill(pattern_layer, size, pitch, free, name):
+    cell = layout.create_cell(f"FILL_{name}")
+    cell.shapes(layer(*pattern_layer)).insert(pya.Box(0, 0, int(size[0] * 1000), int(size[1] * 1000)))
+    box = pya.Box(0, 0, int(pitch[0] * 1000), int(pitch[1] * 1000))
+    spacing = pya.Vector(box.width() - cell.bbox().width(), box.height() - cell.bbox().height())
+    # each tile sits where its whole pitch box fits, so a tile keeps the spacing to its neighbours, and
+    # what is left keeps it to the tiles for a second, smaller pass
+    parts = pya.Region()
+    polygons = pya.Region()
+    top.fill_region(free, cell.cell_index(), box, pya.Point(0, 0), parts, spacing, polygons)
+    return parts + polygons
+
+# metal: 2 um squares, then bars of the least fill width (1 um) along the layer's routing direction in
+# what is left, 0.45 um from any wire, pin or obstruction and from each other; the SRAMs' own metal
+# reaches Metal4. Metal3 to Metal5 carry more routing and keep 1 um between their squares.
+for number, spacing, bar in ((8, 0.45, (2.0, 1.0)), (10, 0.45, (1.0, 2.0)), (30, 1.0, (2.0, 1.0)),
+                             (50, 1.0, (1.0, 2.0)), (67, 1.0, (2.0, 1.0))):
+    keepout = region(number, (0, 2, 4)).sized(450)
+    free = inner - pads - keepout
+    if number != 67:
+        free -= macros
+    left = fill((number, 22), (2.0, 2.0), (2.0 + spacing, 2.0 + spacing), free, f"{number}_large")
+    fill((number, 22), bar, (bar[0] + spacing, bar[1] + spacing), left, f"{number}_small")
+    print(f"metal {number} filled")
+
+# top metals: 5 x 10 um on 3.05 um spacing, 3 um from the grid
+for number in (126, 134):
+    keepout = region(number, (0, 2, 4)).sized(3000)
+    fill((number, 22), (5.0, 10.0), (8.05, 13.05), inner - pads - keepout, f"{number}")
+    print(f"top metal {number} filled")
+
+# active and poly: 1.5 um clear of every cell outline, which holds all device layers; flattening the
+# device layers of every cell took most of the run. As in the kit's own fill, the two fills are drawn
+# independently of each other.
+outlines = pya.Region()
+for instance in top.each_inst():
+    if not instance.cell.name.startswith(("VIA", "FILL_")):
+        outlines.insert(instance.bbox())
+free = inner - pads - macros - outlines.sized(1500)
+fill((1, 22), (3.4, 3.4), (5.0, 5.0), free, "1")
+fill((5, 22), (5.0, 1.4), (7.5, 2.5), free, "5")
+print("active and poly filled")
+
+layout.write(output)

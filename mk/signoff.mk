@@ -1,0 +1,30 @@
+# sign-off runs and the continuous-integration sequence
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CORES ?= $(THREADS)
+
+.PHONY: bench function early ci signoff signoff-shift
+
+# testbench and mutants on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# constraints and taps on the placed database
+early: $(LAYOUT_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
+
+ci: function flow-ci equiv early
+
+# the whole sign-off, for both power workloads
+signoff: layout handoff targets
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)-workload
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=shift --only power,ir --out $(SIGNOFF_OUT)/$(TOP)-shift
+
+# the small picture that the README shows, made from the placed layout's picture
+.PHONY: readme-picture
+readme-picture: $(LAYOUT_DIR)/$(TOP)_placed.png
+	convert $< -resize 560x560 -strip -colors 64 doc/images/$(TOP)_placed.png

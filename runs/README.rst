@@ -1,0 +1,29 @@
+====
+Runs
+====
+
+Each layout run that decided something, with the figures of the last
+stage it reached. Setup and hold are the worst slack over the scenes named,
+in ns, from estimated wires up to the tree and from extracted wires after
+routing. Overflow is the global router's, DRC the detailed router's
+markers, and area the standard-cell area of the final DEF without fill.
+
+====== ========== ======== ============ ==================== ========== ============ ======== ====== ===========
+run    date       commit   stage        setup WNS            setup TNS  hold WNS     overflow DRC    area (um2)
+====== ========== ======== ============ ==================== ========== ============ ======== ====== ===========
+r01    2026-12-22 ce0d63d  clock tree   n/a (latency 4.8 ns) n/a        n/a          n/a      n/a    n/a
+r02    2026-12-22 ce0d63d  repair       -2.704 func slow     -154.978   0.040        n/a      n/a    n/a
+r03    2026-12-22 36b6d9b  GDS          0.686 func slow,     -43.258    0.055        0        1108   n/a
+                                        -15.792 shift slow   shift slow
+r04    2026-12-22 ae443fa  GDS          0.893 func slow,     -43.498    0.044        0        370    1,190,321
+                                        -15.920 shift slow   shift slow
+r05    2026-12-22 ae443fa  route        n/a                  n/a        n/a          0        0      n/a
+r06    2026-12-22 2682331  hand-off     0.764 func slow,     -43.573    0.042        0        0      1,187,864
+                                        -15.821 shift slow   shift slow
+r07    2026-12-23 d4bb2a8  hand-off     0.641 func slow,     -43.383    0.083        0        0      1,067,754
+                                        -15.750 shift slow   shift slow
+====== ========== ======== ============ ==================== ========== ============ ======== ====== ===========
+
+The commits are those of the checkout, with RTL edits of the units then in
+progress in the working tree, so a run reproduces only approximately from
+its commit.
