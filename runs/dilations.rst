@@ -1,6 +1,6 @@
-=====================================
+===========================================
 s01: dilations per code from the cell count
-=====================================
+===========================================
 
 The sizing rule fixes DILATIONS once, after the first synthesis of the
 full RTL, at the value in 12 to 20 whose cell count comes nearest 32,000.
