@@ -65,7 +65,7 @@ Runs
      - covers
    * - ``workload``
      - rst_n low at start. One set per 64 sample clocks on all channels, with one tag burst on four hydrophones and a strong burst on one channel, release fraction 3. The correlator is saturated and the refinement runs. Every clock has its true period in the measured window.
-     - Exactly four reports of the four-channel burst, one a channel, with the right code and dilation. Sidelobes of the strong burst pass the threshold ahead of its peak, and only the detections that the model predicts are reported. Every report, ``COUNTERS``, ``SET_COUNT`` and ``HYPOTHESES``. Prints ``FIGURE hypothesis_cycles`` from ``HYPOTHESES`` and ``HYP_TIME`` and fails above 256.
+     - Exactly four reports of the four-channel burst, one a channel, with the right code and dilation. Sidelobes of the strong burst pass the threshold ahead of its peak, and only the detections that the model predicts are reported. Every report, ``COUNTERS``, ``SET_COUNT`` and ``HYPOTHESES``. ``HYP_TIME`` keeps the 256-cycle pace while the correlator is saturated (see below). Prints ``FIGURE hypothesis_cycles`` from ``HYPOTHESES`` and ``HYP_TIME`` and fails above 256.
      - R2, R15, second review case 2, throughput goal, power (func)
    * - ``bursts``
      - 4D bursts in four rounds (48 at D = 12), each round enabling the dilations d = 4k + r with ``DIL_MASK``, on a 60 kHz carrier. Both extreme dilations with the correlator busy. Both soft resets between the two halves of the replica load.
@@ -80,7 +80,7 @@ Runs
      - Reset values of every register. A packet two ring cycles after rst_n is ignored and one at three is answered. A set four sample cycles after rst_n is ignored and one at five is taken. Core registers answer three ring cycles after rst_n.
      - R5, R6, reset rules
    * - ``reset_soft``
-     - Sample reset in mid-traffic, core reset with two reports queued, both soft resets together.
+     - Loop gains kp = 4 and ki = 5. Sample reset in mid-traffic, core reset with two reports queued, both soft resets together.
      - The set count survives the sample reset, the set in flight is dropped, ``FRAME_ERRORS`` is cleared and the search goes on with exact reports across the reset. The report queue empties, core registers answer not ready, the soft reset bits and ``IRQ_ENABLE`` survive, and an access in the first cycle after the release is answered.
      - R5, R6
    * - ``reset_sweep``
@@ -88,18 +88,45 @@ Runs
      - The set in flight is taken or dropped but never twice, the next set is taken, and no frame error is counted. Every access after rst_n answers normally.
      - R6
    * - ``shift``
-     - Slot alignment, a load, one capture frame and an unload at 30 MHz with random chain data, following the test-mode protocol.
-     - The chip works after a functional reset. No scan_out data is checked in shift.
+     - Slot alignment, a load of 1,800 bits a chain, one capture frame and an unload at 30 MHz with random chain data, following the test-mode protocol.
+     - Each ``scan_out`` bit repeats its own ``scan_in`` bit after a fixed delay (see below). The chip works after a functional reset.
      - R4, R7, power (shift)
    * - ``mbist``
-     - MBIST mode after a reset, then func mode.
-     - done rises, fail stays 0, bits 7:2 stay low, and the ring and its registers answer.
+     - MBIST mode from time 0 with ``rst_n`` low, func mode for a power-on reset, MBIST mode after a reset, then func mode.
+     - ``scan_out`` is 0 before the first clock edge. done rises, fail stays 0, bits 7:2 stay low, and the ring and its registers answer.
      - R13
 
 Every run also checks, at each ring clock, that ``scan_out`` is 0 in func
 mode, that no ring output or ``irq`` is unknown, that ``irq`` stays low
 while ``IRQ_ENABLE`` is 0 and that no response appears that was not asked
 for.
+
+Search rate
+-----------
+
+While the correlator is saturated, hypothesis n completes at t0 + 256n
+core cycles for a fixed t0. The ``workload`` run samples about every
+100 us in its measured window, reading ``HYPOTHESES``, ``HYP_TIME`` and
+``HYPOTHESES`` again. The two counts bracket the hypothesis that
+``HYP_TIME`` shows, so each sample bounds t0. Every sample must give the
+same t0 modulo 256, the bounds of all samples must overlap, and
+consecutive samples must be more than 8,192 cycles apart so that the high
+bits of ``HYP_TIME`` move. Three ring reads take longer than a hypothesis,
+so the bounds are about four hypotheses wide and an error of 2,048 cycles
+or more is always seen.
+
+Scan chains
+-----------
+
+For each chain i the ``shift`` run records the bit driven on
+``scan_in[i]`` and the level of ``scan_out[i]`` one nanosecond later, once
+a frame. It looks for the smallest delay L, up to the number of frames
+less 128, such that every output bit from frame L on equals the input bit
+L frames earlier, in the load and in the unload separately. L is 0 on the
+RTL, where the chains are empty, and the chain length on a stitched
+netlist, so the same run serves both. The run fails when a chain has no
+such delay, which catches a stuck, swapped or broken chain. Chains longer
+than 1,672 flops need a larger ``+frames``.
 
 Choices where the specification is silent
 -----------------------------------------
@@ -122,6 +149,8 @@ differs:
   first sample clock after the end of the response.
 * ``HYP_TIME`` reads 0 after a core reset.
 * In MBIST mode the core registers answer as well as the ring registers.
+* In MBIST mode ``scan_out`` is 0 while ``rst_n`` is low, from any start
+  state.
 
 Resets in simulation
 --------------------
@@ -142,4 +171,26 @@ reads, estimated from the time between them, so the figure is exact to
 within one hypothesis in about 800. Refinement that starts
 while the correlator reads the same channel happens in the ``bursts`` run
 many times, but the bench cannot see when it happens. MBIST can only be
-seen to pass on fault-free memories. Scan chain data is not checked.
+seen to pass on fault-free memories. The capture frame's response is
+shifted out but not compared with an expected value.
+
+Known survivors
+---------------
+
+These mutants of the RTL are not caught by any run:
+
+* The MBIST address order (``descending`` in the MBIST controller stuck at
+  0). With fault-free memories, an ascending-only March test gives the same
+  result at every port.
+* The replica macros left out of MBIST (``bist_addr[8]`` in the replica
+  bank). Their contents can only be seen through a detection, which needs
+  a window of sets and 127 further hypotheses a channel, about 1.5 ms of
+  simulated time, and that does not fit the time budget of the runs.
+* The best dilation of chain A when dilation 0 is disabled and the first
+  enabled one has magnitude 0 (``best_a_found`` in the peak detector). Only
+  a detection from zero samples with a zero threshold shows it.
+* Bit 1 of the peak detector's step count inverted. The take steps then run
+  in another order, and the hits of codes 1 and 2 are left out of the
+  channel peak. It would show as a weak detection that the release
+  fraction drops after a strong burst of code 1 or 2 on the same channel,
+  which no run has.

@@ -527,6 +527,46 @@ module mauchline_rx_tb;
     expect_reg(HYP_TIME, 32'h0, {what, " HYP_TIME"});
   endtask
 
+  // saturated, the correlator completes hypothesis n at t0 + 256 n core cycles, and
+  // HYP_TIME shows the last of them. A sample reads HYP_TIME between two reads of
+  // HYPOTHESES, which bracket n and so bound t0. All samples must give the same t0
+  // modulo 256 and bounds that overlap. Offsets are kept relative to the first sample.
+  int          pace_samples = 0;
+  logic [31:0] pace_reference;
+  logic [31:0] pace_time;
+  longint      pace_low;
+  longint      pace_high;
+
+  task automatic check_pace(input string what);
+    logic [31:0] count_before;
+    logic [31:0] time_read;
+    logic [31:0] count_after;
+    longint low;
+    longint high;
+    rd(HYPOTHESES, count_before);
+    rd(HYP_TIME, time_read);
+    rd(HYPOTHESES, count_after);
+    if (pace_samples == 0) pace_reference = time_read - 32'd256 * count_after;
+    low = longint'($signed(time_read - 32'd256 * count_after - pace_reference));
+    high = longint'($signed(time_read - 32'd256 * count_before - pace_reference));
+    if (pace_samples == 0) begin
+      pace_low = low;
+      pace_high = high;
+    end else begin
+      if (time_read - pace_time < 32'd8192)
+        fail($sformatf("%s: HYP_TIME samples only %0d cycles apart", what, time_read - pace_time));
+      if (time_read[7:0] != pace_time[7:0])
+        fail($sformatf("%s: HYP_TIME %0d is not a whole number of hypotheses after %0d", what, time_read, pace_time));
+      if (low > pace_low) pace_low = low;
+      if (high < pace_high) pace_high = high;
+      if (pace_low > pace_high)
+        fail($sformatf("%s: HYP_TIME %0d at HYPOTHESES %0d to %0d is off the 256-cycle pace (offset %0d to %0d)",
+                       what, time_read, count_before, count_after, pace_low, pace_high));
+    end
+    pace_samples++;
+    pace_time = time_read;
+  endtask
+
   // runs
 
   // workload
@@ -580,7 +620,10 @@ module mauchline_rx_tb;
     while (stream_active) begin
       #(100000.0);
       fetch_reports();
+      if (stream_active) check_pace("workload");
     end
+    $display("HYP_TIME pace: %0d samples, offset %0d to %0d cycles", pace_samples, pace_low, pace_high);
+    if (pace_samples < 8) fail($sformatf("workload: only %0d HYP_TIME samples", pace_samples));
     stream_wait();
     drain("workload");
     rd(HYPOTHESES, h_end);
@@ -1093,6 +1136,8 @@ module mauchline_rx_tb;
     n0 = 540;
     s0 = (n0 - WINDOW) & ~1;
     power_on(4);
+    cfg_kp = 4;
+    cfg_ki = 5;
     sc.noise = 6.0 * 256.0;
     for (int ch = 0; ch < CHANNELS; ch++)
       sc.add(ch, 1, real'(s0 + 20) + 0.5 * ch, dilation_scale(D / 3), 40.0 * 256.0, 0.6 * ch);
@@ -1323,18 +1368,55 @@ module mauchline_rx_tb;
     #60;
   endtask
 
-  // frames of four core edges; chains of group g take a new bit after slot g
+  // bits driven into each chain and seen at its output, one pair a frame
+  bit   chain_in[8][$];
+  logic chain_out[8][$];
+
+  // frames of four core edges; chains of group g take a new bit after slot g, and their
+  // outputs are sampled just after it
   task automatic scan_frames(input int frames, input bit shift);
     core_run = 1;
     for (int edge_count = 0; edge_count < 4 * frames; edge_count++) begin
       @(posedge clk_core);
       if (edge_count == 4 * frames - 1) core_run = 0;
       #1;
-      if (shift) scan_in[2 * (slot_edges % 4) +: 2] = 2'($urandom);
+      if (shift) begin
+        int first;
+        first = 2 * (slot_edges % 4);
+        scan_in[first +: 2] = 2'($urandom);
+        #1;
+        for (int i = first; i < first + 2; i++) begin
+          chain_in[i].push_back(scan_in[i]);
+          chain_out[i].push_back(scan_out[i]);
+        end
+      end
       slot_edges++;
     end
     @(negedge clk_core);
     #(30.0);
+  endtask
+
+  // each chain's output must repeat its own input after a fixed number of shifts (none on
+  // the RTL, the chain length on a netlist), for every bit after that number
+  task automatic check_chains(input string what, input int min_compared);
+    for (int i = 0; i < 8; i++) begin
+      int length;
+      length = -1;
+      for (int delay = 0; length < 0 && delay <= chain_in[i].size() - min_compared; delay++) begin
+        bit same;
+        same = 1;
+        for (int n = delay; same && n < chain_in[i].size(); n++)
+          same = chain_out[i][n] === chain_in[i][n - delay];
+        if (same) length = delay;
+      end
+      if (length < 0)
+        fail($sformatf("%s: scan_out[%0d] repeats scan_in[%0d] at no delay up to %0d shifts", what, i, i,
+                       chain_in[i].size() - min_compared));
+      else
+        note($sformatf("%s: chain %0d length %0d, %0d bits compared", what, i, length, chain_in[i].size() - length));
+      chain_in[i].delete();
+      chain_out[i].delete();
+    end
   endtask
 
   // a functional reset and a few accesses show that the chip works
@@ -1353,7 +1435,7 @@ module mauchline_rx_tb;
 
   task automatic run_shift();
     int frames;
-    if (!$value$plusargs("frames=%d", frames)) frames = 1500;
+    if (!$value$plusargs("frames=%d", frames)) frames = 1800;
     power_on(4);
     expect_reg(ID, id_value(), "ID before scan");
 
@@ -1369,10 +1451,12 @@ module mauchline_rx_tb;
 
     // load, one capture frame, unload while the next load goes in
     scan_frames(frames, 1);
+    check_chains("load", 128);
     set_mode(2'b01, 1'b0);
     scan_frames(1, 0);
     set_mode(2'b01, 1'b1);
     scan_frames(frames, 1);
+    check_chains("unload", 128);
     set_mode(2'b00, 1'b0);
     scan_in = 8'h00;
     check_function("after scan");
@@ -1380,6 +1464,12 @@ module mauchline_rx_tb;
 
   task automatic run_mbist();
     realtime deadline;
+
+    // the run starts in MBIST mode with rst_n low, and the result bits must be cleared
+    // before the first clock edge, whatever the start state
+    #0.2;
+    if (scan_out !== 8'h00) fail($sformatf("scan_out %h in MBIST mode with rst_n low at the start", scan_out));
+    test_mode = 2'b00;
     power_on(4);
     expect_reg(ID, id_value(), "ID before MBIST");
     watch = 0;
@@ -1435,6 +1525,7 @@ module mauchline_rx_tb;
     // a falling edge at time 0 resets every asynchronous flop at once
     rst_n = 1'b0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (test == "mbist") test_mode = 2'b10;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     if (!$value$plusargs("fast_ring_ns=%f", fast_ring_period)) fast_ring_period = 20.0;
