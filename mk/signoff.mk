@@ -19,8 +19,8 @@ early: $(LAYOUT_DIR)/3_place.odb
 
 ci: function flow-ci equiv early
 
-# the whole sign-off, for both power workloads
-signoff: layout handoff targets
+# the whole sign-off, for both power workloads, and the project's own scripts
+signoff: layout handoff targets reset-xcheck scan-shift mbist-netlist gls-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)-workload
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=shift --only power,ir --out $(SIGNOFF_OUT)/$(TOP)-shift
 
