@@ -22,7 +22,7 @@ ci: function flow-ci equiv early
 # the whole sign-off, for both power workloads, and the project's own scripts
 signoff: layout handoff targets reset-xcheck scan-shift mbist-netlist gls-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)-workload
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=shift --only power,ir --out $(SIGNOFF_OUT)/$(TOP)-shift
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=shift -D power_mode=shift --only power,ir --out $(SIGNOFF_OUT)/$(TOP)-shift
 
 # the small picture that the README shows, made from the placed layout's picture
 .PHONY: readme-picture

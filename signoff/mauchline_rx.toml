@@ -2,9 +2,10 @@ include = "signoff/mauchline_rx.limits.toml"
 name = "mauchline_rx-$variant"
 design = "design.json"
 
-# the functional peak, or -D variant=shift for the shift workload
+# the functional peak, or -D variant=shift -D power_mode=shift for the shift workload
 [vars]
 variant = "workload"
+power_mode = "func"
 
 [files]
 synth = "build/synth/mauchline_rx.v"
@@ -66,6 +67,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [power]
 workload = "test=$variant"
+mode = "$power_mode"
+# the workload loads its memories on a fast ring clock, then runs every clock at its true period
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1435,6 +1435,7 @@ module mauchline_rx_tb;
 
   task automatic run_shift();
     int frames;
+    realtime shift_start;
     if (!$value$plusargs("frames=%d", frames)) frames = 1800;
     power_on(4);
     expect_reg(ID, id_value(), "ID before scan");
@@ -1449,13 +1450,17 @@ module mauchline_rx_tb;
     set_mode(2'b01, 1'b1);
     slot_edges = 0;
 
-    // load, one capture frame, unload while the next load goes in
+    // load, one capture frame, unload while the next load goes in; this is the shift
+    // workload's power window
+    shift_start = $realtime;
     scan_frames(frames, 1);
     check_chains("load", 128);
     set_mode(2'b01, 1'b0);
     scan_frames(1, 0);
     set_mode(2'b01, 1'b1);
     scan_frames(frames, 1);
+    $display("FIGURE window_start_ns %0d", longint'(shift_start));
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
     check_chains("unload", 128);
     set_mode(2'b00, 1'b0);
     scan_in = 8'h00;
