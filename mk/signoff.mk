@@ -20,7 +20,7 @@ early: $(LAYOUT_DIR)/3_place.odb
 ci: function flow-ci equiv early
 
 # the whole sign-off, for both power workloads, and the project's own scripts
-signoff: layout handoff targets reset-xcheck scan-shift mbist-netlist gls-cases
+signoff: layout handoff targets check-signal-layers check-signal-layers-case reset-xcheck scan-shift mbist-netlist gls-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)-workload
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=shift -D power_mode=shift --only power,ir --out $(SIGNOFF_OUT)/$(TOP)-shift
 
@@ -28,3 +28,14 @@ signoff: layout handoff targets reset-xcheck scan-shift mbist-netlist gls-cases
 .PHONY: readme-picture
 readme-picture: $(LAYOUT_DIR)/$(TOP)_placed.png
 	convert $< -resize 560x560 -strip -colors 64 doc/images/$(TOP)_placed.png
+
+# signal wiring on Metal1 to Metal5, with only the bond pads above; it stands in for the
+# sign-off routing check's top-layer item, which counts the bond pads as signal metal
+.PHONY: check-signal-layers check-signal-layers-case
+check-signal-layers: $(LAYOUT_DIR)/final.def
+	python3 scripts/check_signal_layers.py --def $<
+
+check-signal-layers-case:
+	@if python3 scripts/check_signal_layers.py --def tests/cases/signal_layers_topmetal.def > $(BUILD)/signal_layers_case.log 2>&1; then \
+	  echo "tests/cases/signal_layers_topmetal.def: passed, but should fail"; exit 1; \
+	else grep -m1 "^FAIL signal_layers:" $(BUILD)/signal_layers_case.log; fi
