@@ -1057,7 +1057,7 @@ module mauchline_rx_tb;
     repeat (2) @(posedge clk_ring);
     #1;
     bits.delete();
-    for (int i = 15; i >= 0; i--) bits.push_back(ID[i]);
+    add_bits(bits, {18'h0, ID}, 16);
     host.raw(host.IGNORED, bits, no_bits, 1, host.CHECK_NONE, OK, 32'h0, "packet two cycles after rst_n");
     expect_reg(RING_STATUS, ring_status(0, 0), "an ignored packet is not counted");
     ring_aligned_reset();
@@ -1299,7 +1299,9 @@ module mauchline_rx_tb;
     bit responded;
     logic [1:0] status;
     logic [31:0] data;
-    for (int i = 15; i >= 0; i--) bits.push_back(THRESHOLD[i]);
+    logic [15:0] header;
+    header = {2'b00, THRESHOLD};
+    for (int i = 15; i >= 0; i--) bits.push_back(header[i]);
     fork
       begin
         host.raw(host.ATTEMPT, bits, no_bits, 0, host.CHECK_NONE, OK, 32'h0, "read cut by rst_n");
