@@ -29,9 +29,9 @@ hand-off views              ``flow/handoff.tcl``      ``build/handoff``  ``hando
 =========================== ========================= ================== ============
 
 ``make layout`` runs every stage and draws the final layout. Timing after
-the clock tree is read in three modes (``func``, ``shift`` and ``capture``)
-at the slow and the fast corner at once, as six scenes set up by
-``flow/scenes.tcl``. The SDC files are read with ``clock_tree_built`` set,
+the clock tree is read in all four modes (``func``, ``shift``, ``capture``
+and ``mbist``) at the slow and the fast corner at once, as eight scenes set
+up by ``flow/scenes.tcl``. The SDC files are read with ``clock_tree_built`` set,
 so port budgets that follow the tree are taken from it.
 
 Scan stitching
@@ -64,20 +64,22 @@ Two rules keep the shift paths timed in every mode:
   constraints bound paths from the sample to the core domain, but not the
   reverse, so a shift path never enters a sample flop from another domain.
 * A synchronizer's first stage (``*sync*.stage1``) never ends a chain. The
-  last flop of a chain is swapped with the nearest earlier flop of its group
-  that is not such a stage.
+  nearest earlier flop of the same group that is not such a stage is moved
+  to the end.
 
 ``build/layout/scan_chains.rpt`` lists the flops of each group and, for each
 chain, its groups from head to tail, its length and its first and last flop.
 After stitching the scan enable and the long scan wires are buffered by
 ``repair_design``.
 
-The groups of the current RTL are too unequal to split without crossing
-(results below). The chains then cross, and a crossing chain has its head or
-tail in a group other than the one its scan port is timed against in
-``constraints/scan_ports.sdc``. Those port paths miss setup in ``shift`` by
-up to 16 ns. The cure is in the RTL, by moving lanes and units between
-groups until each group holds a quarter of the flops.
+With the lane split of the Mauchline-RX specification, section Groups and
+chains, the groups hold 2,487 to 2,573 flops and every group splits into
+its own two chains (1,243 to 1,287 flops, 3.5% apart). A crossing chain
+has its head or tail in a group other than the one that
+``constraints/scan_ports.sdc`` times its scan port against, and those port
+paths then miss setup in ``shift`` by up to 16 ns. The report's flop
+counts by group, unit and functional clock are the input for moving lanes
+when the RTL changes.
 
 Clock trees
 ===========
@@ -103,7 +105,9 @@ With a buffer distance of 200 µm the builder padded every branch to the
 slowest gated one and reached 34 levels (4.7 to 4.8 ns). Longer wires
 between buffers cost little on Metal4 and Metal5 at these lengths, so the
 distance was raised until the latency fell under the 3.5 ns target with
-margin. Skew is judged without on-chip variation, as the spread of the
+margin. The option that bounds skew is the tree builder's own, so its name
+comes from the tool layer (``CTS_SKEW_OPTION``), and a builder without one
+leaves the bound out. Skew is judged without on-chip variation, as the spread of the
 rising-edge arrivals at the registers of one clock at the slow corner.
 Insertion delay counts from the input of the clock pad, because the board
 driver of the constraints adds about 1 ns ahead of it.
@@ -111,8 +115,10 @@ driver of the constraints adds about 1 ns ahead of it.
 Timing repair
 =============
 
-After the tree, ``repair_design`` mends slew and load, then
-``repair_timing`` repairs setup and then hold over all six scenes, with a
+After the tree, ``repair_design`` mends slew and load with 20% of each
+slew limit in hand (``SLEW_MARGIN``), because the routed wires into some
+SRAM inputs came out up to 30% slower than estimated. ``repair_timing``
+then repairs setup and then hold over all eight scenes, with a
 hold margin of 0.1 ns (``HOLD_SLACK_MARGIN``), which the SRAM inputs need at
 the fast corner. The names of the cells that hold repair adds go to
 ``build/layout/hold_buffers.txt``, and the ECO round adds its own, so their
@@ -167,31 +173,41 @@ GDS
 files and the platform's layer map, and replaces every cell, pad, bond pad
 and SRAM by its drawn view from the kit's GDS. It stops if a placed cell has
 no drawn view. Fill is drawn inside the bond pads' outer edge (70 µm from
-the die edge), clear of the pad ring (pads, corners, I/O fillers and bond
-pads). The SRAMs' own metal reaches Metal4, so they are kept clear of fill
-up to Metal4 and of active and poly fill.
+the die edge), clear of the bond pads, and like the kit's own fill script
+clear of its transistor marks and no-fill layers. The SRAMs' own metal
+reaches Metal4, so they are kept clear of fill up to Metal4 and of active
+and poly fill. The pad ring's fillers and corners hold no Metal2, so the
+ring is filled on Metal1 and Metal2 and kept clear on the other layers.
+No fill is drawn within 15 µm of a bond pad, where the kit's pad rules count
+every shape as an exit wire of the pad. No fill shape is longer than 5 µm,
+the kit's largest fill width.
 
-=================== ============================= ================== =================================
-layers              shape                         pitch              clearance
-=================== ============================= ================== =================================
-Metal1, Metal2      2 x 2 µm, then 1 x 1 µm in    2.6 µm, then       0.5 µm from wires, pins and
-                    what is left                  1.6 µm             obstructions
-Metal3 to Metal5    2 x 2 µm, then 1 x 1 µm       3 µm, then 2 µm    0.5 µm from wires, pins and
-                                                                     obstructions
-TopMetal1, 2        5 x 10 µm                     8.05 x 13.05 µm    3 µm from the grid
-Activ               3.4 x 3.4 µm                  5 µm               1.5 µm from every cell outline
-GatPoly             5 x 1.4 µm                    7.5 x 2.5 µm       1.5 µm from every cell outline
-=================== ============================= ================== =================================
+=================== ================================== ============ ================================
+layers              shapes                             spacing      clearance
+=================== ================================== ============ ================================
+Metal1 to Metal4    4.5 µm squares, then bars of 2 x   0.45 µm      0.43 µm from wires, pins and
+                    5, 1 x 5 and 1 x 2 µm along the                 obstructions
+                    routing direction
+Metal5              2 µm squares, then 2 x 1 µm bars   1 µm         0.43 µm from wires, pins and
+                                                                    obstructions
+TopMetal1, 2        5 x 10 µm                          3.05 µm      3 µm from the grid
+Activ               3.4 µm squares                     1.6 µm       1.5 µm from every cell outline
+GatPoly             5 x 1.4 µm                         2.5, 1.1 µm  1.5 µm from every cell outline
+=================== ================================== ============ ================================
+
+Squares are laid on one grid over the die. Each pass of bars is aligned to
+each strip that the wires leave free, pass after pass, because the routing
+cuts the free area of a layer into strips narrower than a square.
 
 The limits are the kit's density rules: at least 35% of the die on Activ
 and on each of Metal1 to Metal5, 15% on GatPoly and 25% on each TopMetal,
-and at least 25% of every 800 µm window on each metal. Routing covers only about 6% of the core on Metal2, and
-its wires cut the free area into narrow strips, so Metal1 and Metal2 are
-filled on a closer pitch and a second pass of small squares takes the
-strips. Every device layer lies inside a cell, so the cell
-outlines stand in for the device layers as the keep-out of the active and
-poly fill, which is far quicker than flattening them. As in the kit's own
-fill script, active and poly fill are drawn independently of each other.
+and at least 25% of every 800 µm window on each metal. Routing covers only
+about 5% of the core on Metal2, but its wires, spread over the whole core,
+leave a quarter of it within 0.45 µm of a wire. Every device layer lies
+inside a cell, so the cell outlines stand in for the device layers as the
+keep-out of the active and poly fill, which is far quicker than flattening
+them. As in the kit's own fill script, active and poly fill are drawn
+independently of each other.
 
 The kit's ``sealring.py`` then draws the seal ring around the whole die and
 writes ``build/layout/mauchline_rx.gds``. Note that it draws its ``width``

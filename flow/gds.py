@@ -62,45 +62,77 @@ scale = 1000.0 / units
 die = pya.Box(*[round(int(value) * scale) for value in area.groups()])
 inner = pya.Region(die.enlarged(-int(fill_margin * 1000), -int(fill_margin * 1000)))
 pads = pya.Region()
+bond_pads = pya.Region()
 macros = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
         pads.insert(instance.bbox())
+    if name.startswith("bondpad"):
+        bond_pads.insert(instance.bbox())
     elif name.startswith("RM_IHPSG13"):
         macros.insert(instance.bbox())
 pads.merge()
+bond_pads.merge()
 macros.merge()
+
+def placed(pattern_layer, spacing):
+    return pya.Region(top.begin_shapes_rec(layer(*pattern_layer))).sized(int(spacing * 1000))
 
 def fill(pattern_layer, size, pitch, free, name):
     cell = layout.create_cell(f"FILL_{name}")
     cell.shapes(layer(*pattern_layer)).insert(pya.Box(0, 0, int(size[0] * 1000), int(size[1] * 1000)))
     box = pya.Box(0, 0, int(pitch[0] * 1000), int(pitch[1] * 1000))
-    spacing = pya.Vector(box.width() - cell.bbox().width(), box.height() - cell.bbox().height())
-    # each tile sits where its whole pitch box fits, so a tile keeps the spacing to its neighbours, and
-    # what is left keeps it to the tiles for a second, smaller pass
-    parts = pya.Region()
-    polygons = pya.Region()
-    top.fill_region(free, cell.cell_index(), box, pya.Point(0, 0), parts, spacing, polygons)
-    return parts + polygons
+    # each tile sits where its whole pitch box fits, so a tile keeps the spacing to its neighbours
+    top.fill_region(free, cell.cell_index(), box, pya.Point(0, 0))
 
-# metal: 2 um squares, then bars of the least fill width (1 um) along the layer's routing direction in
-# what is left, 0.45 um from any wire, pin or obstruction and from each other; the SRAMs' own metal
-# reaches Metal4. Metal3 to Metal5 carry more routing and keep 1 um between their squares.
-for number, spacing, bar in ((8, 0.45, (2.0, 1.0)), (10, 0.45, (1.0, 2.0)), (30, 1.0, (2.0, 1.0)),
-                             (50, 1.0, (1.0, 2.0)), (67, 1.0, (2.0, 1.0))):
-    keepout = region(number, (0, 2, 4)).sized(450)
-    free = inner - pads - keepout
+def fill_strips(pattern_layer, size, spacing, free, name):
+    cell = layout.create_cell(f"FILL_{name}")
+    shape = pya.Box(0, 0, int(size[0] * 1000), int(size[1] * 1000))
+    cell.shapes(layer(*pattern_layer)).insert(shape)
+    gap = int(spacing * 1000)
+    box = pya.Box(0, 0, shape.width() + gap, shape.height() + gap)
+    # the narrow strips between wires take tiles aligned to each strip, pass after pass
+    top.fill_region_multi(free, cell.cell_index(), box, pya.Vector(box.width(), 0), pya.Vector(0, box.height()),
+                          pya.Vector(gap, gap), None, pya.Box())
+
+# metal: 4.5 um squares in the open areas, then bars of 2 x 5, 1 x 5 and 1 x 2 um (fill is 1 to 5 um
+# wide) along the layer's routing direction in the strips left between wires, each aligned to its
+# strip, 0.45 um from each other and 0.43 um from any wire, pin or obstruction, and like the kit's own
+# fill clear of its transistor marks and no-fill layers. The SRAMs' own metal reaches Metal4. The pad
+# ring has no Metal2 in its fillers and corners and is filled on Metal1 and Metal2 too, but not next to
+# a bond pad, where the pad's exit wires count. Metal5 is near the density ceiling already and takes
+# 2 um squares and bars 1 um apart.
+marks = pya.Region(top.begin_shapes_rec(layer(26))).sized(1000) + pya.Region(top.begin_shapes_rec(layer(160)))
+bond_exits = bond_pads.sized(15000)
+for number, vertical, ring in ((8, False, False), (10, True, False), (30, False, True), (50, True, True),
+                               (67, False, True)):
+    keepout = region(number, (0, 2, 4)).sized(430) + region(number, (23,)) + marks
+    free = inner - bond_exits - keepout
+    if ring:
+        free -= pads
     if number != 67:
         free -= macros
-    left = fill((number, 22), (2.0, 2.0), (2.0 + spacing, 2.0 + spacing), free, f"{number}_large")
-    fill((number, 22), bar, (bar[0] + spacing, bar[1] + spacing), left, f"{number}_small")
+    pattern = (number, 22)
+    if number == 67:
+        passes = [("square", (2.0, 2.0), 1.0), ("bar", (2.0, 1.0), 1.0)]
+    else:
+        passes = [("square", (4.5, 4.5), 0.45)]
+        for width, length in ((2.0, 5.0), (1.0, 5.0), (1.0, 2.0)):
+            passes.append((f"{width:.0f}_{length:.0f}", (width, length) if vertical else (length, width), 0.45))
+    for index, (name, size, spacing) in enumerate(passes):
+        if index:
+            free -= placed(pattern, spacing)
+        if name == "square":
+            fill(pattern, size, (size[0] + spacing, size[1] + spacing), free, f"{number}_{name}")
+        else:
+            fill_strips(pattern, size, spacing, free, f"{number}_{name}")
     print(f"metal {number} filled")
 
 # top metals: 5 x 10 um on 3.05 um spacing, 3 um from the grid
 for number in (126, 134):
     keepout = region(number, (0, 2, 4)).sized(3000)
-    fill((number, 22), (5.0, 10.0), (8.05, 13.05), inner - pads - keepout, f"{number}")
+    fill((number, 22), (5.0, 10.0), (8.05, 13.05), inner - pads - bond_exits - keepout, f"{number}")
     print(f"top metal {number} filled")
 
 # active and poly: 1.5 um clear of every cell outline, which holds all device layers; flattening the

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 
-setting TIMING_MODES {func shift capture}
+setting TIMING_MODES {func shift capture mbist}
 setting TIMING_CORNERS {slow fast}
 setting FAST_LIB_FILES [list \
   $::env(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \

@@ -22,6 +22,8 @@ r06    2026-12-22 2682331  hand-off     0.764 func slow,     -43.573    0.042   
                                         -15.821 shift slow   shift slow
 r07    2026-12-23 d4bb2a8  hand-off     0.641 func slow,     -43.383    0.083        0        0      1,067,754
                                         -15.750 shift slow   shift slow
+r08    2026-12-23 058ccad  hand-off     0.835 func slow      0          0.066        0        0      1,053,738
+r09    2026-12-23 6d76471  hand-off     0.902 func slow      0          0.051        0        0      1,058,407
 ====== ========== ======== ============ ==================== ========== ============ ======== ====== ===========
 
 The commits are those of the checkout, with RTL edits of the units then in
