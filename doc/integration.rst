@@ -131,7 +131,12 @@ pad order   pad order and pinout file
 Status
 ------
 
-The die is not signed off yet. The Makefile reaches global placement, and
-its hand-off targets are not written yet. The timing and IR reports for
-every mode, the final die size and the pad-order file will stand on the
-same final run.
+The die is not signed off yet. The RTL is frozen at commit 3b7dc2c, at 12
+dilations, with a core of 1,860 x 1,864 um in a die of 2,533 x 2,540 um
+for 53% starting utilization. ``make layout`` builds the GDS with seal
+ring and fill, and ``make handoff`` writes the LEF, Liberty for each
+corner, the netlist, SPEF for each corner and the SDC of each mode under
+``build/handoff``. The first whole sign-off run met setup and hold in all
+four modes at all three corners and passed LVS. Metal fill density, six
+spacing markers and the static IR drop of both workloads are still open,
+as the project's pending list gives them.
