@@ -8,8 +8,9 @@ RTL. A second review of the corrected plan found the cases S1 to S5, and
 their fixes are part of the Mauchline-RX specification.
 
 The last column names the bench run, assertion or flow check that covers
-each case. It does not record a result. A run marked planned does not exist
-yet.
+each case. Results are in the run records: f01 is the first whole
+sign-off run, g01 the project's gate-level scripts on the routed netlist,
+r08 and r09 layout runs. A run marked planned does not exist yet.
 
 Plan review
 -----------
@@ -69,9 +70,9 @@ Plan review
      - In shift and capture each domain reset comes from ``rst_n`` through
        a mux after its synchronizer, the soft-reset bits are masked, and
        the stagger sequencer is reset from the pad alone and not scanned.
-     - Planned: shift simulation of all eight chains on the routed
-       netlist. Bench run ``shift`` on the RTL checks that the chip works
-       after a scan session, but the RTL has no stitched chains.
+     - ``make scan-shift``: shift of all eight chains on the routed
+       netlist (g01). Bench run ``shift`` on the RTL checks that the chip
+       works after a scan session.
    * - R5
      - serious
      - A core soft-reset bit written through the core half of the ring
@@ -106,9 +107,9 @@ Plan review
      - ``scan_en`` changes only while ``clk_core`` is stopped low after
        slot 3 and before the next slot 0, case analysis holds it in every
        mode, and the test-mode note gives the protocol.
-     - Planned: routed-netlist shift simulation with one load, capture and
-       unload pattern under that protocol. Bench run ``shift`` drives the
-       same protocol on the RTL.
+     - ``make scan-shift``: routed-netlist shift simulation with one load,
+       capture and unload pattern under that protocol (g01). Bench run
+       ``shift`` drives the same protocol on the RTL and netlists.
    * - R8
      - serious
      - A 1.70 mm core needs a die of at least 2.373 mm once the 337 µm edge
@@ -118,8 +119,8 @@ Plan review
        1.73 mm and die about 2.40 mm at D = 16 (1.78 and 2.46 mm at
        D = 20), final figures in the floorplan document.
      - Floorplan check in CI (``make check-floorplan``) of starting
-       utilization, keep-out, pad sides and macros. Planned: a die area
-       goal at RTL freeze.
+       utilization, keep-out, pad sides and macros; die and core outline
+       in the whole sign-off run (f01).
    * - R9
      - serious
      - A lane takes about 7,200 µm², so a lane column of 24.5 by 400 µm is
@@ -127,8 +128,8 @@ Plan review
        density.
      - Band height from the synthesized lane area at no more than 60% local
        density, about 500 to 530 µm. Lane pitch 22.48 µm.
-     - Planned: placement density and congestion at global route, in the
-       run record.
+     - Placement density and congestion at global route in the run
+       records (r08, r09: no overflow beyond free tracks).
    * - R10
      - minor
      - With capture clocks staggered like shift, a hold path between the
@@ -136,14 +137,15 @@ Plan review
        margin, while in silicon both edges coincide.
      - Capture group clocks have coincident edges at core cycle 4n, period
        33.333 ns.
-     - Planned: sign-off hold in capture at the fast corner.
+     - Sign-off hold in capture at the fast corner, +0.044 ns (f01).
    * - R11
      - minor
      - The core center falls inside a raw-buffer macro, and no vertical
        route can cross a macro, so a clock root there can't be reached.
      - Clock root and group gates just above the lane band at mid-width,
        fed up the channel between the replica macros.
-     - Planned: insertion delay and skew checks, and the layout picture.
+     - ``make targets``: insertion delay 2.65 ns and skew 0.29 ns (g01),
+       and the layout picture.
    * - R12
      - minor
      - A third replica macro mirrored like the south pair faces its pins
@@ -160,15 +162,15 @@ Plan review
      - ``sync_2ff`` into ``clk_ring``, then the output register.
        ``scan_out`` is low only in func.
      - Bench run ``mbist`` checks ``done``, ``fail`` and the low bits of
-       ``scan_out`` on the RTL. Planned: sign-off crossing check in mbist,
-       and MBIST simulation on the final netlist.
+       ``scan_out`` on the RTL. Sign-off crossing check (f01) and
+       ``make mbist-netlist`` on the final netlist (g01).
    * - R14
      - minor
      - A 60 µm channel between facing raw-buffer macros leaves 20 µm of
        rows after halos for 64 output flops and the port logic beside 376
        pins.
      - Channel of about 100 µm.
-     - Planned: congestion at global route.
+     - Congestion at global route in the run records (r08, r09).
    * - R15
      - minor
      - A sustained run at the customer's sample rate measures 375 cycles per
