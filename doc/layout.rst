@@ -191,13 +191,17 @@ Metal1 to Metal4    4.5 µm squares, then bars of 2 x   0.45 µm      0.43 µm f
 Metal5              2 µm squares, then 2 x 1 µm bars   1 µm         0.43 µm from wires, pins and
                                                                     obstructions
 TopMetal1, 2        5 x 10 µm                          3.05 µm      3 µm from the grid
-Activ               3.4 µm squares                     1.6 µm       1.5 µm from every cell outline
-GatPoly             5 x 1.4 µm                         2.5, 1.1 µm  1.5 µm from every cell outline
+Activ and GatPoly   3.4 µm active squares, each        1.2 µm,      1.5 µm from every cell outline
+                    crossed by two 3.8 x 1 µm poly     poly 0.8 µm
+                    bars with 0.2 µm end caps
 =================== ================================== ============ ================================
 
-Squares are laid on one grid over the die. Each pass of bars is aligned to
-each strip that the wires leave free, pass after pass, because the routing
-cuts the free area of a layer into strips narrower than a square.
+Squares and the active tiles are laid on one grid over the die. Each pass
+of bars is aligned to each strip that the wires leave free, pass after
+pass, because the routing cuts the free area of a layer into strips
+narrower than a square. Bars aligned so can start off the 5 nm drawing
+grid, so every fill tile is then moved back onto it, by less than the
+margin that the clearances keep over the 0.42 µm rules.
 
 The limits are the kit's density rules: at least 35% of the die on Activ
 and on each of Metal1 to Metal5, 15% on GatPoly and 25% on each TopMetal,
@@ -206,8 +210,8 @@ about 5% of the core on Metal2, but its wires, spread over the whole core,
 leave a quarter of it within 0.45 µm of a wire. Every device layer lies
 inside a cell, so the cell outlines stand in for the device layers as the
 keep-out of the active and poly fill, which is far quicker than flattening
-them. As in the kit's own fill script, active and poly fill are drawn
-independently of each other.
+them. Poly fill over active fill must overhang it at both ends, so the two
+are drawn as one tile.
 
 The kit's ``sealring.py`` then draws the seal ring around the whole die and
 writes ``build/layout/mauchline_rx.gds``. Note that it draws its ``width``

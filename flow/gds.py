@@ -135,16 +135,30 @@ for number in (126, 134):
     fill((number, 22), (5.0, 10.0), (8.05, 13.05), inner - pads - bond_exits - keepout, f"{number}")
     print(f"top metal {number} filled")
 
-# active and poly: 1.5 um clear of every cell outline, which holds all device layers; flattening the
-# device layers of every cell took most of the run. As in the kit's own fill, the two fills are drawn
-# independently of each other.
+# active and poly: one tile of a 3.4 um active square crossed by two 1 um poly bars, which overhang the
+# active by 0.2 um at each end (the end cap) and stand 0.8 um from every other poly fill, on a 4.6 um
+# pitch, 1.5 um clear of every cell outline, which holds all device layers. Flattening the device
+# layers of every cell took most of the run.
 outlines = pya.Region()
 for instance in top.each_inst():
     if not instance.cell.name.startswith(("VIA", "FILL_")):
         outlines.insert(instance.bbox())
 free = inner - pads - macros - outlines.sized(1500)
-fill((1, 22), (3.4, 3.4), (5.0, 5.0), free, "1")
-fill((5, 22), (5.0, 1.4), (7.5, 2.5), free, "5")
+tile = layout.create_cell("FILL_active_poly")
+tile.shapes(layer(1, 22)).insert(pya.Box(600, 0, 4000, 3400))
+for bottom in (400, 2200):
+    tile.shapes(layer(5, 22)).insert(pya.Box(400, bottom, 4200, bottom + 1000))
+top.fill_region(free, tile.cell_index(), pya.Box(0, 0, 4600, 4600), pya.Point(0, 0))
 print("active and poly filled")
+
+# tiles aligned to a strip may start off the 5 nm drawing grid; moving each back by under 5 nm keeps
+# the 0.42 um spacings, which the keep-outs above exceed by 10 nm or more
+grid = 5
+for instance in list(top.each_inst()):
+    if instance.cell.name.startswith("FILL_"):
+        trans = instance.trans
+        if trans.disp.x % grid or trans.disp.y % grid:
+            instance.trans = pya.Trans(trans.rot, trans.is_mirror(),
+                                       trans.disp.x - trans.disp.x % grid, trans.disp.y - trans.disp.y % grid)
 
 layout.write(output)

@@ -24,6 +24,7 @@ r07    2026-12-23 d4bb2a8  hand-off     0.641 func slow,     -43.383    0.083   
                                         -15.750 shift slow   shift slow
 r08    2026-12-23 058ccad  hand-off     0.835 func slow      0          0.066        0        0      1,053,738
 r09    2026-12-23 6d76471  hand-off     0.902 func slow      0          0.051        0        0      1,058,407
+r10    2026-12-23 f7357ee  hand-off     0.902 func slow      0          0.051        0        0      1,058,407
 f01    2026-12-23 f31b6bc  sign-off     0.891 func slow      0          0.044 fast   0        0      1,057,768
 f02    2026-12-23 568532c  sign-off     0.901 func slow      0          0.042 fast   0        0      1,057,860
 ====== ========== ======== ============ ==================== ========== ============ ======== ====== ===========
