@@ -64,8 +64,15 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
+# the outline frozen with the RTL: a fixed core, so that a small netlist change
+# cannot move the die; the sizing above only reports what the netlist would ask for
+set core_width [expr {round($::env(CORE_WIDTH) / $site_width) * $site_width}]
+set core_height [expr {round($::env(CORE_HEIGHT) / $row_height) * $row_height}]
+puts [format "core from the netlist %.3f um square, frozen core %.3f x %.3f um" $side $core_width $core_height]
+if {$side > $core_width || $side > $core_height} {
+  puts stderr "ERROR: the netlist asks for a core of $side um at the starting utilization, over the frozen core"
+  exit 1
+}
 set core_x0 [expr {ceil($margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($margin / $row_height) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -214,7 +221,7 @@ set utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * 
 set figures [open $::env(LAYOUT_DIR)/floorplan.txt w]
 foreach {name value} [list \
     cell_area_um2 $cell_area scan_area_um2 $scan_area macro_area_um2 $macro_area lane_area_um2 $lane_area \
-    core_width_um $core_width core_height_um $core_height \
+    sized_side_um $side core_width_um $core_width core_height_um $core_height \
     die_width_um $die_width die_height_um $die_height \
     core_x_um $core_x0 core_y_um $core_y0 replica_macros [llength $replicas] raw_macros [llength $raw_banks] \
     utilization $utilization] {

@@ -23,6 +23,10 @@ setting PLACE_SITE CoreSite
 
 # floorplan
 setting CORE_UTILIZATION 0.53
+# frozen outline: the core that 53% starting utilization gave at the RTL freeze, on the
+# site (0.48 um) and row (3.78 um) grid; die 2,533.44 x 2,540.16 um with the pad ring
+setting CORE_WIDTH 1859.52
+setting CORE_HEIGHT 1859.76
 setting KEEPOUT_SIZE 400.0
 setting IO_BONDPAD_SIZE 70.0
 setting IO_BONDPAD_NAME bondpad_70x70
@@ -46,7 +50,8 @@ setting SCAN_ENABLE_PAD u_pad_scan_en.u_cell
 # power grid
 setting PDN_RING_WIDTH 5.0
 setting PDN_RING_SPACING 2.0
-setting PDN_RING_OFFSET 4.5
+# 3.5 um keeps the core ring's outer via stacks one cut space clear of the east pads' supply vias (rules M2.b, M3.b at 4.5 um)
+setting PDN_RING_OFFSET 3.5
 setting PDN_RAIL_WIDTH 0.44
 setting PDN_STRAP_WIDTH 5.0
 setting PDN_STRAP_PITCH 75.6

@@ -10,8 +10,8 @@ cells = 64000
 # 2% per rail at 1.25 times each workload's power; static drop scales with current
 ir_drop_pct = 1.6
 
-[routing]
-top_layer = "Metal5"
+# signal wiring stays on Metal1 to Metal5, which the project's own layer check measures, because the
+# routing check counts the die's signal ports, whose bond pads are TopMetal2 by construction
 
 [decks]
 density = true
@@ -110,3 +110,8 @@ against = "pin"
 [[goal]]
 figure = "bench_hypothesis_cycles"
 max = 256
+
+# the outline that 53% starting utilization gives at RTL freeze (2,533 x 2,540 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6440000
