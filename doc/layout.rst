@@ -128,7 +128,14 @@ Routing
 =======
 
 Signals and clocks route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry
-the power grid only. Global routing takes the capacity adjustments of the
+the power grid only. The rule is measured by ``make check-signal-layers``
+(scripts/check_signal_layers.py), which reads every signal wire of the final
+DEF and fails on any segment or via above Metal5, with the bond pads of the
+37 signal ports set apart. The sign-off routing check cannot measure it on
+this die, because it counts each signal port as a net on its bond pad, and
+the kit's bond pads are TopMetal2 by construction. The script runs in ``make
+signoff`` and fails on its bad case (tests/cases/signal_layers_topmetal.def,
+``make check-signal-layers-case``). Global routing takes the capacity adjustments of the
 floorplan settings (0.65 on Metal2, 0.5 on Metal3 and 0.15 above). If setup
 in any mode misses by over 0.1 ns or hold misses at global route, timing is
 repaired once more inside an incremental global route. Antennas are then
@@ -137,12 +144,12 @@ rows are filled with ``sg13g2_fill_*`` cells, without decaps, before
 detailed routing, so the router sees the final rows. Detailed routing runs
 to its end and writes its markers to ``build/layout/route_drc.rpt``.
 
-Note that the core ring ends exactly at the 16.5 µm of core ring space, so
-at some core sizes the via stacks at its outer edge come within a cut space
-of the pads' own supply vias. The router then reports Via1 and Via2
-spacing markers along the inner edge of a pad row, which routing cannot
-remove. With ``PDN_RING_OFFSET=3.5`` (1 µm further inside) every core size
-tried routed without a marker.
+The core ring sits 3.5 µm inside the core edge (``PDN_RING_OFFSET``). At
+the default of 4.5 µm its outer via stacks end exactly at the 16.5 µm of
+core ring space and come within one cut space of the east pads' own supply
+vias, which the kit's deck reports as Metal2 and Metal3 spacing (M2.b,
+M3.b, three markers each at x = 2212.9 µm in runs f01 and f02). Routing
+cannot remove them, so the offset moved 1 µm inward.
 
 Final database and ECO
 ======================
