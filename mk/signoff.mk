@@ -3,8 +3,10 @@
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= $(THREADS)
+# --record renews runs/signoff.csv from a closing run
+SIGNOFF_ARGS ?=
 
-.PHONY: bench function early ci signoff signoff-shift
+.PHONY: bench function early ci signoff release
 
 # testbench and mutants on the RTL
 bench:
@@ -21,13 +23,17 @@ ci: function flow-ci equiv early
 
 # the whole sign-off, for both power workloads, and the project's own scripts
 signoff: layout handoff targets check-signal-layers check-signal-layers-case reset-xcheck scan-shift mbist-netlist gls-cases
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)-workload
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=shift -D power_mode=shift --only power,ir --out $(SIGNOFF_OUT)/$(TOP)-shift
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)-workload
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D variant=shift -D power_mode=shift --only power,ir --out $(SIGNOFF_OUT)/$(TOP)-shift
 
-# the small picture that the README shows, made from the placed layout's picture
+# the release bars, on the layout that the last whole run judged
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release
+
+# the small picture that the README shows, made from the final layout's picture
 .PHONY: readme-picture
-readme-picture: $(LAYOUT_DIR)/$(TOP)_placed.png
-	convert $< -resize 560x560 -strip -colors 64 doc/images/$(TOP)_placed.png
+readme-picture: $(LAYOUT_DIR)/$(TOP)_final.png
+	convert $< -resize 560x560 -strip -colors 64 doc/images/$(TOP)_final.png
 
 # signal wiring on Metal1 to Metal5, with only the bond pads above; it stands in for the
 # sign-off routing check's top-layer item, which counts the bond pads as signal metal
