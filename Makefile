@@ -229,16 +229,78 @@ eco: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/$(TOP).gds
 layout: gds $(LAYOUT_DIR)/$(TOP)_final.png
 
-# hand-off views, one session a corner
+# hand-off views, one session a corner, from the final database
+.PHONY: handoff-views handoff-timing handoff-ir handoff-record check-pinout check-pinout-cases
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_REPORT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_PINOUT := $(HANDOFF_DIR)/$(TOP)_pinout.csv
+HANDOFF_LAYOUT = HANDOFF_DIR=$(HANDOFF_DIR) FROM_DB=$(LAYOUT_DIR)/final.odb $(LAYOUT) flow/handoff.tcl
+
+# the sign-off runs of the final layout: the whole run, with its parasitics and the functional
+# workload's power and IR drop, and the shift workload's own power and IR run
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)-workload
+HANDOFF_FUNCTIONAL_IR ?= $(HANDOFF_SIGNOFF)
+HANDOFF_SHIFT_IR ?= $(BUILD)/signoff/$(TOP)-shift
+
 handoff: gds
+	@$(MAKE) --no-print-directory handoff-views handoff-timing
+
+handoff-views:
+	@test -f $(LAYOUT_DIR)/final.odb -a -f $(LAYOUT_DIR)/$(TOP).gds || { echo "no final database or GDS: run make gds"; exit 1; }
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(LAYOUT_DIR)/$(TOP).gds $(HANDOFF_DIR)/
-	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FROM_DB=$(LAYOUT_DIR)/final.odb \
-	    $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_STEP=corner HANDOFF_CORNER=$$corner $(HANDOFF_LAYOUT) > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	    || { tail $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
 	done
+	HANDOFF_STEP=design $(HANDOFF_LAYOUT) > $(HANDOFF_DIR)/design.log 2>&1 || { tail $(HANDOFF_DIR)/design.log; exit 1; }
+	python3 scripts/check_pinout.py --pinout $(HANDOFF_PINOUT)
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/2_2_scan.def --placed $(LAYOUT_DIR)/final.def
 	ls $(HANDOFF_DIR)
+
+# timing of every mode, read with the sign-off run's parasitics where that run judged this final
+# layout, and with the hand-off SPEF otherwise
+handoff-timing:
+	@mkdir -p $(HANDOFF_REPORTS)
+	for corner in $(HANDOFF_REPORT_CORNERS); do \
+	  spef=$$(python3 scripts/handoff_reports.py parasitics --signoff $(HANDOFF_SIGNOFF) --def $(LAYOUT_DIR)/final.def \
+	    --corner $$corner --fallback $(HANDOFF_DIR)/$(TOP)_$$corner.spef); \
+	  test -f $$spef || { echo "no parasitics $$spef: run make handoff-views"; exit 1; }; \
+	  HANDOFF_STEP=reports HANDOFF_CORNER=$$corner HANDOFF_REPORT_SPEF=$$spef $(HANDOFF_LAYOUT) \
+	    > $(HANDOFF_REPORTS)/timing_$$corner.log 2>&1 || { tail $(HANDOFF_REPORTS)/timing_$$corner.log; exit 1; }; \
+	  cat $(HANDOFF_REPORTS)/timing_$${corner}_summary.rpt; \
+	done
+
+# power and static IR drop of both workloads, from sign-off runs of the same final layout
+handoff-ir:
+	python3 scripts/handoff_reports.py ir --signoff $(HANDOFF_FUNCTIONAL_IR) --def $(LAYOUT_DIR)/final.def \
+	  --workload "functional peak" --output $(HANDOFF_REPORTS)/ir_functional.rpt
+	python3 scripts/handoff_reports.py ir --signoff $(HANDOFF_SHIFT_IR) --def $(LAYOUT_DIR)/final.def \
+	  --workload shift --output $(HANDOFF_REPORTS)/ir_shift.rpt
+
+# short excerpts of the timing and IR reports into runs/, under the name of the run (RUN=f03)
+handoff-record:
+	@test -n "$(RUN)" || { echo "name the run: make handoff-record RUN=NAME"; exit 1; }
+	python3 scripts/handoff_reports.py excerpts --run $(RUN) --reports $(HANDOFF_REPORTS) --output-dir runs
+
+check-pinout:
+	python3 scripts/check_pinout.py --pinout $(HANDOFF_PINOUT)
+
+# the pinout check has to fail on each of these, on the rule named in the case's first line
+check-pinout-cases:
+	@mkdir -p $(BUILD)
+	@for case in $(sort $(wildcard tests/cases/pinout_*.csv)); do \
+	  rule=$$(sed -n '1s/^.*expect: //p' $$case); \
+	  if python3 scripts/check_pinout.py --pinout $$case > $(BUILD)/case.log 2>&1; then \
+	    echo "$$case: passed, but should fail on $$rule"; exit 1; \
+	  elif grep -q "^FAIL $$rule:" $(BUILD)/case.log; then \
+	    echo "$$case: fails on $$rule as it should"; grep -m1 "^FAIL $$rule:" $(BUILD)/case.log; \
+	  else \
+	    echo "$$case: failed, but not on $$rule"; cat $(BUILD)/case.log; exit 1; \
+	  fi; \
+	done
 
 # own targets of the layout that sign-off does not measure, read from the last layout run
 TARGET_CHECKS = \

@@ -2,12 +2,16 @@
 Floorplan
 =========
 
-The die is core-limited and square. The floorplan script sizes the core
-from the synthesized netlist, places the pad ring, the ten SRAM macros and
-the keep-out, and cuts the rows around them. It finds every object by
-master or instance name and takes the macro count and the lane area from
-the netlist, so the figures below follow the RTL of the run. Positions are
-given from the core's south-west corner.
+The die is core-limited and square to within the row grid. The floorplan
+script places the pad ring, the ten SRAM macros and the keep-out in a core
+whose outline was frozen with the RTL, and cuts the rows around them. It
+finds every object by master or instance name and takes the macro count
+and the lane area from the netlist, so the placements below follow the
+RTL of the run. It still sizes the core from the netlist on every run and
+stops if the netlist asks for more than the frozen outline. Positions are
+die coordinates in µm, counted from the die's lower left corner. The
+figures are those of run f02, the second whole sign-off run, of commit
+568532c (run record f02, second whole sign-off run, both workloads).
 
 Core and die
 ============
@@ -17,119 +21,189 @@ plus the macro area, over the core area less the keep-out. It is 53%. The
 scan swap happens after the floorplan, so the script counts each flop that
 will be swapped at the area of its scan twin. The core side is then
 
-    side = sqrt((cells + scan + macros) / 0.53 + 400 um x 400 um)
+    side = sqrt((cells + scan + macros) / 0.53 + 400 µm x 400 µm)
 
-rounded up to the site width (0.48 um) in x and the row height (3.78 um)
-in y. Two floors hold it: the replica pair with a channel of at least
-120 um (1,689 um), and the longest pad side (16 pads of 80 um between two
-corners).
+Two floors hold it: the replica pair side by side with a channel of at
+least 120 µm (2 x 784.48 + 120 = 1,689 µm), and the longest pad side (16
+pads of 80 µm between two corner cells, 1,247 µm of core). Neither binds.
 
-Each side adds 336.5 um from core to die edge: 16.5 um for the core ring,
-180 um of pad cell, 70 um of bond pad and 70 um of seal-ring offset. The
-margin is rounded up to 336.96 um in x and 340.20 um in y, so the core
+=============================== ===================== =====
+figure                          value                 run
+=============================== ===================== =====
+standard-cell area (synthesis)  775,622 µm²           f02
+added by the scan swap          147,286 µm²           f02
+macro area (8 x 512x32,         824,120 µm²           f02
+2 x 256x64)
+side from the netlist           1,859.1 µm            f02
+frozen core                     1,859.52 x 1,859.76   f02
+                                µm
+starting utilization            52.97%                f02
+die                             2,533.44 x 2,540.16   f02
+                                µm, 6.435 mm²
+=============================== ===================== =====
+
+The frozen core (``CORE_WIDTH``, ``CORE_HEIGHT`` in ``flow/settings.tcl``)
+is the side that 53% gave at the RTL freeze, rounded up to the site width
+(0.48 µm, 3,874 sites) in x and the row height (3.78 µm, 492 rows) in y.
+It is fixed so that a small netlist change can't move the die. The goal
+for the die is at most 6.44 mm², and the die meets it by 0.07%.
+
+Each side adds 336.5 µm from core to die edge: 16.5 µm for the core ring,
+180 µm of pad cell, 70 µm of bond pad and 70 µm of seal-ring offset. The
+margin is rounded up to 336.96 µm in x and 340.20 µm in y, so the core
 corner lies on the site and row grid and the Metal1 to Metal5 tracks
-(0.48 um in x, 0.42 um in y, from the die origin) line up with the rows.
+(0.48 µm in x, 0.42 µm in y, from the die origin) line up with the rows.
+The core spans (336.96, 340.20) to (2,196.48, 2,199.96).
 
-Figures of the synthesis of the RTL on the day of writing (D = 16,
-42,044 cells without buffers). They are estimates until the RTL is
-complete, and the script recomputes them on every run.
-
-=============================== ==============
-figure                          value
-=============================== ==============
-standard-cell area (synthesis)  866,635 um2
-added by the scan swap          161,307 um2
-macro area (8 x 512x32, 2 x     824,120 um2
-256x64)
-core                            1,911.84 x 1,912.68 um
-die                             2,585.76 x 2,593.08 um
-starting utilization            53.0%
-=============================== ==============
-
-The plan expected about 0.68 mm2 of cells with scan flops, and a core of
-about 1.73 mm. The synthesized cells are 1.03 mm2 with scan flops, so the
-core is 0.18 mm wider than planned.
+The plan expected about 0.68 mm² of cells with scan flops at 16
+dilations, and a core of about 1.73 mm. With 12 dilations the synthesized
+cells are 0.92 mm² with scan flops, so the core is 0.13 mm wider than
+planned. After the clock tree and repair, cells and macros fill 54.4% of
+the whole core (f02).
 
 Macros
 ======
 
 The macros' signal pins lie on their bottom edge (Metal2). R0 turns them
-south and MX turns them north. Every macro is R0 or MX and has a halo of
-20 um, in which no row is left.
+south and MX turns them north. Every macro is R0 or MX, lies on the row
+and site grid and has a halo of 20 µm, in which no row is left.
 
-The two replica macros (784.48 x 118.78 um) lie flush on the south edge in
-MX, so their pins face the lane band, one at x = 0 and one flush with the
-east edge. The channel between them is the core width less both macros
-(343 um in the run above, 160 um at the planned core). The clock is fed
-from the south pad up this channel.
+======================================= ====== ================ ============
+macro                                   orient lower left (µm)  size (µm)
+======================================= ====== ================ ============
+``u_replica_bank.gen_macro[0]``         MX     336.96, 340.20   784.48 x
+                                                                118.78
+``u_replica_bank.gen_macro[1]``         MX     1,411.68, 340.20 784.48 x
+                                                                118.78
+``u_raw_buffer.gen_macro[0]``, ``[4]``  R0     x, 2,007.18      416.64 x
+                                                                191.34
+``u_raw_buffer.gen_macro[1]``, ``[5]``  MX     x, 1,712.34      416.64 x
+                                                                191.34
+``u_raw_buffer.gen_macro[2]``, ``[6]``  R0     x, 1,485.54      416.64 x
+                                                                191.34
+``u_raw_buffer.gen_macro[3]``, ``[7]``  MX     x, 1,190.70      416.64 x
+                                                                191.34
+======================================= ====== ================ ============
 
-The eight raw-buffer macros (416.64 x 191.34 um) form four facing pairs,
-one per channel, sorted by instance name: bank A on top in R0 facing down,
-bank B below in MX facing up, with a 100 um channel for the output
-registers and the port logic. A pair is 482.68 um high. Two pairs stand in
-each of two columns, flush with the north and west edges, 40 um apart in
-both directions, so the stack is 873.28 um wide and 1,005.36 um high.
+The raw-buffer column x is 336.96 for macros 0 to 3 and 793.44 for
+macros 4 to 7 (f02).
 
-The lane band lies between the replica row (118.78 um plus halo) and the
-raw-buffer stack (its lowest edge less the halo). At no more than 60%
-density the lanes of the run above need 186 um of the 745 um free there,
-so the stack fits the core height and no pair moves.
+The two replica macros lie flush on the south edge in MX, so their pins
+face the lane band, one at the west edge and one flush with the east edge
+to within the site grid. The channel between them is the core width less
+both macros, 290.24 µm. The clock is fed from the ``clk_core`` pad on the
+south side (its bond pad at x = 1,208) straight up this channel.
+
+The eight raw-buffer macros form four facing pairs, one a channel, sorted
+by instance name: bank A on top in R0 facing down, bank B below in MX
+facing up. Each pair holds a channel of 103.5 µm between its banks for the
+output registers and the port logic. Two pairs stand in each of two
+columns, flush with the west edge and 1.44 µm below the north edge, with
+39.84 µm between the columns and 35.46 µm between the pairs, both set at
+40 µm and snapped to the grid. The stack is 873.12 µm wide and 1,007.82 µm
+high, from y = 1,190.70 to 2,198.52.
+
+Lane band and channels
+======================
+
+The lane band lies between the replica row and the raw-buffer stack, each
+with its halo, from y = 478.98 to 1,170.70, so 692 µm of the core height
+are free there. At no more than 60% density the lanes need 143 µm of it
+(159,899 µm² of lane cells over the core width, f02), so the stack fits
+the core height and no pair moves. Placed at the design's own density,
+nine in ten lane cells lie between y = 514 and 1,005, with the peak
+detector east of them (f02).
+
+========================== ================================================
+channel                    width and use
+========================== ================================================
+between the replica        290.24 µm, the clock trunk from the south pad
+macros                     and the sample fan-out
+inside each raw pair       103.5 µm, output registers and port logic
+between raw columns        39.84 µm, two halos
+raw stack to keep-out      586.40 µm in x, refinement unit
+========================== ================================================
 
 Keep-out
 ========
 
-A 400 um square at the core's north-east corner holds no row, a hard
-placement blockage and routing obstructions on Metal1 to Metal5. Only the
-TopMetal1 and TopMetal2 straps of the grid cross it.
+A 400 µm square at the core's north-east corner, from (1,796.48,
+1,799.96) to (2,196.48, 2,199.96), holds no row, a hard placement
+blockage and routing obstructions on Metal1 to Metal5. Only the
+TopMetal1 and TopMetal2 straps of the grid cross it. The floorplan check
+found it empty of cells and signal wires in the final DEF of f02.
 
 Pads
 ====
 
 Pads are placed in the order below, from south to north on the west and
-east sides and from west to east on the north and south sides. The core
-supply pads stand at about a quarter and three quarters of each side, and
-I/O fillers close every gap, so no supply pad abuts another pad. Bond pads
-(70 um) are placed outside every signal and supply pad.
+east sides and from west to east on the north and south sides, evenly
+along each side. The core supply pads stand at about a quarter and three
+quarters of each side, and I/O fillers close every gap, so no supply pad
+abuts another pad. Bond pads (70 µm) are placed outside every signal and
+supply pad.
 
-===== ==========================================================================
-side  order
-===== ==========================================================================
-west  smp_data[0..2], VDD, smp_data[3..4], IOVDD, clk_sample, smp_frame, IOVSS,
-      smp_data[5..6], VSS, smp_data[7]
-east  VDD, IOVDD, clk_ring, ring_rx_frame, ring_rx_data, ring_tx_frame,
-      ring_tx_data, irq, IOVSS, VSS
-north scan_in[0..2], VDD, scan_in[3], IOVDD, scan_en, test_mode[0..1], IOVSS,
-      scan_in[4], VSS, scan_in[5..7]
-south scan_out[0..1], VDD, scan_out[2], VSS, scan_out[3], IOVDD, clk_core, rst_n,
-      IOVSS, scan_out[4], VDD, scan_out[5], VSS, scan_out[6..7]
-===== ==========================================================================
+===== ===== ==========================================================================
+side  pitch order
+===== ===== ==========================================================================
+west  132   smp_data[0..2], VDD, smp_data[3..4], IOVDD, clk_sample, smp_frame, IOVSS,
+            smp_data[5..6], VSS, smp_data[7]
+east  180   VDD, IOVDD, clk_ring, ring_rx_frame, ring_rx_data, ring_tx_frame,
+            ring_tx_data, irq, IOVSS, VSS
+north 123   scan_in[0..2], VDD, scan_in[3], IOVDD, scan_en, test_mode[0..1], IOVSS,
+            scan_in[4], VSS, scan_in[5..7]
+south 116   scan_out[0..1], VDD, scan_out[2], VSS, scan_out[3], IOVDD, clk_core, rst_n,
+            IOVSS, scan_out[4], VDD, scan_out[5], VSS, scan_out[6..7]
+===== ===== ==========================================================================
 
-``clk_core`` sits near the middle of the south side, below the channel
-between the replica macros. The ring pads lie in the middle of the east
-side, below the keep-out, where the control unit is placed.
+The pitch is in µm, from the pinout file of f02. ``clk_core`` sits near
+the middle of the south side, below the channel between the replica
+macros. The ring pads lie in the middle of the east side, below the
+keep-out, where the control unit is placed.
 
 Placement guidance
 ==================
 
 No region or soft blockage is used. The lanes follow the replica pins,
 the capture unit the west pads and the control unit the east pads in
-timing-driven global placement. Guidance will be added only if global
-routing shows congestion at the channel mouths.
+timing-driven global placement. Global routing of f02 reported no
+overflow, so no guidance was added at the channel mouths.
 
 Power grid
 ==========
 
-The grid has Metal1 rails on the rows, TopMetal1 vertical and TopMetal2
-horizontal straps of 5 um at a pitch of 75.6 um, and a ring of 5 um on
-both TopMetals, 4.5 um outside the core, joined to the five VDD and five
-VSS pads. Each SRAM gets Metal5 straps of 2 um at a 20 um pitch across its
-Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), joined up to
-TopMetal1.
+The grid has Metal1 rails of 0.44 µm on the rows, TopMetal1 vertical and
+TopMetal2 horizontal straps of 5 µm at a pitch of 75.6 µm, and a ring of
+two 5 µm bands 2 µm apart on both TopMetals, joined to the five VDD and
+five VSS pads. Each SRAM gets Metal5 straps of 2 µm at a 20 µm pitch
+across its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), joined
+up to TopMetal1.
 
-The static drop must stay under 1.6% of 1.2 V (19.2 mV) at the workload's
-power. The straps are sized for 80 mW, the top of the estimated 30 to
-80 mW, which is 67 mA on each rail. With both TopMetals the mesh has about
-0.15 ohm per square, and each pad feeds about 13 mA into it from an 80 um
-edge. The spreading from a pad to the core centre then takes about 3 mV
-and the rails between straps under 0.1 mV. This is a hand estimate. The
-drop is measured at sign-off.
+The ring lies 3.5 µm outside the core (``PDN_RING_OFFSET``), so its 12 µm
+end 1 µm inside the 16.5 µm of core ring space. At 4.5 µm its outer via
+stacks came within one cut space of the east pads' own supply vias, and
+DRC marked three Metal2 and three Metal3 spacing errors there (rules M2.b
+and M3.b) in f01 and f02. Layout run r10, built at 3.5 µm, showed neither
+rule in the kit's DRC deck, and the outline was frozen with that offset.
+Run f02 was built at 4.5 µm.
+
+The static drop must stay under 1.6% of 1.2 V (19.2 mV) on each rail at
+the workload's power. The straps were sized for 80 mW, the top of the
+estimated 30 to 80 mW, which is 67 mA on each rail. With both TopMetals
+the mesh has about 0.15 ohm per square, and each pad feeds about 13 mA
+into it from an 80 µm edge. The spreading from a pad to the core centre
+then takes about 3 mV and the rails between straps under 0.1 mV. Sign-off
+measured the drop below, fed at the ten core supply pads.
+
+================ ========= ============ ============ =====
+workload         power     VDD drop     VSS drop     run
+================ ========= ============ ============ =====
+functional peak  55.16 mW  6.84 mV      5.94 mV      f02
+shift            50.08 mW  5.21 mV      4.14 mV      f02
+================ ========= ============ ============ =====
+
+The measured drop is about twice the hand estimate. Its worst points lie
+in the lane band above the replica macros, at (1,310, 662) on VDD and
+(1,063, 613) on VSS, where the clock tree and the lanes draw most current
+and the nearest core supply pads are about 560 µm away. It is 36% of the
+limit.

@@ -2,13 +2,41 @@ Mauchline-RX integration notes
 ==============================
 
 Mauchline-RX is delivered as a complete padded die in IHP SG13G2, with a
-seal ring and fill. The die is square to within the row grid, and its size
-follows from the synthesized cell area as the floorplan document, section
-Core and die, derives it. It has 55 pads (37 signal pads, five VDD and five
-VSS core supply pads, four IOVDD and four IOVSS pads) and no other
-connection. Its ports and registers are given in
-the Mauchline-RX interface, and its test access in the Mauchline-RX
-test-mode note.
+seal ring and fill. It has 55 pads and four corner cells, and no other
+connection. Its ports and registers are given in the Mauchline-RX
+interface, and its test access in the Mauchline-RX test-mode note. Every
+figure below names the layout run that it comes from. Run f02 is the
+second whole sign-off run, of commit 568532c (run record f02, second whole
+sign-off run, both workloads), and g01 holds the project's own checks on
+the same layout (run record g01, the project's own checks on the routed
+netlist).
+
+Die
+---
+
+The outline was frozen with the RTL and is set in ``flow/settings.tcl``.
+The Mauchline-RX floorplan, section Core and die, derives it.
+
+============================== =====================================================
+item                           value
+============================== =====================================================
+die                            2,533.44 x 2,540.16 µm, 6.435 mm² (goal at most
+                               6.44 mm²)
+core                           1,859.52 x 1,859.76 µm, lower left corner at
+                               (336.96, 340.20) µm
+pad cells                      80 µm wide, 180 µm deep, outside the core ring
+bond pads                      70 x 70 µm on TopMetal2, one outside each pad cell,
+                               centred about 105 µm inside the die edge
+pad pitch (f02)                west 132 µm, north 123 µm, east 180 µm, south 116 µm
+keep-out                       (1,796.48, 1,799.96) to (2,196.48, 2,199.96) µm
+============================== =====================================================
+
+Coordinates count from the die's lower left corner. The keep-out is a
+400 µm square at the north-east corner of the core, held clear for the
+process monitor of the next revision. It holds no row, no cell and no
+signal wire, and only the TopMetal1 and TopMetal2 straps of the power grid
+cross it. ``make handoff-views`` runs the floorplan check on the final DEF,
+which passed on f02 with the keep-out empty.
 
 Pads
 ----
@@ -29,14 +57,27 @@ north  ``scan_in[7:0]``, ``scan_en``, ``test_mode[1:0]`` VDD, VSS, IOVDD, IOVSS
 south  ``clk_core``, ``rst_n``, ``scan_out[7:0]``        2 VDD, 2 VSS, IOVDD, IOVSS
 ====== ================================================= ===========================
 
-The floorplan document, section Pads, gives the order of the pads along
-each side. Their centers and the bond pad positions are in the pad-order
-and pinout file that the flow writes with the final layout, and that file
-is the reference for the package and the board.
+The pad-order and pinout file (``mauchline_rx_pinout.csv``) is the
+reference for the package and the board. The flow reads it from the final
+database by query, and ``scripts/check_pinout.py`` holds it to the pad
+plan above (counts, sides, cells, bond pads and spacing). Pads are
+numbered from south to north on the west and east sides and from west to
+east on the north and south sides. The order itself is given in the
+Mauchline-RX floorplan, section Pads.
 
-A 400 µm square at the north-east corner of the core holds no logic. The
-next revision places a process monitor there, and only the top-metal power
-grid crosses it.
+=============== ==============================================================
+column          content
+=============== ==============================================================
+``side``        west, north, east or south, or the corner (such as north-east)
+``order``       position along the side, from 1
+``pad``         instance of the pad cell
+``cell``        pad cell master
+``port``        top-level port, or the supply net of a supply pad
+``pad_x_um``,   centre of the pad cell
+``pad_y_um``
+``bond_x_um``,  centre of the bond pad, empty for a corner
+``bond_y_um``
+=============== ==============================================================
 
 Supplies
 --------
@@ -51,92 +92,181 @@ IOVSS   4        0 V, pad ring
 ======= ======== =============================== =============================
 
 Signal pads swing between IOVSS and IOVDD. The core grid is signed off for
-a static drop of at most 1.6% of 1.2 V at the power of each workload,
-measured from the core supply pads, so the package and board must hold VDD
-at the pads within the range above.
+a static drop of at most 1.6% of 1.2 V on each rail at the power of each
+workload, which is the specification's 2% at 1.25 times that power. The
+drop is measured from the core supply pads, so the package and board must
+hold VDD at the pads within the range above.
+
+================== ========== ========== ============== ============== =====
+workload           power      clock      VDD drop       VSS drop       run
+================== ========== ========== ============== ============== =====
+functional peak    55.16 mW   12.46 mW   0.57%, 6.8 mV  0.49%, 5.9 mV  f02
+shift              50.08 mW   8.43 mW    0.43%, 5.2 mV  0.35%, 4.1 mV  f02
+================== ========== ========== ============== ============== =====
+
+Power is taken at the typical corner with the testbench's activity of each
+workload, and the SRAMs' power comes from their typical Liberty, so these
+figures are estimates. Capture and MBIST have no IR figure. The
+specification names two workloads for the drop, and only those two were
+simulated for power. Capture pulses every group once in a pattern of more
+than a thousand shift frames, so over a pattern its average current is
+that of shift, while its peak, with all four groups on one edge, is a
+dynamic drop that a static analysis does not show. MBIST enables every
+macro on every core cycle of the test while the search is stopped, and
+its power has not been measured.
 
 Clocks
 ------
 
-============== ========= ============================== =========================
-clock          frequency source                         pad
-============== ========= ============================== =========================
-``clk_core``   120 MHz   board oscillator, or the       south
-                         tester in test modes
-``clk_sample`` 20 MHz    forwarded by the front end     west
-                         with the sample bus
-``clk_ring``   10 MHz    the host's ring                east
-============== ========= ============================== =========================
+The three clocks are asynchronous to each other and need no phase
+relation. Each is timed with a 50% duty cycle, 0.25 ns of setup
+uncertainty, which must cover the source's jitter, and 0.05 ns of hold
+uncertainty. The die has no PLL or divider. Every clock must run while
+``rst_n`` is low, because each domain leaves reset through its own
+synchronizer.
 
-The three clocks are asynchronous to each other and need no phase relation.
-Each is timed with a 50% duty cycle and 0.25 ns of setup uncertainty, which
-must cover the source's jitter. ``clk_core`` has no internal PLL or divider,
-and every clock must run while ``rst_n`` is low.
+============== ========= ============================= ===== ======================================
+clock          frequency source                        pad   port timing against its edge at the pin
+============== ========= ============================= ===== ======================================
+``clk_core``   120 MHz   board oscillator, or the      south none in func and mbist
+                         tester in shift and capture
+``clk_sample`` 20 MHz    forwarded by the front end    west  ``smp_frame`` and ``smp_data`` valid
+                         with the sample bus                 from 22 ns after the rising edge until
+                                                             2 ns after the next one
+``clk_ring``   10 MHz    the host's ring               east  ring inputs valid from 40 ns after the
+                                                             rising edge until the next one, ring
+                                                             outputs and ``irq`` valid 45 ns before
+                                                             the next one
+============== ========= ============================= ===== ======================================
+
+The clock trees reach their registers at most 2.653 ns after the clock pad
+with a skew of at most 0.294 ns (g01). The host samples the ring outputs
+on the rising edge of ``clk_ring`` after the one that launched them.
 
 Reset
 -----
 
-``rst_n`` is asynchronous and active low. It must stay low for at least
-400 ns (four ``clk_ring`` cycles) with all three clocks running, both at
-power-up and later. The first ring packet after it, and the first access to
-a core register, must follow the waits given in the Mauchline-RX interface,
-section Resets. The replica memory holds unknown values after power-up and
-must be loaded before the search starts. In shift and capture the tester
-holds ``rst_n`` high.
+``rst_n`` is asynchronous and active low. It must stay low for the
+minimum length that the Mauchline-RX interface, section Resets, gives,
+four ``clk_ring`` cycles (400 ns), with all three clocks running, both at
+power-up and later. The first ring packet after it, and the first access
+to a core register, must wait as that section states. The replica memory
+holds unknown values after power-up and must be loaded before the search
+starts. In shift and capture the tester holds ``rst_n`` high.
 
 Board load and port timing
 --------------------------
 
 Every output is timed into 10 pF, and every input is timed as driven by a
 buffer of the strength of sg13g2_buf_8. An sg13g2_IOPadOut16mA output takes
-about 4.9 ns into 10 pF at the slow corner. The budgets below are measured
-at the pins against the rising edge of the named clock at its pin.
+4.77 ns into 10 pF at the slow corner (f02, ``ring_tx_data``). Its Liberty
+limit of 2.1 pF lies below the board load, while its delay tables reach
+15 pF, so the output pads are held to the tables' range. Budgets are
+measured at the pins against the rising edge of the named clock at its
+pin. The slack is the worst over each group of ports in the hand-off
+timing reports of f02, at the slow corner for setup and at the fast corner
+for hold.
 
-==================================== ============== ================ =====================================
-ports                                clock          modes            budget
-==================================== ============== ================ =====================================
-``smp_frame``, ``smp_data``          ``clk_sample`` func, mbist      input valid from 22 ns after the edge
-                                                                     until 2 ns after the next one
-``ring_rx_frame``, ``ring_rx_data``  ``clk_ring``   func, mbist      input valid from 40 ns after the edge
-                                                                     until the next one
-``ring_tx_frame``, ``ring_tx_data``, ``clk_ring``   func, mbist      output valid 45 ns before the next
-``irq``, ``scan_out`` in mbist                                       edge
-``scan_in``, sample bus, ring        group clock    shift, capture   input delay 13 ns of 33.333 ns
+==================================== ============== =============== ================================== ================
+ports                                clock          modes           budget                             slack (f02)
+==================================== ============== =============== ================================== ================
+``smp_frame``, ``smp_data``          ``clk_sample`` func, mbist     input, 22 ns max, 2 ns min         15.62, 3.77 ns
+``ring_rx_frame``, ``ring_rx_data``  ``clk_ring``   func, mbist     input, 40 ns max, 0 ns min         46.07, 1.79 ns
+``ring_tx_frame``, ``ring_tx_data``, ``clk_ring``   func, mbist     output, 45 ns max, 0 ns min        46.76, 2.39 ns
+``irq``
+``scan_out[1:0]``                    ``clk_ring``   mbist           output, 45 ns max, 0 ns min        45.92, 2.59 ns
+``scan_in``, sample bus, ring        group clock    shift, capture  input, 13 ns max of 33.333 ns      6.23, 0.20 ns
 inputs
-``scan_out``, ring outputs, ``irq``  group clock    shift, capture   output delay 15 ns of 33.333 ns
-==================================== ============== ================ =====================================
+``scan_out``, ring outputs, ``irq``  group clock    shift, capture  output, 15 ns max of 33.333 ns     7.17, 2.33 ns
+==================================== ============== =============== ================================== ================
 
-The host samples the ring outputs on the rising edge of ``clk_ring`` after
-the one that launched them. The scan timing is given for the tester in the
-Mauchline-RX test-mode note.
+The scan budgets count from the ``clk_core`` edge at its pin, and the
+Mauchline-RX timing constraints, section Ports, explain the 1.5 ns that
+they keep in hand for the group clocks. The test-mode note gives them for
+the tester.
 
 Hand-off views
 --------------
 
-Each view is built by the Makefile from a clean checkout on the same final
-run, and none of them is kept in the repository.
+Every view is built by the Makefile from the final database
+(``build/layout/final.odb``) and written under ``build/handoff``. None of
+them is kept in the repository. ``make handoff`` builds the layout to GDS
+and then runs ``handoff-views`` and ``handoff-timing``. The timing and IR
+reports read the sign-off runs of the same final layout, so
+``handoff-timing``, ``handoff-ir`` and ``handoff-record RUN=NAME`` are run
+again after ``make signoff``. The record target writes short excerpts of
+the reports to ``runs/NAME_timing.txt`` and ``runs/NAME_ir.txt``. The
+views of f02 were written by these targets on the f02 layout.
 
-=========== =============================================================
-view        content
-=========== =============================================================
-GDS         final layout with seal ring and fill
-LEF         abstract of the die, pads and blockages
-Liberty     timing of the die's ports at the slow and fast corners
-netlist     final Verilog netlist of ``mauchline_rx``
-SPEF        parasitics of the routed die
-SDC         constraints of each mode: func, shift, capture and mbist
-pad order   pad order and pinout file
-=========== =============================================================
+================= ===================================== ========================= =====
+view              file                                  make target               run
+================= ===================================== ========================= =====
+GDS               ``mauchline_rx.gds``, with seal ring  ``gds``, copied by        f02
+                  and fill                              ``handoff-views``
+LEF               ``mauchline_rx.lef``, abstract of     ``handoff-views``         f02
+                  the die with the bond pads as pins
+netlist           ``mauchline_rx.v``, final Verilog     ``handoff-views``         f02
+SPEF              ``mauchline_rx_CORNER.spef``          ``handoff-views``         f02
+Liberty           ``mauchline_rx_CORNER.lib``, func     ``handoff-views``         f02
+                  mode, one session a corner
+SDC               ``mauchline_rx_MODE.sdc``             ``handoff-views``         f02
+pad order         ``mauchline_rx_pinout.csv``           ``handoff-views``,        f02
+                                                        ``check-pinout``
+timing reports    ``reports/timing_*``                  ``handoff-timing``        f02
+IR reports        ``reports/ir_functional.rpt``,        ``handoff-ir``            f02
+                  ``reports/ir_shift.rpt``
+================= ===================================== ========================= =====
+
+CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``,
+and MODE is ``func``, ``shift``, ``capture`` or ``mbist``. Each Liberty
+view is written in a session that holds only its own corner's libraries,
+because with several corners loaded the fast view takes the slow corner's
+delays and hides hold misses. It is written from a copy of the
+functional constraints without the board driver, so that no arc of the
+model can hold the driver's delay, which the board's own timing adds
+again. On f02 the slow model came out the same with and without the
+driver. The written SDC files keep the driver, since it is the board's.
+
+The extraction rules hold one model. The typical SPEF is that extraction,
+and the slow and fast files scale its capacitance by 1.12 and 0.88, the
+max and min RC corners at which sign-off times the die. The router's
+extraction reads more wire capacitance than the sign-off's (483 pF
+against 409 pF at nominal on f02), so the hand-off SPEF is pessimistic. On
+f02 it gives +0.804 ns of functional setup slack at the slow corner, where
+the sign-off run's own parasitics give +0.883 ns.
+
+The timing reports time all four modes in one session a corner, at the
+slow and fast corners, with the kit's Liberty files as the layout flow
+reads them. Sign-off reads its own copies of the standard cells and of one
+SRAM, so its figures differ a little and stay the reference for the
+verdict. On f02 the reports give +0.883 ns of setup (sign-off +0.901 ns)
+and +0.025 ns of hold at the fast corner (sign-off +0.042 ns), with the
+same worst paths.
+
+============================================= ===========================================
+report                                        content
+============================================= ===========================================
+``timing_CORNER_summary.rpt``                 setup and hold slack, total negative slack
+                                              and failing endpoints of every mode
+``timing_MODE_CORNER_paths.rpt``              the ten worst setup and hold paths of each
+                                              clock group, with slew, load and fanout
+``timing_MODE_CORNER_ports.rpt``              each port's clock, delays and worst slack,
+                                              and at outputs the latest and earliest
+                                              change after the launching edge
+``timing_CORNER_mode_pins.rpt``               time from the ``scan_en`` and
+                                              ``test_mode`` pads to their last load
+``ir_functional.rpt``, ``ir_shift.rpt``       power by group, the sign-off IR items, each
+                                              rail's drop and its ten worst 100 µm tiles
+============================================= ===========================================
 
 Status
 ------
 
-The die is not signed off yet. The RTL is frozen at commit 3b7dc2c, at 12
-dilations, with a core of 1,860 x 1,864 um in a die of 2,533 x 2,540 um
-for 53% starting utilization. ``make layout`` builds the GDS with seal
-ring and fill, and ``make handoff`` writes the LEF, Liberty for each
-corner, the netlist, SPEF for each corner and the SDC of each mode under
-``build/handoff``. The first whole sign-off run met setup and hold in all
-four modes at all three corners and passed LVS. Metal fill density, six
-spacing markers and the static IR drop of both workloads are still open,
-as the project's pending list gives them.
+The die is not signed off. The RTL is frozen at commit 3b7dc2c, at 12
+dilations. Run f02 met setup and hold in all four modes at all three
+corners, passed LVS and met the IR limit in both workloads. Four DRC rules
+are still open in the project's pending list. Two belong to the fill, and
+two to the core ring's via stacks beside the east pads. The ring offset of
+3.5 µm in the current settings clears the latter, and f02 was built before
+that change. The views above will be written again from the final run that
+closes them.

@@ -227,14 +227,18 @@ argument along y, so the Makefile passes the die height there.
 Hand-off
 ========
 
-``make handoff`` copies the GDS into ``build/handoff`` and writes, in one
-session for each corner, the timing view (``mauchline_rx_slow.lib``,
-``mauchline_rx_fast.lib``) and the extracted parasitics of the functional
-mode. The slow session also writes the abstract LEF, the netlist, the
-constraints of every mode (``mauchline_rx_MODE.sdc``) and the pad order and
-pinout (``mauchline_rx_pinout.csv``: side, order along it, pad, port and
-bond pad centre). The platform has one
-set of RC rules, so both SPEF files hold the nominal extraction.
+``make handoff-views`` reads ``final.odb`` and writes the views under
+``build/handoff`` (Mauchline-RX integration notes, section Hand-off
+views). Each corner gets a session of its own that extracts the wires,
+writes the SPEF and reads it back, and writes the Liberty model from the
+functional constraints without the board driver. A last session writes
+the abstract LEF, the netlist, the constraints of every mode and the pad
+order and pinout, which ``scripts/check_pinout.py`` then holds to the pad
+plan. ``make handoff-timing`` times the four modes in one session a
+corner, at the slow and fast corners, and ``make handoff-ir`` reads the
+power and IR drop of both workloads from the sign-off runs.
+``make check-pinout-cases`` runs the pinout check on its bad inputs in
+``tests/cases``.
 
 Target checks
 =============

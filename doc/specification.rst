@@ -10,10 +10,12 @@ of ±0.6%, refines each detection in delay and Doppler scale, and queues a
 report of code, arrival time and scale that a host reads over a one-bit
 serial ring.
 
-The design is a padded IHP SG13G2 die of about 32,000 cells and ten SRAM
-macros, clocked at 120 MHz. It is built and signed off flat as one level,
-``mauchline_rx``. The top module holds the pad ring and one instance
-``u_core`` of ``rx_core``, which contains the logic and all SRAM macros.
+The design is a padded IHP SG13G2 die with ten SRAM macros, clocked at
+120 MHz. It was estimated at about 32,000 cells and came out at 37,030
+with 12 dilations (section Sizing parameter). It is built and signed off
+flat as one level, ``mauchline_rx``. The top module holds the pad ring
+and one instance ``u_core`` of ``rx_core``, which contains the logic and
+all SRAM macros.
 
 What is seen at the ports and registers is given in the Mauchline-RX
 interface. The values that the receiver computes are defined to the bit in
@@ -37,12 +39,19 @@ D  lanes replica macros SRAMs  row bits ring words/row dilation step
 20 80    3              11     160      5              0.063%
 == ===== ============== ====== ======== ============== ===============
 
-D may be 12 to 20 and is planned at 16. It is set once, after the first
-full synthesis, to the value whose cell count is nearest 32,000, and is
-frozen from then on. The search rate does not depend on D, only the
-dilation step does. At D = 16 a tag whose scale falls halfway between two
-dilations drifts by 0.05 chip against the nearer replica over the 127 chips
-of a burst, which is small beside the half-chip step of the delay search.
+D may be 12 to 20 and was planned at 16. It was set once, after the first
+full synthesis, to the value whose cell count came nearest the estimate of
+about 32,000 cells, and is frozen from then on. That synthesis gave 37,030
+cells at D = 12, 39,423 at 14 and 41,994 at 16, counted without buffers,
+pads and macros (run record s01, dilations per code from the cell count).
+No allowed value reaches the estimate, so D is 12, and the die holds 16%
+more cells than first estimated. The estimate was not a target, and no
+function was cut or added to move the count. The netlist of the frozen
+RTL that sign-off run f02 read counts 36,833 logic cells. The search rate
+does not depend on D, only the dilation step does. At D = 16 a tag whose
+scale falls halfway between two dilations drifts by 0.05 chip against the
+nearer replica over the 127 chips of a burst, which is small beside the
+half-chip step of the delay search.
 
 Units and data flow
 ===================
@@ -657,9 +666,10 @@ The die is therefore about 1.73 + 2 x 0.337 = 2.40 mm a side at D = 16, and
 side has about 1,760 µm for pads of 80 µm, room for 22, and the fullest
 side, the south, carries 16.
 
-The first synthesis at D = 16 has about half as much cell area again as
-planned, so the core and die of the floorplan document are larger than the
-figures here.
+The first synthesis at D = 16 had about half as much cell area again as
+planned. With D = 12 the frozen outline is a core of 1,859.52 x 1,859.76
+µm in a die of 2,533.44 x 2,540.16 µm, larger than the figures here, as
+the floorplan document, section Core and die, derives.
 
 ================================ ==============================================
 margin                           figure

@@ -4,7 +4,13 @@ Mauchline-RX test-mode note
 Mauchline-RX has full scan in eight chains, clocked in four staggered
 groups from ``clk_core``, and a memory test (MBIST) of every SRAM macro.
 This note gives the tester's view of both. The structure behind it is in
-the Mauchline-RX specification, section Test modes.
+the Mauchline-RX specification, section Test modes. Figures name the run
+that they come from. Run f02 is the second whole sign-off run, of commit
+568532c (run record f02, second whole sign-off run, both workloads). Its
+hand-off timing reports give the port figures, and their excerpt is kept
+with the run records. Run g01 holds the gate-level simulations on the
+same layout (run record g01, the project's own checks on the routed
+netlist).
 
 Modes and pins
 --------------
@@ -17,6 +23,10 @@ shift    01            1           chains shift, 30 MHz, groups staggered
 capture  01            0           one capture pulse on all groups together
 mbist    10            0           memory test, result on ``scan_out[1:0]``
 ======== ============= =========== ===========================================
+
+``test_mode`` is written as ``test_mode[1]``, ``test_mode[0]``, so scan
+mode is ``test_mode[0]`` high alone. In shift, ``scan_en`` high is also
+what opens every functional clock gate.
 
 ================== ===== ====== ================================================
 pin                dir   side   use in test
@@ -41,28 +51,37 @@ other outputs      out          compared in capture
 
 In shift and capture the sample and ring clock trees are fed from group
 clocks inside the chip, so ``clk_sample`` and ``clk_ring`` are not used.
-They must be low whenever ``test_mode`` changes, because the switch between
-a pad clock and a group clock is then free of glitches.
+They must be low whenever ``test_mode`` changes, because the switch
+between a pad clock and a group clock is then free of glitches.
+``scan_in`` is forced low inside the chip outside scan mode.
 
 Chains
 ------
 
-=========== ============== =============== ======= ==================================
-chain       input          output          group   length
-=========== ============== =============== ======= ==================================
-0           ``scan_in[0]`` ``scan_out[0]`` 0       given by the layout's scan report
-1           ``scan_in[1]`` ``scan_out[1]`` 0       given by the layout's scan report
-2           ``scan_in[2]`` ``scan_out[2]`` 1       given by the layout's scan report
-3           ``scan_in[3]`` ``scan_out[3]`` 1       given by the layout's scan report
-4           ``scan_in[4]`` ``scan_out[4]`` 2       given by the layout's scan report
-5           ``scan_in[5]`` ``scan_out[5]`` 2       given by the layout's scan report
-6           ``scan_in[6]`` ``scan_out[6]`` 3       given by the layout's scan report
-7           ``scan_in[7]`` ``scan_out[7]`` 3       given by the layout's scan report
-=========== ============== =============== ======= ==================================
+Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and belongs to group
+floor(c / 2). No chain crosses into another group. The lengths are those
+of the routed netlist of f02, as ``scripts/check_scan_chains.py`` traces
+them, and they agree with the layout's scan report.
 
-The chains are within 5% of each other in length. All eight shift in the
-same frames, so a pattern takes as many shift frames as the longest chain
-has flops, and the shorter chains are loaded with leading filler bits.
+=========== ============== =============== ======= ============
+chain       input          output          group   flops (f02)
+=========== ============== =============== ======= ============
+0           ``scan_in[0]`` ``scan_out[0]`` 0       1,244
+1           ``scan_in[1]`` ``scan_out[1]`` 0       1,243
+2           ``scan_in[2]`` ``scan_out[2]`` 1       1,262
+3           ``scan_in[3]`` ``scan_out[3]`` 1       1,261
+4           ``scan_in[4]`` ``scan_out[4]`` 2       1,287
+5           ``scan_in[5]`` ``scan_out[5]`` 2       1,286
+6           ``scan_in[6]`` ``scan_out[6]`` 3       1,282
+7           ``scan_in[7]`` ``scan_out[7]`` 3       1,282
+=========== ============== =============== ======= ============
+
+The 10,147 scan flops lie in chains within 3.54% of each other in length.
+All eight chains shift in the same frames, so a pattern takes as many
+shift frames as the longest chain has flops (1,287), and the shorter
+chains are loaded with leading filler bits. The chain lengths change with
+every layout, so a test program takes them from the final run's routed
+netlist.
 
 Slots and frames
 ----------------
@@ -70,26 +89,27 @@ Slots and frames
 The chip counts ``clk_core`` rising edges in slots 0, 1, 2, 3, 0 and so on.
 Four slots make one frame of 33.333 ns at 120 MHz.
 
-* In shift, group g is clocked on slot g, so each group receives one edge a
-  frame and the chains shift at 30 MHz.
+* In shift, group g is clocked on slot g, that is on core cycle 4n + g,
+  so each group receives one edge a frame and the chains shift at 30 MHz.
 * In capture, all four groups are clocked on slot 0 and no group on slots
   1 to 3.
 
 ``clk_core`` may run slower than 120 MHz in every test mode. Every figure
 below that is tied to a slot edge is measured from the rising edge of
-``clk_core`` at its pad.
+``clk_core`` at its pin.
 
 Aligning to slot 0
 ------------------
 
-The stagger sequencer that counts the slots is reset from ``rst_n`` alone
-and keeps its count while ``clk_core`` is stopped. Before a scan session
-the tester aligns to it as follows.
+The stagger sequencer that counts the slots is reset from ``rst_n`` alone,
+is not scanned and keeps its count while ``clk_core`` is stopped. Before a
+scan session the tester aligns to it as follows.
 
 1. Set ``test_mode`` to 00 and ``scan_en`` to 0, with ``clk_core``
    running.
 2. Drive ``rst_n`` low for at least 400 ns.
-3. Stop ``clk_core`` low and raise ``rst_n``.
+3. Stop ``clk_core`` low and raise ``rst_n``. Then set ``test_mode`` to 01
+   and ``scan_en`` to 1, with the timing of the section below.
 4. Restart ``clk_core``. The first rising edge after the restart is slot 0,
    and every fourth edge after it is slot 0 again.
 
@@ -97,27 +117,71 @@ From then on ``rst_n`` stays high for the whole session. A new ``rst_n``
 pulse is needed only after power is lost or after the tester loses count
 of the edges.
 
+Reset in scan
+-------------
+
+In shift and capture every domain reset of the chip follows ``rst_n``
+directly, past the reset synchronizers, and the soft reset bits have no
+effect. A low ``rst_n`` in a scan mode therefore clears every flop of
+every chain at once and puts the stagger sequencer back to the state
+before slot 0. The tester holds ``rst_n`` high in shift and capture, and
+uses it only to align, as above.
+
 Changing scan_en and test_mode
 ------------------------------
 
 ``scan_en`` and ``test_mode`` change only while ``clk_core`` is stopped
-low after a slot 3 edge and before the next slot 0 edge. The change is made
-at least 20 ns after that slot 3 edge, and ``clk_core`` stays low for at
-least 50 ns after the change before the slot 0 edge, which is the settle
-time of ``scan_en`` and of the mode decode across the die. A frame is never
-split between shift and capture.
+low after a slot 3 edge and before the next slot 0 edge. The change is
+made at least 20 ns after that slot 3 edge, so that the edge has reached
+every register (at most 2.653 ns after the pin in g01). ``clk_core`` then
+stays low for at least 50 ns after the change before the slot 0 edge,
+which covers the settle time of ``scan_en`` and of the mode decode across
+the die. A frame is never split between shift and capture.
+
+================== ============================================ ===========
+pin                last load reached at the slow corner         run
+================== ============================================ ===========
+``scan_en``        11.04 ns after the pin, at a group clock     f02
+                   gate's enable
+``test_mode[0]``   10.43 ns after the pin                       f02
+``test_mode[1]``   10.70 ns after the pin                       f02
+================== ============================================ ===========
 
 Shift
 -----
 
-In shift the tester applies a new bit on ``scan_in[c]`` within 13 ns after
-each slot g edge of the chain's group g, and holds it until the next slot g
-edge, which clocks it in. ``scan_out[c]`` shows the last flop of chain c.
-It changes after each slot g edge and is valid from 18.4 ns after it until
-the next slot g edge, so the tester strobes it in that window.
+In shift the tester applies a new bit on ``scan_in[c]`` from 0 to 13 ns
+after each slot g edge of the chain's group g, and holds it until the next
+slot g edge, which clocks it in. ``scan_out[c]`` shows the last flop of
+chain c. It changes after each slot g edge and is valid from 18.4 ns after
+it until the next slot g edge, so the tester strobes it in that window.
+These are the specification's budgets of 13 ns and 15 ns of the 33.333 ns
+frame.
 
-The first bit of an unload is on ``scan_out`` before the first shift edge
-and is strobed while ``clk_core`` is stopped after the capture frame.
+======================================= ========================== =====
+figure                                  value                      run
+======================================= ========================== =====
+``scan_in`` setup beyond the 13 ns      12.78 ns at least, slow    f02
+budget
+``scan_in`` hold beyond the change at   1.70 ns at least, fast     f02
+the edge
+``scan_out`` settled after its slot     10.49 ns at most, slow     f02
+edge
+``scan_out`` unchanged after the next   2.95 ns at least, fast     f02
+slot edge
+======================================= ========================== =====
+
+The constraints time the scan inputs' hold from 1.5 ns before the edge,
+and on f02 that still left 0.197 ns, so a bit that changes at the edge
+itself has 1.70 ns in hand. The first bit of an unload is on ``scan_out``
+before the first shift edge and is strobed while ``clk_core`` is stopped
+after the capture frame.
+
+The shift simulation on the routed netlist of this layout (g01) flushed
+random bits through all eight chains, loaded every scan flop, captured
+once and unloaded every bit without error, in 2,775 frames with slot 0 on
+the first edge after ``rst_n`` rose. It ran without delays, so the windows
+above rest on static timing.
 
 Capture
 -------
@@ -133,6 +197,11 @@ One pattern runs as follows.
    first bit of each ``scan_out`` and restart. The unload of this pattern
    shifts in the load of the next.
 
+The other inputs are timed like ``scan_in`` in capture, and the other
+outputs like ``scan_out``. The sample bus belongs to group 0 and the ring
+and ``irq`` to group 1, as the Mauchline-RX timing constraints, section
+Ports, assign them.
+
 MBIST
 -----
 
@@ -140,15 +209,24 @@ MBIST
    to 0.
 2. Run ``clk_core`` and ``clk_ring``. ``clk_sample`` may run or stay low.
 3. Drive ``rst_n`` low for at least 400 ns and raise it. The test starts
-   when the core reset ends.
-4. Wait for ``scan_out[0]`` (``done``) to rise. The March C- takes about
-   5,200 core cycles (43 µs at 120 MHz), so the tester allows 100 µs
-   before it fails the part.
+   when the core reset ends, two ``clk_core`` cycles after ``rst_n``
+   rises.
+4. Wait for ``scan_out[0]`` (``done``) to rise. The March C- makes ten
+   operations on each of 512 addresses, one a core cycle, on all ten
+   macros at once, so it takes 5,120 core cycles. ``done`` then passes a
+   two-stage synchronizer and a register on ``clk_ring``. On the final
+   netlist of this layout it was high 5,162 core cycles after ``rst_n``
+   rose (43.0 µs at 120 MHz, g01), and the tester allows 100 µs before it
+   fails the part.
 5. Read ``scan_out[1]`` (``fail``): 0 passes, 1 fails.
 
-``done`` and ``fail`` are registered on ``clk_ring`` and are valid from
-55 ns after a rising edge of ``clk_ring`` until the next one.
-``scan_out[7:2]`` are low. ``fail`` is sticky until the next core reset.
-The ring works in MBIST mode, so the host can also read the chip's
+``done`` and ``fail`` are registered on ``clk_ring``. They are valid from
+55 ns after a rising edge of ``clk_ring`` until the next one, which is the
+specification's output budget of 45 ns in the 100 ns ring period. On f02
+they settled at most 8.83 ns after the edge at the slow corner and held
+at least 2.64 ns after the next edge at the fast corner. ``scan_out[7:2]``
+are low. ``done`` and ``fail`` hold until the next core reset, so the test
+runs once for each ``rst_n`` pulse, and it stops if ``test_mode`` leaves
+10. The ring works in MBIST mode, so the host can also read the chip's
 registers. The test destroys the contents of every macro, so the replica
 memory must be loaded again before the search runs.
