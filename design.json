@@ -81,6 +81,7 @@
     "plusargs": [
       "+test=workload",
       "+test=bursts",
+      "+test=doppler",
       "+test=errors",
       "+test=reset_pin",
       "+test=reset_soft",

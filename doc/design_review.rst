@@ -5,7 +5,8 @@ The architecture was reviewed before design work by reviewers who had only
 the requirements and the plan. Each finding below comes with a failing case
 that was worked through the plan, and the plan was corrected before any
 RTL. A second review of the corrected plan found the cases S1 to S5, and
-their fixes are part of the Mauchline-RX specification.
+their fixes are part of the Mauchline-RX specification. Findings against
+the design itself are numbered from D1.
 
 The last column names the bench run, assertion or flow check that covers
 each case. Results are in the run records: f01 is the first whole
@@ -245,3 +246,36 @@ Second review
      - Bench run ``errors``: sixteen detections at once with the host not
        reading. The report queue keeps eight of the nine refined and counts
        one dropped.
+
+Design review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - At the reset gains the refinement reports a scale up to 0.34% off
+       after 127 chips, about three dilation steps at D = 12, so a report
+       can be further from the tag than the detection it started from. The
+       phase gain is too small to pull in the start error of up to half a
+       chip that the search leaves, so the rate takes up that error and
+       does not settle within the burst. The testbench bound of 0.6% could
+       not see it.
+     - Gain schedule in four stages, with the rate held over the first 16
+       chips and 8 more fraction bits in the rate register. Early and late
+       take the first and last point of the chip, the accumulators leak by
+       a half, the loop holds on the first chip, and the discriminator
+       limit is tighter after the first stage. The accuracy is stated in
+       the specification, section Refinement accuracy. The testbench scene
+       averages each sample over its period, because point samples of
+       rectangular chips cannot give the scale to better than 0.2%.
+     - Bench run ``doppler``: eight bursts from -0.6% to +0.6%, each held
+       to the accuracy limits. Worst errors 0.77 samples and 0.218% before
+       the fix, 0.081 samples and 0.025% after it.

@@ -184,8 +184,10 @@ bits   field           function
 6:4    ``fraction``    release fraction f: a held detection is queued only if
                        its magnitude times 2^f is at least the channel's peak
                        (2 after reset)
-11:8   ``kp``          loop phase gain shift (2 after reset)
-15:12  ``ki``          loop rate gain shift (6 after reset)
+11:8   ``kp``          loop phase gain shift of the first chips, which later
+                       stages raise (2 after reset)
+15:12  ``ki``          loop rate gain shift from chip 16, which later stages
+                       raise (6 after reset)
 ====== =============== =======================================================
 
 Memories

@@ -118,18 +118,19 @@ The refinement takes the oldest detection from the queue. If N - s > 980
 at that moment, part of its burst may already be overwritten, so it is
 dropped and counted as stale. Otherwise the correlator hands over the
 channel and the refinement runs 127 chips. Its state is a position o
-(signed, 16 fraction bits, in raw samples from s) and a rate r
-(unsigned, 16 fraction bits, raw samples per resampled sample):
+(signed, 16 fraction bits, in raw samples from s) and a rate R (unsigned,
+24 fraction bits, raw samples per resampled sample). The positions and the
+report use the rate r = R >>> 8, with 16 fraction bits:
 
 ::
 
     o_0 = 0
-    r_0 = round(65536 a_d), rounded half away from zero
+    R_0 = 256 round(65536 a_d), rounded half away from zero
 
 The code's chips are b_n, +1 for bit 0 and -1 for bit 1. Accumulators E, L
 and P (complex) start at 0, and ``|P|`` before chip 0 is 0.
 
-For each chip n = 0 to 126:
+For each chip n = 0 to 126, with r_n = R_n >>> 8:
 
 1. For m = 0 to 3, the position is q = o_n + m r_n + (r_n >>> 1), with
    integer part i = q >>> 16 and fraction u = (q >>> 8) mod 256. The four
@@ -148,27 +149,49 @@ For each chip n = 0 to 126:
    This is the cubic Catmull-Rom (Farrow) interpolant at fraction u / 256,
    scaled by two.
 
-2. Despread: e = b_n (y_0 + y_1), l = b_n (y_2 + y_3), p = e + l.
+2. Despread: e = b_n y_0, l = b_n y_3, p = b_n (y_0 + y_1 + y_2 + y_3).
+   Early and late take the first and the last point of the chip, half a
+   sample inside its edges, and prompt takes all four.
 
 3. Accumulate, for each component::
 
-       E = E - (E >>> 3) + e
-       L = L - (L >>> 3) + l
-       P = P - (P >>> 3) + p
+       E = E - (E >>> 1) + e
+       L = L - (L >>> 1) + l
+       P = P - (P >>> 1) + p
 
 4. Discriminator: g is the bit length of ``|P|`` as it was after the previous
-   chip (0 for 0, else floor(log2) + 1), and::
+   chip (0 for 0, else floor(log2) + 1). The limit V is 512 in stage 0 of
+   the table below and 128 after it::
 
-       v = clamp(((|E| - |L|) << 10) >>> g, -2048, 2047)
+       v = 0                                              if g = 0
+       v = clamp(((|E| - |L|) << 10) >>> g, -V, V - 1)    otherwise
 
-5. Loop filter, with kp and ki from ``CONTROL``::
+5. Loop filter, with kp and ki from ``CONTROL`` and the shifts sp and si of
+   the chip's stage::
 
-       o_n+1 = o_n + 4 r_n - ((v << 4) >>> kp)
-       r_n+1 = clamp(r_n - (v >>> ki), 64880, 66192)
+       o_n+1 = o_n + 4 r_n - ((v << 8) >>> sp)
+       R_n+1 = R_n                                                    in stage 0
+       R_n+1 = clamp(R_n - ((v << 12) >>> si), 16609280, 16945152)    otherwise
 
-A positive v means that the early half of the chip is stronger than the
-late half, so the positions are late and o moves back. The rate is held
-within ±1% of nominal.
+===== ========== ================= ================
+stage chips      phase shift sp    rate shift si
+===== ========== ================= ================
+0     0 to 15    kp                rate held
+1     16 to 31   kp + 1            ki
+2     32 to 63   kp + 2            ki + 1
+3     64 to 126  kp + 2            ki + 2
+===== ========== ================= ================
+
+A positive v means that the start of the chip is stronger than its end, so
+the positions are late and o moves back. The rate limits are 256 times
+64880 and 66192, which hold r within ±1% of nominal.
+
+Stage 0 pulls the position in from the half-chip grid of the search while
+the rate stays at the detected dilation. From chip 16 the rate follows as
+well, and the gains fall as the burst goes on, so the last chips refine
+both estimates with little noise. The tighter limit after stage 0 keeps a
+single noisy chip, or a burst of another code on the same channel, from
+pushing the rate away.
 
 After chip 126 the arrival offset is A = o_127 - 508 r_127, the position
 of chip 0 extrapolated back at the final rate. The report gives
@@ -176,13 +199,43 @@ s + (A >>> 16) as the whole arrival (modulo 2^32), A mod 2^16 as its
 fraction, r_127 as the Doppler scale, and the detection's channel, code,
 dilation and magnitude.
 
+Refinement accuracy
+-------------------
+
+The accuracy below holds for a burst alone on its channel, anywhere in the
+±0.6% scale range, with ``kp`` and ``ki`` at their reset values, and at a
+signal-to-noise ratio of at least 17 dB. The ratio is A^2 / 2σ^2 at the
+8-bit sample, for a burst of amplitude A and noise of standard deviation σ
+in each of I and Q, so 17 dB is an amplitude of ten times σ.
+
+======================== ============================== =====================
+quantity                 limit                          rms in the model
+======================== ============================== =====================
+arrival                  0.2 samples (1.25 µs)          0.04 samples
+Doppler scale            0.04% (0.37 dilation steps at  0.011%
+                         D = 12)
+======================== ============================== =====================
+
+The rms figures come from the reference model over random bursts, with
+start, scale, code and carrier phase drawn at random. At 13.5 dB the rms
+scale error is 0.014%.
+
+The figures assume a front end whose anti-alias filter spreads each chip
+edge over about one sample, so that the samples of an edge carry its
+position within the sample. With ideal point samples of rectangular chips,
+an edge can move by up to a sample without changing any sample, and in the
+worst case no estimate can resolve the scale of a burst to better than
+about 1 / 508 (0.2%). Bursts of other codes that overlap on the same
+channel are not covered by the figures.
+
 Loop timing
 -----------
 
 The loop from o_n to o_n+1 closes in at most 24 core cycles. The
 refinement holds the channel's two banks alone, and prefetches raw samples
 into a window of 16 recent samples ahead of need, since a chip moves the
-position by at most 4 r + 0.5 samples. No SRAM read is therefore inside
+position by at most 4 r + 2 samples (a step of 2 samples at kp = 0 in
+stage 0) and by at least 4 r - 2. No SRAM read is therefore inside
 the loop, which closes in 21 cycles: the four sample points, their window
 reads for I and Q, the Farrow coefficients, three multiply-adds, the
 despread and accumulation, the magnitudes, the discriminator and the loop

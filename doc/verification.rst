@@ -9,7 +9,10 @@ every register value, counter and report. Every value that is checked is
 compared with the model exactly. Physical sanity (arrival within three
 samples of the injected burst, Doppler scale within 0.6% of the injected
 one, dilation within three steps) is checked as well, so that a fault
-shared by the model and the RTL is not hidden.
+shared by the model and the RTL is not hidden. A report of a burst that
+is alone on its channel, at 17 dB or more and with the reset loop gains,
+is also held to the arrival and scale limits of the specification,
+section Refinement accuracy.
 
 Files
 -----
@@ -22,7 +25,8 @@ file                         content
                              loop, report words, and the host's replica
                              construction
 ``tb/scene_pkg.sv``          front-end signal: Gold codes, tag bursts with
-                             Doppler scale and carrier rotation, Gaussian noise
+                             Doppler scale and carrier rotation, Gaussian noise,
+                             each sample the mean over its sample period
 ``tb/ring_host.sv``          ring host: packets, responses, response timing
 ``tb/sample_source.sv``      sample bus driver, good and malformed sets
 ``tb/mauchline_rx_tb.sv``    clocks, pins, output monitors and the runs
@@ -71,6 +75,10 @@ Runs
      - 4D bursts in four rounds (48 at D = 12), each round enabling the dilations d = 4k + r with ``DIL_MASK``, on a 60 kHz carrier. Both extreme dilations with the correlator busy. Both soft resets between the two halves of the replica load.
      - Every lane's magnitude and dilation through a report equal to the model's, all 4D lanes observed. Both extreme loop rates with the correlator busy. Memories kept through a core reset.
      - R1, R3, second review cases 1 and 4
+   * - ``doppler``
+     - Two rounds of four bursts at 17 dB, one a channel and alone on it, from -0.6% to +0.6% with both ends and six scales halfway between dilations, all four codes. The search is stopped between the rounds and the gap is loaded without hypotheses.
+     - Eight reports equal to the model's, each within the arrival and scale limits of the specification. Prints the worst arrival and scale errors.
+     - Refinement accuracy, D1
    * - ``errors``
      - Refused and malformed ring packets of every kind, packets while a response is pending or being sent, 256 short packets, four malformed sample sets, sixteen simultaneous bursts with the host not reading, sets at the bus's full rate.
      - Status and data of every response, the malformed count and its wrap, register widths, ``FRAME_ERRORS``, loads refused while searching, all detections but nine and 1 report dropped and counted, the kept reports intact, 4 overruns, 4 stale detections.
@@ -80,7 +88,7 @@ Runs
      - Reset values of every register. A packet two ring cycles after rst_n is ignored and one at three is answered. A set four sample cycles after rst_n is ignored and one at five is taken. Core registers answer three ring cycles after rst_n.
      - R5, R6, reset rules
    * - ``reset_soft``
-     - Loop gains kp = 4 and ki = 5. Sample reset in mid-traffic, core reset with two reports queued, both soft resets together.
+     - Loop gains kp = 6 and ki = 11. Sample reset in mid-traffic, core reset with two reports queued, both soft resets together.
      - The set count survives the sample reset, the set in flight is dropped, ``FRAME_ERRORS`` is cleared and the search goes on with exact reports across the reset. The report queue empties, core registers answer not ready, the soft reset bits and ``IRQ_ENABLE`` survive, and an access in the first cycle after the release is answered.
      - R5, R6
    * - ``reset_sweep``
@@ -172,7 +180,11 @@ within one hypothesis in about 800. Refinement that starts
 while the correlator reads the same channel happens in the ``bursts`` run
 many times, but the bench cannot see when it happens. MBIST can only be
 seen to pass on fault-free memories. The capture frame's response is
-shifted out but not compared with an expected value.
+shifted out but not compared with an expected value. Only the ``doppler``
+run has bursts that fall under the accuracy limits. The bursts of the other
+runs overlap on their channel, are weaker than 17 dB or use other loop
+gains, and are held to the sanity bounds alone. No run drives the loop
+rate to its limits of ±1% of nominal.
 
 Known survivors
 ---------------

@@ -40,9 +40,9 @@ module despreader (
   // -a as ~a + 1 with the 1 as a carry, both for the chip sign and the leak
   assign flipped = negate ? ~y : y;
   assign carry = leak || negate;
-  assign early_operand = leak ? ~(early >>> 3) : 17'(flipped);
-  assign late_operand = leak ? ~(late >>> 3) : 17'(flipped);
-  assign prompt_operand = leak ? ~(prompt >>> 3) : 18'(flipped);
+  assign early_operand = leak ? ~(early >>> 1) : 17'(flipped);
+  assign late_operand = leak ? ~(late >>> 1) : 17'(flipped);
+  assign prompt_operand = leak ? ~(prompt >>> 1) : 18'(flipped);
   assign early_sum = early + early_operand + 17'(carry);
   assign late_sum = late + late_operand + 17'(carry);
   assign prompt_sum = prompt + prompt_operand + 18'(carry);

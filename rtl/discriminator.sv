@@ -5,13 +5,15 @@ module discriminator (
   input  logic               early_load,
   input  logic               late_load,
   input  logic               gain_load,
+  input  logic               acquire,
   input  logic        [17:0] magnitude,
-  output logic signed [11:0] error
+  output logic signed [9:0]  error
 );
 
   logic        [4:0]  gain;
   logic signed [17:0] difference;
   logic signed [27:0] scaled;
+  logic signed [27:0] limit;
 
   function automatic logic [4:0] bit_length(input logic [17:0] value);
     logic [4:0] length;
@@ -46,18 +48,22 @@ module discriminator (
     end
   end
 
-  // normalize and saturate to 12 bits
+  // normalize, then saturate at 512 while acquiring and at 128 once tracking
   assign scaled = $signed({difference, 10'd0}) >>> gain;
+  assign limit = acquire ? 28'sd512 : 28'sd128;
 
+  // no gain before the first chip, so the loop holds
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error <= '0;
-    end else if (scaled > 28'sd2047) begin
-      error <= 12'sd2047;
-    end else if (scaled < -28'sd2048) begin
-      error <= -12'sd2048;
+    end else if (gain == '0) begin
+      error <= '0;
+    end else if (scaled >= limit) begin
+      error <= 10'(limit - 28'sd1);
+    end else if (scaled < -limit) begin
+      error <= 10'(-limit);
     end else begin
-      error <= scaled[11:0];
+      error <= scaled[9:0];
     end
   end
 

@@ -83,6 +83,7 @@ module refinement_unit
   logic                 last_chip;
   logic [4:0]           step;
   logic [6:0]           chip;
+  logic [1:0]           stage;
 
   // samples
   logic                 fetch_enable;
@@ -119,7 +120,7 @@ module refinement_unit
   logic signed [17:0]   magnitude_re;
   logic signed [17:0]   magnitude_im;
   logic [17:0]          loop_magnitude;
-  logic signed [11:0]   error;
+  logic signed [9:0]    error;
 
   // control
   assign take = state == IDLE && det_valid;
@@ -300,6 +301,9 @@ module refinement_unit
     end
   end
 
+  // gain stage: chips 0 to 15, 16 to 31, 32 to 63, 64 on
+  assign stage = chip[6] ? 2'd3 : chip[5] ? 2'd2 : chip[4] ? 2'd1 : 2'd0;
+
   // raw samples into the window
   assign fetch_enable = state == PREFILL || running;
   assign base_index = start[9:0] - 10'd1;
@@ -333,6 +337,7 @@ module refinement_unit
   );
 
   // strobes decoded a cycle early, with I on odd steps and Q on even ones
+  // early takes the first point of the chip and late the last, prompt all four
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quadrature <= 1'b0;
@@ -344,8 +349,8 @@ module refinement_unit
     end else begin
       quadrature <= phase_start || phase_update || step[0];
       leak <= running && step >= 5'(LEAK_STEP - 1) && step < 5'(LEAK_STEP + 1);
-      early_add <= running && step >= 5'(FIRST_OUTPUT_STEP - 1) && step < 5'(FIRST_OUTPUT_STEP + 3);
-      late_add <= running && step >= 5'(FIRST_OUTPUT_STEP + 3) && step < 5'(FIRST_OUTPUT_STEP + 7);
+      early_add <= running && step >= 5'(FIRST_OUTPUT_STEP - 1) && step < 5'(FIRST_OUTPUT_STEP + 1);
+      late_add <= running && step >= 5'(FIRST_OUTPUT_STEP + 5) && step < 5'(FIRST_OUTPUT_STEP + 7);
       prompt_add <= running && step >= 5'(FIRST_OUTPUT_STEP - 1) && step < 5'(FIRST_OUTPUT_STEP + 7);
       if (phase_start || phase_update) begin
         magnitude_source <= 2'd0;
@@ -463,6 +468,7 @@ module refinement_unit
     .early_load(running && step == 5'(EARLY_MAGNITUDE_STEP)),
     .late_load(running && step == 5'(LATE_MAGNITUDE_STEP)),
     .gain_load(running && step == 5'(PROMPT_MAGNITUDE_STEP)),
+    .acquire(stage == 2'd0),
     .magnitude(loop_magnitude),
     .error(error)
   );
@@ -473,6 +479,7 @@ module refinement_unit
     .start(phase_start),
     .update(phase_update),
     .finish(state == FINISH),
+    .stage(stage),
     .initial_rate(initial_rate_value),
     .error(error),
     .kp_shift(kp),

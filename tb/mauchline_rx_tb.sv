@@ -462,7 +462,42 @@ module mauchline_rx_tb;
         fail($sformatf("report far from its burst (arrival %f, scale %f): %s", sc.bursts[best].start, sc.bursts[best].scale, report_text(rep)));
       if (int'(rep[3][27:23]) - dilation_index(sc.bursts[best].scale) > 3 || dilation_index(sc.bursts[best].scale) - int'(rep[3][27:23]) > 3)
         fail($sformatf("detected dilation far from the burst's %0d: %s", dilation_index(sc.bursts[best].scale), report_text(rep)));
+      accuracy(rep, best, arrival - sc.bursts[best].start, real'(rep[2]) / 65536.0 - sc.bursts[best].scale);
     end
+  endfunction
+
+  // refinement accuracy of an isolated burst at the reset gains
+  localparam real ARRIVAL_LIMIT = 0.2;
+  localparam real SCALE_LIMIT = 0.0004;
+
+  int  accurate_reports = 0;
+  real worst_accurate_arrival = 0.0;
+  real worst_accurate_scale = 0.0;
+
+  // the limits hold from a signal-to-noise ratio of 17 dB, an amplitude of ten times the
+  // noise of each component, with no other burst on the channel
+  function automatic bit accuracy_applies(input int i);
+    if (model.kp != int'(CONTROL_RESET[11:8]) || model.ki != int'(CONTROL_RESET[15:12])) return 0;
+    if (sc.bursts[i].amplitude < 10.0 * sc.noise) return 0;
+    foreach (sc.bursts[j])
+      if (j != i && sc.bursts[j].ch == sc.bursts[i].ch &&
+          sc.bursts[j].start < sc.bursts[i].start + 4.0 * CHIPS * sc.bursts[i].scale + 8.0 &&
+          sc.bursts[i].start < sc.bursts[j].start + 4.0 * CHIPS * sc.bursts[j].scale + 8.0) return 0;
+    return 1;
+  endfunction
+
+  function automatic void accuracy(input report_t rep, input int i, input real arrival_error, input real scale_error);
+    if (!accuracy_applies(i)) return;
+    accurate_reports++;
+    if (arrival_error < 0) arrival_error = -arrival_error;
+    if (scale_error < 0) scale_error = -scale_error;
+    if (arrival_error > worst_accurate_arrival) worst_accurate_arrival = arrival_error;
+    if (scale_error > worst_accurate_scale) worst_accurate_scale = scale_error;
+    $display("accuracy: burst at %0.2f scale %0.5f, arrival error %0.3f samples, scale error %0.4f%%",
+             sc.bursts[i].start, sc.bursts[i].scale, arrival_error, 100.0 * scale_error);
+    if (arrival_error > ARRIVAL_LIMIT || scale_error > SCALE_LIMIT)
+      fail($sformatf("refinement outside its accuracy (arrival %0.3f samples, scale %0.4f%%): %s",
+                     arrival_error, 100.0 * scale_error, report_text(rep)));
   endfunction
 
   function automatic int dilation_index(input real scale);
@@ -755,6 +790,68 @@ module mauchline_rx_tb;
     $display("physical sanity: %0d reports from bursts, worst arrival error %0.2f samples, worst scale error %0.5f",
              sane_reports, worst_arrival, worst_scale);
   endtask
+
+  // doppler
+
+  // two rounds of four bursts, one a channel, over the whole scale range at both ends and
+  // halfway between dilations. The search stops between the rounds, so that the empty
+  // stretch is loaded without hypotheses
+  task automatic run_doppler();
+    int n0;
+    int s0;
+    int first[2];
+    real positions[8];
+    real middle;
+
+    n0 = 520;
+    s0 = (n0 - WINDOW) & ~1;
+    first[0] = s0 + 16;
+    first[1] = first[0] + 520;
+    power_on(4);
+    sc.noise = 3.0 * 256.0;
+    middle = real'(D - 1) / 2.0;
+    positions = '{0.0, real'(D) - 2.5, middle - 2.0, real'(D - 1), middle + 2.0, 1.5, real'(D) - 1.5, middle};
+    for (int k = 0; k < 8; k++)
+      sc.add(k % 4, (k + k / 4) % CODES, real'(first[k / 4]) + 0.23 * k + 0.1, scale_between(positions[k]), 30.0 * 256.0,
+             0.9 * k);
+    plan_memories();
+    prepare_search(n0);
+    set_irq(1);
+    set_threshold(4500);
+
+    for (int r = 0; r < 2; r++) begin
+      if (r == 1) begin
+        search_off();
+        for (int ch = 0; ch < CHANNELS; ch++)
+          for (int c = 0; c < CODES; c++)
+            if (model.cand_valid[ch][c]) fail("scenario: a candidate is held at the search restart");
+        prefill(first[1] - 16 + WINDOW - int'(model.set_count()));
+      end
+      search_on();
+      if (model.next_start[0] != first[r] - 16) fail("scenario: round start");
+      stream_to(first[r] + 2 * HOLD_STEPS + WINDOW + 16, 48);
+      while (stream_active) begin
+        #(50000.0);
+        fetch_reports();
+      end
+      stream_wait();
+      drain($sformatf("doppler round %0d", r));
+    end
+
+    collect_reports(8, "doppler");
+    if (model.queued.size() != 8) fail($sformatf("scenario: %0d detections, not 8", model.queued.size()));
+    void'(compare_reports(model.queued, "doppler"));
+    if (accurate_reports != 8) fail($sformatf("doppler: %0d of 8 reports held to the accuracy limits", accurate_reports));
+    expect_counters(0, 0, 0, 0, "doppler");
+    check_irq(0, "doppler, all reports read");
+    $display("doppler: %0d reports, worst arrival error %0.3f samples, worst scale error %0.4f%%",
+             accurate_reports, worst_accurate_arrival, 100.0 * worst_accurate_scale);
+  endtask
+
+  // scale at a dilation index that need not be whole
+  function automatic real scale_between(input real position);
+    return 1.0 + (position - real'(D - 1) / 2.0) * 0.012 / real'(D - 1);
+  endfunction
 
   // errors and limits
 
@@ -1136,8 +1233,8 @@ module mauchline_rx_tb;
     n0 = 540;
     s0 = (n0 - WINDOW) & ~1;
     power_on(4);
-    cfg_kp = 4;
-    cfg_ki = 5;
+    cfg_kp = 6;
+    cfg_ki = 11;
     sc.noise = 6.0 * 256.0;
     for (int ch = 0; ch < CHANNELS; ch++)
       sc.add(ch, 1, real'(s0 + 20) + 0.5 * ch, dilation_scale(D / 3), 40.0 * 256.0, 0.6 * ch);
@@ -1547,6 +1644,7 @@ module mauchline_rx_tb;
     case (test)
       "workload": run_workload();
       "bursts": run_bursts();
+      "doppler": run_doppler();
       "errors": run_errors();
       "reset_pin": run_reset_pin();
       "reset_soft": run_reset_soft();

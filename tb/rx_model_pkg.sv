@@ -409,10 +409,19 @@ package rx_model_pkg;
       end
     endfunction
 
+    // gain stage of chip n: 0 to 15, 16 to 31, 32 to 63, 64 on
+    function int gain_stage(int n);
+      if (n >= 64) return 3;
+      if (n >= 32) return 2;
+      if (n >= 16) return 1;
+      return 0;
+    endfunction
+
     function report_t refine(detection_t det);
       report_t rep;
       longint o;
       longint r;
+      longint r_fine;
       longint e_acc[2];
       longint l_acc[2];
       longint p_acc[2];
@@ -421,7 +430,8 @@ package rx_model_pkg;
       int ch;
       ch = int'(det.ch);
       o = 0;
-      r = initial_rate(int'(det.dil));
+      r_fine = longint'(initial_rate(int'(det.dil))) <<< 8;
+      r = r_fine >>> 8;
       for (int k = 0; k < 2; k++) begin
         e_acc[k] = 0;
         l_acc[k] = 0;
@@ -433,22 +443,30 @@ package rx_model_pkg;
         longint y[4][2];
         longint e[2];
         longint l[2];
+        longint p;
         longint v;
         int b;
         int g;
+        int stage;
+        longint limit;
         for (int m = 0; m < 4; m++) farrow(ch, det.start, o + m * r + (r >>> 1), y[m][0], y[m][1]);
         b = chip_sign(int'(det.code), n);
         for (int k = 0; k < 2; k++) begin
-          e[k] = b * (y[0][k] + y[1][k]);
-          l[k] = b * (y[2][k] + y[3][k]);
-          e_acc[k] = e_acc[k] - (e_acc[k] >>> 3) + e[k];
-          l_acc[k] = l_acc[k] - (l_acc[k] >>> 3) + l[k];
-          p_acc[k] = p_acc[k] - (p_acc[k] >>> 3) + e[k] + l[k];
+          e[k] = b * y[0][k];
+          l[k] = b * y[3][k];
+          p = b * (y[0][k] + y[1][k] + y[2][k] + y[3][k]);
+          e_acc[k] = e_acc[k] - (e_acc[k] >>> 1) + e[k];
+          l_acc[k] = l_acc[k] - (l_acc[k] >>> 1) + l[k];
+          p_acc[k] = p_acc[k] - (p_acc[k] >>> 1) + p;
         end
         g = bit_length(p_mag_prev);
-        v = clamp(((magnitude(e_acc[0], e_acc[1]) - magnitude(l_acc[0], l_acc[1])) << 10) >>> g, -2048, 2047);
-        o = o + 4 * r - ((v << 4) >>> kp);
-        r = clamp(r - (v >>> ki), RATE_MIN, RATE_MAX);
+        stage = gain_stage(n);
+        limit = (stage == 0) ? 512 : 128;
+        if (g == 0) v = 0;
+        else v = clamp(((magnitude(e_acc[0], e_acc[1]) - magnitude(l_acc[0], l_acc[1])) << 10) >>> g, -limit, limit - 1);
+        o = o + 4 * r - ((v << 8) >>> (kp + ((stage > 2) ? 2 : stage)));
+        if (stage > 0) r_fine = clamp(r_fine - ((v << 12) >>> (ki + stage - 1)), longint'(RATE_MIN) <<< 8, longint'(RATE_MAX) <<< 8);
+        r = r_fine >>> 8;
         p_mag_prev = magnitude(p_acc[0], p_acc[1]);
         last_v = int'(v);
         if (n >= CHIPS - 32) loop_v_sum += (v < 0) ? -int'(v) : int'(v);

@@ -86,6 +86,15 @@ package scene_pkg;
       return 16'(clamp(n, -32768, 32767));
     endfunction
 
+    // chip c of a burst as +1 or -1, and 0 outside the burst
+    function real chip_value(burst item, int c);
+      if (c < 0 || c >= CHIPS) return 0.0;
+      return chips[item.code][c] ? -1.0 : 1.0;
+    endfunction
+
+    // each sample is the mean of the signal over the sample period centred on it, as
+    // behind the front end's anti-alias filter, so that a chip edge between two samples
+    // still shows where it lies
     function logic [127:0] set_at(int unsigned n);
       logic [127:0] word;
       real re[CHANNELS];
@@ -97,13 +106,16 @@ package scene_pkg;
       foreach (bursts[i]) begin
         real t;
         t = real'(n) - bursts[i].start;
-        if (t >= 0.0 && t < 4.0 * CHIPS * bursts[i].scale) begin
+        if (t + 0.5 > 0.0 && t - 0.5 < 4.0 * CHIPS * bursts[i].scale) begin
           int chip;
+          real boundary;
           real sign;
           real theta;
           real offset_hz;
-          chip = int'($floor(t / (4.0 * bursts[i].scale)));
-          sign = chips[bursts[i].code][chip] ? -1.0 : 1.0;
+          chip = int'($floor((t + 0.5) / (4.0 * bursts[i].scale)));
+          boundary = real'(chip) * 4.0 * bursts[i].scale;
+          sign = chip_value(bursts[i], chip);
+          if (boundary > t - 0.5) sign = (boundary - t + 0.5) * chip_value(bursts[i], chip - 1) + (t + 0.5 - boundary) * sign;
           offset_hz = carrier_hz * (1.0 / bursts[i].scale - 1.0);
           theta = 2.0 * 3.14159265358979 * offset_hz * t / SAMPLE_RATE + bursts[i].phase;
           re[bursts[i].ch] += sign * bursts[i].amplitude * $cos(theta);
