@@ -26,3 +26,7 @@ export CTS_SKEW_OPTION = -max_skew
 # gate-level test simulations, four-state, with the macros' functional models:
 # $(call GATE_SIMULATION,TOP,FILE_LIST,INCLUDE_DIR)
 GATE_SIMULATION = poppy sim -nospecify -DFUNCTIONAL --threads $(THREADS) --top $(1) -f $(2) $(if $(3),+incdir+$(3))
+
+# the testbench on the RTL with the design, and only the design, started in a random two-state
+# state: $(call RANDOM_START_SIMULATION,BENCH_TOP,FILE_LIST,SEED)
+RANDOM_START_SIMULATION = poppy sim -DFUNCTIONAL -nospecify --threads $(THREADS) --top $(1) -f $(2) --two-state=random:$(3) --two-state-module $(TOP)
