@@ -69,6 +69,7 @@
   "bench": {
     "top": "mauchline_rx_tb",
     "files": [
+      "tb/memory_fault_pkg.sv",
       "tb/rx_model_pkg.sv",
       "tb/scene_pkg.sv",
       "tb/ring_host.sv",
@@ -87,7 +88,8 @@
       "+test=reset_soft",
       "+test=reset_sweep",
       "+test=shift",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=silence"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,7 +11,9 @@ the design itself are numbered from D1.
 The last column names the bench run, assertion or flow check that covers
 each case. Results are in the run records: f01 is the first whole
 sign-off run, g01 the project's gate-level scripts on the routed netlist,
-r08 and r09 layout runs. A run marked planned does not exist yet.
+r08 and r09 layout runs. A run marked planned does not exist yet. The cases
+V1 to V6 were found later, by the testbench, its mutants and its random
+start states, and are listed under Verification findings.
 
 Plan review
 -----------
@@ -279,3 +281,83 @@ Design review
      - Bench run ``doppler``: eight bursts from -0.6% to +0.6%, each held
        to the accuracy limits. Worst errors 0.77 samples and 0.218% before
        the fix, 0.081 samples and 0.025% after it.
+
+Verification findings
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - minor
+     - A correlation sidelobe 128 to 255 hypotheses ahead of a strong burst
+       is released before the burst's peak arrives, so the fraction test
+       keeps it and it is reported as a burst. Of 400 bursts at amplitude
+       110 over noise 6 (8-bit units) with the threshold at 4,500, 75 gave
+       such a report, 79 reports in all (19.8%), each of another code than
+       the burst's. A report of the burst's own code is rarer.
+     - None in the design. A hold over the whole span needs 255 hypotheses,
+       and every detection would then be stale on release (specification,
+       section Peak detector). The host can set such reports aside by
+       their code and arrival, 256 to 510 samples before a stronger report
+       of the same channel.
+     - Bench run ``workload``: its strong burst gives one report of its own
+       code 150 hypotheses ahead (``FIGURE sidelobe_reports``), compared
+       with the model. The rate comes from ``+test=sidelobe_survey
+       +scenes=100`` on the model.
+   * - V2
+     - minor
+     - A memory test that ran every element in ascending order passed
+       fault-free memories exactly as March C- does, so no run could tell
+       them apart.
+     - The bench's SRAM models take a planted fault. A coupling fault in
+       which a rising write to word 300 of a raw-buffer macro sets word 100
+       is found only by the descending elements.
+     - Bench run ``mbist``: ``fail`` must rise.
+   * - V3
+     - minor
+     - Replica macros left out of the memory test went unnoticed, because
+       every macro was fault-free.
+     - A bit stuck at 1 in a replica macro.
+     - Bench run ``mbist``: ``fail`` must rise.
+   * - V4
+     - minor
+     - With dilations 0 and 1 disabled and every enabled lane of code 0 or
+       1 at magnitude 0, a detector that marked a best lane at the disabled
+       dilation 1 kept dilation 0 and reported it, and no run had a
+       detection of magnitude 0.
+     - Silent input at a threshold of 0 with dilations 0 and 1 disabled,
+       so every detection has magnitude 0 and dilation 2.
+     - Bench run ``silence``: every report equal to the model's.
+   * - V5
+     - minor
+     - With the detector's steps in another order, codes 1 and 2 were left
+       out of the channel peak and the codes were released in another
+       order, and no run had a detection that either decides.
+     - Sixteen detections released in one round, of which the refinement
+       and the queue keep the first nine.
+     - Bench run ``silence``: all four codes of two channels and code 0 of
+       a third are reported, and seven detections are counted as dropped.
+   * - V6
+     - minor
+     - From a random two-state start a domain reset can start high and,
+       with ``rst_n`` low from the start, see no falling edge. RTL
+       assertions then fired at time 0 or at the first clock edge: in the
+       correlator and the replica bank from Verilator's random starts 3 and
+       5, in the register bridge from the simulator's start 5. The MBIST
+       ``scan_out`` check failed where the ring reset net started low.
+     - Every RTL assertion is clocked and disabled by its domain's
+       synchronized reset. The bench drives ``rst_n`` high at time 0 and
+       low 0.1 ns later, so every asynchronous flop sees a falling edge, and
+       judges ``scan_out`` after the first ring clock edge. The clearing of
+       the MBIST results by ``rst_n`` alone is checked with every clock
+       stopped instead.
+     - ``make bench-random-start``: every bench run from random starts 3
+       and 5 of the design. Bench run ``mbist`` for the results under
+       ``rst_n``.

@@ -106,7 +106,8 @@ eight, and a detection that finds it full is dropped and counted. A burst
 well over the threshold therefore gives one detection per channel, at the
 start with the largest magnitude within 127 hypotheses after it.
 Correlation sidelobes more than 127 hypotheses ahead of the main peak can
-still pass if they are above the threshold and the fraction test.
+still pass if they are above the threshold and the fraction test. The raw
+buffer sets this limit (section Peak detector).
 
 After a core reset no candidate is held, every p is 0 and every peak age
 is 255.

@@ -260,6 +260,36 @@ candidate  after the last lane, candidate, peak and release steps for
 queue      eight entries, read by the refinement unit
 ========== ==============================================================
 
+A hypothesis spans 511 raw samples and a burst 508, so a burst correlates
+with the hypotheses from 255 ahead of its start to 253 after it. The hold
+of 127 hypotheses covers only the nearer part of the span ahead. A sidelobe
+128 to 255 hypotheses ahead of a strong burst is released before the
+burst's own hypotheses arrive, while the channel's peak is still low, so
+the fraction test keeps it and it is reported as a burst. Such a sidelobe
+is most often one of another code. The Mauchline-RX design review, section
+Verification findings, gives the rate (V1).
+
+The hold is not lengthened to the whole span, because the raw buffer can't
+keep the burst that long. A candidate at start s with a hold of H
+hypotheses is released by the hypothesis at start s + 2H, which needs
+N >= s + 2H + 511 sets, and the refinement drops a detection as stale when
+N - s > 980 as it takes it. A detection behind a full queue waits for eight
+refinements of at most 3,048 cycles each, 203 µs, which is 254 sets at the
+bus's maximum rate and 33 at the customer's.
+
+=================================== =========== ===========
+quantity                            H = 127     H = 255
+=================================== =========== ===========
+N - s at release                    765         1,021
+sets left before the stale limit    215         none
+=================================== =========== ===========
+
+With H = 255 every detection would be stale on release, and set s - 1, the
+first sample that the refinement reads, is overwritten at N = s + 1023. The
+hold therefore stays at 127, which leaves 215 sets for the wait in the
+queue: about seven refinements at the bus's maximum rate and the whole
+queue at the customer's rate.
+
 Refinement unit
 ---------------
 

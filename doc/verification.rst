@@ -30,7 +30,19 @@ file                         content
 ``tb/ring_host.sv``          ring host: packets, responses, response timing
 ``tb/sample_source.sv``      sample bus driver, good and malformed sets
 ``tb/mauchline_rx_tb.sv``    clocks, pins, output monitors and the runs
+``tb/memory_fault_pkg.sv``   the fault that a run plants in one SRAM model
+``tb/sram_model.sv``         SRAM array with the kit macro's behaviour and the
+                             planted fault
+``tb/RM_IHPSG13_1P_*.sv``    the two macros' models on that array, with the
+                             kit's pins
 ============================ ====================================================
+
+Every run uses the project's own SRAM models in place of the kit's, named
+as the macros' models in the sign-off configuration. They write, read and
+pass a write through as the kit's models do, and they hold the fault that
+the ``mbist`` run plants. A fault is given by the depth of its macro and
+the macro's number among those of that depth, in the order the models
+start, so the same bench plants it in the RTL and in a netlist.
 
 The model takes the dilation count D from the ``ID`` register, which the
 bench reads as its first access after every power-on reset, and takes
@@ -49,6 +61,11 @@ clock runs at 100 ns except while memories are loaded, where it runs at
 its clocks, and the response latency limit is relaxed from 12 to 40 cycles
 only while the ring runs fast. Inputs change on the falling edge of their
 clock and outputs are sampled there.
+
+The nine runs take 32 s of processor time together, one after another on
+a lightly loaded machine (``silence`` 2.4 s of it), within the budget of
+40 s in ``design.json``. Sign-off runs four at a time and adds up their
+wall times, which came to 45 s on a heavily loaded machine.
 
 Reports are compared as a set keyed by their contents. The order of
 hypotheses across channels depends on timing, but the sequence of starts on
@@ -69,7 +86,7 @@ Runs
      - covers
    * - ``workload``
      - rst_n low at start. One set per 64 sample clocks on all channels, with one tag burst on four hydrophones and a strong burst on one channel, release fraction 3. The correlator is saturated and the refinement runs. Every clock has its true period in the measured window.
-     - Exactly four reports of the four-channel burst, one a channel, with the right code and dilation. Sidelobes of the strong burst pass the threshold ahead of its peak, and only the detections that the model predicts are reported. Every report, ``COUNTERS``, ``SET_COUNT`` and ``HYPOTHESES``. ``HYP_TIME`` keeps the 256-cycle pace while the correlator is saturated (see below). Prints ``FIGURE hypothesis_cycles`` from ``HYPOTHESES`` and ``HYP_TIME`` and fails above 256.
+     - Exactly four reports of the four-channel burst, one a channel, with the right code and dilation. A sidelobe of the strong burst's own code, 150 hypotheses ahead of it, is reported as a burst, counted and printed as ``FIGURE sidelobe_reports`` (1), and only the detections that the model predicts are reported. Every report, ``COUNTERS``, ``SET_COUNT`` and ``HYPOTHESES``. ``HYP_TIME`` keeps the 256-cycle pace while the correlator is saturated (see below). Prints ``FIGURE hypothesis_cycles`` from ``HYPOTHESES`` and ``HYP_TIME`` and fails above 256.
      - R2, R15, second review case 2, throughput goal, power (func)
    * - ``bursts``
      - 4D bursts in four rounds (48 at D = 12), each round enabling the dilations d = 4k + r with ``DIL_MASK``, on a 60 kHz carrier. Both extreme dilations with the correlator busy. Both soft resets between the two halves of the replica load.
@@ -100,9 +117,22 @@ Runs
      - Each ``scan_out`` bit repeats its own ``scan_in`` bit after a fixed delay (see below). The chip works after a functional reset.
      - R4, R7, power (shift)
    * - ``mbist``
-     - MBIST mode from time 0 with ``rst_n`` low, func mode for a power-on reset, MBIST mode after a reset, then func mode.
-     - ``scan_out`` is 0 before the first clock edge. done rises, fail stays 0, bits 7:2 stay low, and the ring and its registers answer.
-     - R13
+     - MBIST mode from time 0 with ``rst_n`` low, func mode for a power-on reset, MBIST mode after a reset, then func mode. Two more memory tests, each with a planted fault: a write that raises bit 7 of word 300 of a raw-buffer macro also sets bit 7 of word 100, and bit 21 of word 77 of a replica macro is stuck at 1.
+     - ``scan_out`` is 0 by the first ring clock edge. done rises, fail stays 0, bits 7:2 stay low, and the ring and its registers answer. With each fault done rises with fail set, and ``rst_n`` then clears both at once with every clock stopped. The coupling fault is found only by the descending elements of March C-.
+     - R13, V2, V3
+   * - ``silence``
+     - Silent input, threshold 0, dilations 0 and 1 disabled, 128 hypotheses a channel, the host reading reports.
+     - Sixteen detections of magnitude 0 at dilation 2, released in one round. The refinement and the queue keep the first nine in release order (all codes of the first two channels, code 0 of the third), seven are counted as dropped, and every report equals the model's.
+     - V4, V5
+
+The rate of sidelobe reports in the Mauchline-RX design review (V1) comes from
+``+test=sidelobe_survey``, which is not one of the listed runs and uses the
+model alone. It places one strong burst on each channel of ``+scenes``
+scenes, as strong as the workload's, and counts the detections that are
+released more than 127 hypotheses ahead of a burst. ``+scenes=100`` prints
+400 bursts, 75 with a report ahead and 79 reports, all of other codes
+(``FIGURE sidelobe_reports_percent 19.8``), with the scene's samples
+averaged over their period.
 
 Every run also checks, at each ring clock, that ``scan_out`` is 0 in func
 mode, that no ring output or ``irq`` is unknown, that ``irq`` stays low
@@ -157,18 +187,30 @@ differs:
   first sample clock after the end of the response.
 * ``HYP_TIME`` reads 0 after a core reset.
 * In MBIST mode the core registers answer as well as the ring registers.
-* In MBIST mode ``scan_out`` is 0 while ``rst_n`` is low, from any start
-  state.
+* In MBIST mode ``scan_out`` is 0 while ``rst_n`` is low, at once when
+  ``rst_n`` falls, and from any start state by the first ring clock edge.
 
 Resets in simulation
 --------------------
 
-``rst_n`` is low from time 0, falling from unknown, so that a four-state
-simulator resets every flop at once. A second ``rst_n`` pulse at the minimum
-length (four ring cycles) follows, because a simulator that starts every
-flop at 0 sees no falling edge on a domain reset that starts low, and flops
-on gated clocks would then keep their start values. No output is judged
-before that pulse has ended.
+``rst_n`` is high at time 0 and falls 0.1 ns later, so that every
+asynchronous flop sees a falling edge from any start state, four-state or
+two-state. A second ``rst_n`` pulse at the minimum length (four ring
+cycles) follows, because a domain reset net that starts low sees no
+falling edge, and flops on gated clocks would then keep their start values.
+No output is judged before that pulse has ended, except ``scan_out`` in the
+``mbist`` run, after the first ring clock edge.
+
+Every RTL assertion holds only once its domain is out of reset. The
+concurrent ones are clocked by their unit's clock and disabled by its
+domain reset, and the immediate ones sit in the branch of their register
+process that runs out of reset. ``make bench-random-start`` runs every
+listed run on the simulator with the design, and only the design, in a
+random two-state start state (starts 3 and 5 by default,
+``BENCH_RANDOM_SEEDS``). Each run must end in ``BENCH PASS`` with no failed
+assertion. The bench that sign-off builds passes every run in the same way
+from Verilator's random start (``+verilator+rand+reset+2
++verilator+seed+N``, N = 3 and 5).
 
 Limits of the checks
 --------------------
@@ -178,31 +220,55 @@ The count is corrected by the hypotheses that completed between the two
 reads, estimated from the time between them, so the figure is exact to
 within one hypothesis in about 800. Refinement that starts
 while the correlator reads the same channel happens in the ``bursts`` run
-many times, but the bench cannot see when it happens. MBIST can only be
-seen to pass on fault-free memories. The capture frame's response is
-shifted out but not compared with an expected value. Only the ``doppler``
+many times, but the bench cannot see when it happens. MBIST is seen to
+fail on two planted faults, one of each kind, and the SRAM models have no
+other kind. The capture frame's response is shifted out but not compared
+with an expected value. Only the ``doppler``
 run has bursts that fall under the accuracy limits. The bursts of the other
 runs overlap on their channel, are weaker than 17 dB or use other loop
 gains, and are held to the sanity bounds alone. No run drives the loop
 rate to its limits of ±1% of nominal.
 
-Known survivors
----------------
+Mutants and coverage
+--------------------
 
-These mutants of the RTL are not caught by any run:
+The function checks of the sign-off command draw 30 mutants over all
+modules and 20 more in control logic, and run every listed run against
+each. Four survived until the planted MBIST faults and the ``silence`` run
+were added:
 
-* The MBIST address order (``descending`` in the MBIST controller stuck at
-  0). With fault-free memories, an ascending-only March test gives the same
-  result at every port.
-* The replica macros left out of MBIST (``bist_addr[8]`` in the replica
-  bank). Their contents can only be seen through a detection, which needs
-  a window of sets and 127 further hypotheses a channel, about 1.5 ms of
-  simulated time, and that does not fit the time budget of the runs.
-* The best dilation of chain A when dilation 0 is disabled and the first
-  enabled one has magnitude 0 (``best_a_found`` in the peak detector). Only
-  a detection from zero samples with a zero threshold shows it.
-* Bit 1 of the peak detector's step count inverted. The take steps then run
-  in another order, and the hits of codes 1 and 2 are left out of the
-  channel peak. It would show as a weak detection that the release
-  fraction drops after a strong burst of code 1 or 2 on the same channel,
-  which no run has.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30
+
+   * - mutant
+     - caught by
+   * - MBIST address order, ``descending`` stuck at 0 in the MBIST
+       controller, so every element ascends
+     - ``mbist``, coupling fault
+   * - replica macros left out of MBIST, ``bist_addr[8]`` stuck at 1 in the
+       replica bank's BIST select
+     - ``mbist``, stuck bit in a replica macro
+   * - ``best_a_found`` stuck at 1 where a disabled dilation above 0 holds
+       it, in the peak detector
+     - ``silence``
+   * - bit 1 of the peak detector's step count inverted, so codes 1 and 2
+       are left out of the channel peak and the codes are released in
+       another order
+     - ``silence``
+
+The lost reset of the MBIST fail result in the test control, which the
+check of ``scan_out`` before the first clock edge used to catch, is now
+caught by the check with ``rst_n`` low and every clock stopped.
+
+============================= ================== ==================
+figure                        before             after
+============================= ================== ==================
+mutants caught, all modules   28 of 30 (93.3%)   30 of 30 (100%)
+mutants caught, control logic 18 of 20 (90%)     20 of 20 (100%)
+lines covered                 98.7%              98.8% (1,287 of 1,302)
+branches covered              97.2%              97.4% (488 of 501)
+============================= ================== ==================
+
+One more mutant, the lost reset of ``lag_high`` in the correlator, is
+proved to change no output. The figures come from ``make function``.

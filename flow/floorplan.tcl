@@ -65,14 +65,11 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 # the outline frozen with the RTL: a fixed core, so that a small netlist change
-# cannot move the die; the sizing above only reports what the netlist would ask for
+# cannot move the die; the sizing above only reports what the netlist would ask for,
+# and the floorplan check holds the starting utilization that results
 set core_width [expr {round($::env(CORE_WIDTH) / $site_width) * $site_width}]
 set core_height [expr {round($::env(CORE_HEIGHT) / $row_height) * $row_height}]
 puts [format "core from the netlist %.3f um square, frozen core %.3f x %.3f um" $side $core_width $core_height]
-if {$side > $core_width || $side > $core_height} {
-  puts stderr "ERROR: the netlist asks for a core of $side um at the starting utilization, over the frozen core"
-  exit 1
-}
 set core_x0 [expr {ceil($margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($margin / $row_height) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -15,6 +15,34 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
+# every bench run from random start states of the design, before any reset has acted
+BENCH_RANDOM_SEEDS ?= 3 5
+BENCH_RANDOM_DIR := $(BUILD)/bench_random
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+BENCH_RUNS := $(shell python3 -c 'import json; print(*(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT)/sg13g2_io/verilog/sg13g2_io.v tb/memory_fault_pkg.sv tb/sram_model.sv \
+  tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv
+
+.PHONY: bench-random-start
+bench-random-start:
+	@mkdir -p $(BENCH_RANDOM_DIR)
+	@printf '%s\n' $(BENCH_MODELS) $(RTL_FILES) $(filter-out tb/memory_fault_pkg.sv,$(BENCH_FILES)) > $(BENCH_RANDOM_DIR)/bench.f
+	@status=0; \
+	for seed in $(BENCH_RANDOM_SEEDS); do \
+	  for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_RANDOM_DIR)/$$run.seed$$seed.log; \
+	    if $(call RANDOM_START_SIMULATION,$(BENCH_TOP),$(BENCH_RANDOM_DIR)/bench.f,$$seed) +test=$$run > $$log 2>&1 \
+	      && tail -1 $$log | grep -qx "BENCH PASS"; then \
+	      echo "$$run, start $$seed: BENCH PASS"; \
+	    else \
+	      echo "$$run, start $$seed: failed, see $$log"; grep -m5 -E "ERROR|Assert|assert" $$log || tail -3 $$log; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
 # constraints and taps on the placed database
 early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(SIGNOFF_OUT)/early

@@ -165,9 +165,10 @@ module raw_buffer
       end
     end
 
-    always_comb begin
-      read_never_shared : assert final (!rst_n || !(cor_hit[macro] & ref_hit[macro]));
-    end
+    read_never_shared : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      !(cor_hit[macro] & ref_hit[macro])
+    );
   end
 
   // channel and bank select, two cycles behind the request
@@ -193,8 +194,9 @@ module raw_buffer
     ref_rd_data <= bank_data[ref_select[1]];
   end
 
-  always_comb begin
-    channel_never_shared : assert final (!rst_n || !(cor_rd_valid & ref_rd_valid & (cor_rd_channel == ref_rd_channel)));
-  end
+  channel_never_shared : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(cor_rd_valid & ref_rd_valid & (cor_rd_channel == ref_rd_channel))
+  );
 
 endmodule

@@ -491,9 +491,9 @@ module refinement_unit
   assign rpt_data = {channel, code, dilation, 5'd0, magnitude, 15'd0, rate, position[15:0], 16'd0, start};
 
   // loop bound: the step count restarts at every phase update
-  assert property (@(posedge clk) running |-> step < 5'(LOOP_CYCLES));
+  assert property (@(posedge clk) disable iff (!rst_n) running |-> step < 5'(LOOP_CYCLES));
 
   // every sample of a point has landed and is not yet overwritten
-  assert property (@(posedge clk) running && step >= 5'd1 && step <= 5'd8 |-> point[25:16] + 10'd4 <= fetched - 10'(pending) && fetched <= point[25:16] + 10'd16);
+  assert property (@(posedge clk) disable iff (!rst_n) running && step >= 5'd1 && step <= 5'd8 |-> point[25:16] + 10'd4 <= fetched - 10'(pending) && fetched <= point[25:16] + 10'd16);
 
 endmodule

@@ -81,8 +81,9 @@ module replica_bank
     end
   end
 
-  always_comb begin
-    read_write_never_meet : assert final (!rst_n || !(wr_valid & rd_valid));
-  end
+  read_write_never_meet : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(wr_valid & rd_valid)
+  );
 
 endmodule

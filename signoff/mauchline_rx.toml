@@ -59,11 +59,14 @@ sdc = ["constraints/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# the bench's own SRAM models, which behave as the kit's and can carry a planted fault for the memory test
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv", "tb/sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv", "tb/sram_model.sv"]
 
 [power]
 workload = "test=$variant +fast_ring_ns=100"

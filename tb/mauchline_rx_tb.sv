@@ -614,6 +614,9 @@ module mauchline_rx_tb;
     int window_sets;
     int per_channel[CHANNELS];
     int strong_count;
+    int sidelobe_reports;
+    int strong_code;
+    int strong_dilation;
     logic [31:0] h_start;
     logic [31:0] t_start;
     logic [31:0] h_end;
@@ -636,7 +639,9 @@ module mauchline_rx_tb;
 
     // a strong burst on channel 3, near the end of the window, whose sidelobes pass the
     // threshold more than 127 hypotheses ahead of its main peak
-    sc.add(3, 3, real'(s0 + 400) + 0.4, dilation_scale(3), 110.0 * 256.0, 0.2);
+    if (!$value$plusargs("strong_code=%d", strong_code)) strong_code = 1;
+    if (!$value$plusargs("strong_dilation=%d", strong_dilation)) strong_dilation = 9;
+    sc.add(3, strong_code, real'(s0 + 400) + 0.4, dilation_scale(strong_dilation), 110.0 * 256.0, 0.2);
     plan_memories();
     prepare_search(n0);
     set_irq(1);
@@ -693,6 +698,13 @@ module mauchline_rx_tb;
       fail("scenario: no sidelobe of the strong burst passes the threshold");
 
     collect_reports(model.queued.size(), "workload");
+
+    // sidelobe reports of the strong burst's own code
+    sidelobe_reports = 0;
+    foreach (got[i])
+      if (got[i][3][31:28] == {2'd3, 2'(strong_code)} && $signed(got[i][0] - 32'(s0 + 400 - 2 * HOLD_STEPS)) < 0) sidelobe_reports++;
+    $display("FIGURE sidelobe_reports %0d", sidelobe_reports);
+    if (sidelobe_reports == 0) fail("scenario: no report from a sidelobe of the strong burst");
     void'(compare_reports(model.queued, "workload"));
     expect_counters(0, 0, 0, 0, "workload");
     expect_reg(FRAME_ERRORS, 32'h0, "workload FRAME_ERRORS");
@@ -1439,6 +1451,104 @@ module mauchline_rx_tb;
     expect_reset_values("after the rst_n sweep", 0, 0);
   endtask
 
+  // sidelobe survey
+
+  // the model alone, with one burst as strong as the workload's on each channel; the chip
+  // reports every detection released more than 127 hypotheses ahead of a burst as a burst
+  task automatic run_sidelobe_survey();
+    int scenes;
+    int same_code;
+    int other_code;
+    int bursts_with_report;
+    if (!$value$plusargs("scenes=%d", scenes)) scenes = 25;
+    power_on(4);
+    same_code = 0;
+    other_code = 0;
+    bursts_with_report = 0;
+    for (int k = 0; k < scenes; k++) begin
+      rx_model survey;
+      scene    burst_scene;
+      int      start;
+      int      first;
+      bit      reported[CHANNELS];
+      survey = new();
+      burst_scene = new(k + 1);
+      burst_scene.noise = 6.0 * 256.0;
+      start = 600;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        burst_scene.add(ch, (ch + k) % CODES, real'(start) + 0.3 * ch, dilation_scale((3 * ch + 5 * k) % D), 110.0 * 256.0, 0.7 * ch + 0.37 * k);
+      for (int c = 0; c < CODES; c++) survey.code_chips[c] = burst_scene.chips[c];
+      survey.build_replicas(burst_scene.carrier_hz);
+      for (int n = 0; n < start + WINDOW; n++) survey.push_set(burst_scene.set_at(n));
+      survey.threshold = 4500;
+      survey.fraction = 3;
+      first = start - WINDOW - 9;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        survey.next_start[ch] = 32'(first);
+        void'(survey.run_until(ch, 32'(start)));
+        reported[ch] = 0;
+      end
+      foreach (survey.queued[i]) begin
+        if ($signed(survey.queued[i].start - 32'(start - 2 * HOLD_STEPS)) < 0) begin
+          if (survey.queued[i].code == 2'((survey.queued[i].ch + k) % CODES)) same_code++;
+          else other_code++;
+          reported[survey.queued[i].ch] = 1;
+        end
+      end
+      foreach (reported[ch]) if (reported[ch]) bursts_with_report++;
+    end
+    $display("sidelobe survey: %0d bursts, %0d with a report ahead, %0d reports of the burst's code and %0d of other codes",
+             CHANNELS * scenes, bursts_with_report, same_code, other_code);
+    $display("FIGURE sidelobe_reports_percent %0.1f", 100.0 * real'(same_code + other_code) / real'(CHANNELS * scenes));
+  endtask
+
+  // silence
+
+  // silent input at a threshold of 0 with dilations 0 and 1 disabled: every candidate has
+  // magnitude 0 and the lowest enabled dilation, all sixteen are released in the same round of
+  // hypotheses, and the refinement and the queue keep the first nine in release order
+  task automatic run_silence();
+    int n0;
+    int full_channels;
+    int code0_channels;
+    int empty_channels;
+    logic [3:0] kept[CHANNELS];
+
+    // the first start is 2, so that the refinement's first sample (start - 1) was sent
+    n0 = WINDOW + 2;
+    power_on(4);
+    sc.noise = 0.0;
+    set_threshold(0);
+    set_mask(dil_mask_reset() & ~32'd3);
+    prefill(n0);
+    search_on();
+    stream_to(n0 + 2 * HOLD_STEPS, 0);
+    stream_wait();
+    drain("silence");
+    if (model.queued.size() != 4 * CODES) fail($sformatf("scenario: %0d detections of silence", model.queued.size()));
+    foreach (model.queued[i])
+      if (model.queued[i].mag != 0 || model.queued[i].dil != 2) fail("scenario: a detection of silence with a magnitude above 0 or a dilation other than 2");
+    collect_reports(9, "silence");
+
+    // release order within a hypothesis is code 0 to 3, and channels complete a hypothesis in turn
+    foreach (kept[ch]) kept[ch] = '0;
+    foreach (got[i]) kept[got[i][3][31:30]][got[i][3][29:28]] = 1'b1;
+    full_channels = 0;
+    code0_channels = 0;
+    empty_channels = 0;
+    foreach (kept[ch]) begin
+      if (kept[ch] == 4'b1111) full_channels++;
+      else if (kept[ch] == 4'b0001) code0_channels++;
+      else if (kept[ch] == 4'b0000) empty_channels++;
+    end
+    if (got.size() != 9 || full_channels != 2 || code0_channels != 1 || empty_channels != 1)
+      fail($sformatf("silence: kept codes by channel %b %b %b %b, not all of two channels and code 0 of a third",
+                     kept[0], kept[1], kept[2], kept[3]));
+    if (compare_reports(model.queued, "silence", 0) != 9) fail("silence: fewer than 9 reports matched");
+    expect_counters(0, 4 * CODES - 9, 0, 0, "silence");
+    expect_reg(RING_STATUS, ring_status(0, 0), "silence RING_STATUS");
+  endtask
+
   // test modes
 
   int slot_edges = 0;
@@ -1569,9 +1679,11 @@ module mauchline_rx_tb;
   task automatic run_mbist();
     realtime deadline;
 
-    // the run starts in MBIST mode with rst_n low, and the result bits must be cleared
-    // before the first clock edge, whatever the start state
-    #0.2;
+    // the run starts in MBIST mode with rst_n low, and the result bits must be cleared by the
+    // first ring clock edge from any start state; a two-state start can leave the ring reset
+    // low with no falling edge, and then only that edge clears them
+    @(posedge clk_ring);
+    #1;
     if (scan_out !== 8'h00) fail($sformatf("scan_out %h in MBIST mode with rst_n low at the start", scan_out));
     test_mode = 2'b00;
     power_on(4);
@@ -1621,12 +1733,59 @@ module mauchline_rx_tb;
     repeat (4) @(negedge clk_ring);
     if (scan_out !== 8'h00) fail($sformatf("scan_out %h in func mode after MBIST", scan_out));
     check_function("after MBIST");
+    mbist_faults();
+  endtask
+
+  // one march test with a fault planted in one macro; fail must be set when done rises
+  task automatic mbist_with_fault(input memory_fault_pkg::fault_kind_t kind, input int words, input int target,
+                                  input int victim, input int aggressor, input int bit_index, input string what);
+    realtime deadline;
+    memory_fault_pkg::kind = kind;
+    memory_fault_pkg::words = words;
+    memory_fault_pkg::target = target;
+    memory_fault_pkg::victim = victim;
+    memory_fault_pkg::aggressor = aggressor;
+    memory_fault_pkg::bit_index = bit_index;
+    memory_fault_pkg::value = 1'b1;
+    watch = 0;
+    host.checking = 0;
+    stop_clocks(1);
+    set_mode(2'b10, 1'b0);
+    start_clocks();
+    rst_n = 1'b0;
+    #(5.0 * RING_NS);
+    rst_n = 1'b1;
+    deadline = $realtime + 200000.0;
+    while (scan_out[0] !== 1'b1 && $realtime < deadline) @(negedge clk_ring);
+    if (scan_out[0] !== 1'b1) fail($sformatf("%s: MBIST done never rose", what));
+    else if (scan_out[1] !== 1'b1) fail($sformatf("%s: MBIST passed", what));
+    else note($sformatf("%s: MBIST fail set", what));
+
+    // rst_n clears the results at once, with every clock stopped
+    stop_clocks(1);
+    rst_n = 1'b0;
+    #20;
+    if (scan_out !== 8'h00) fail($sformatf("%s: scan_out %h with rst_n low and the clocks stopped", what, scan_out));
+    memory_fault_pkg::kind = memory_fault_pkg::NO_FAULT;
+    set_mode(2'b00, 1'b0);
+    start_clocks();
+  endtask
+
+  // faults that only a full march finds: a coupling fault from a higher to a lower address,
+  // which the descending elements alone reach, and a stuck bit in a replica macro
+  task automatic mbist_faults();
+    mbist_with_fault(memory_fault_pkg::COUPLED, 512, 5, 100, 300, 7, "raw-buffer macro, word 300 rising sets word 100");
+    mbist_with_fault(memory_fault_pkg::STUCK_AT, 256, 1, 77, 0, 21, "replica macro, word 77 bit 21 stuck at 1");
+    check_function("after the MBIST faults");
   endtask
 
   initial begin
     real period;
 
-    // a falling edge at time 0 resets every asynchronous flop at once
+    // rst_n falls just after time 0, so that every asynchronous flop sees a falling edge
+    // whatever its start state, two-state random starts included
+    rst_n = 1'b1;
+    #0.1;
     rst_n = 1'b0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (test == "mbist") test_mode = 2'b10;
@@ -1651,6 +1810,8 @@ module mauchline_rx_tb;
       "reset_sweep": run_reset_sweep();
       "shift": run_shift();
       "mbist": run_mbist();
+      "silence": run_silence();
+      "sidelobe_survey": run_sidelobe_survey();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
