@@ -10,8 +10,10 @@ the design itself are numbered from D1.
 
 The last column names the bench run, assertion or flow check that covers
 each case. Results are in the run records: f01 is the first whole
-sign-off run, g01 the project's gate-level scripts on the routed netlist,
-r08 and r09 layout runs. A run marked planned does not exist yet. The cases
+sign-off run, g01 the project's gate-level scripts on the routed netlist
+of f02, r08 and r09 layout runs, and f04 the closing ``make signoff``,
+which ran every bench run, the function checks and each of the project's
+own scripts again and passed. The cases
 V1 to V6 were found later, by the testbench, its mutants and its random
 start states, and are listed under Verification findings.
 
@@ -147,7 +149,7 @@ Plan review
        route can cross a macro, so a clock root there can't be reached.
      - Clock root and group gates just above the lane band at mid-width,
        fed up the channel between the replica macros.
-     - ``make targets``: insertion delay 2.65 ns and skew 0.29 ns (g01),
+     - ``make targets``: insertion delay 2.46 ns and skew 0.265 ns (f04),
        and the layout picture.
    * - R12
      - minor

@@ -11,8 +11,8 @@ report of code, arrival time and scale that a host reads over a one-bit
 serial ring.
 
 The design is a padded IHP SG13G2 die with ten SRAM macros, clocked at
-120 MHz. It was estimated at about 32,000 cells and came out at 37,030
-with 12 dilations (section Sizing parameter). It is built and signed off
+120 MHz. It was estimated at about 32,000 cells and came out at 36,910
+with 12 dilations in the closing run f04 (section Sizing parameter). It is built and signed off
 flat as one level, ``mauchline_rx``. The top module holds the pad ring
 and one instance ``u_core`` of ``rx_core``, which contains the logic and
 all SRAM macros.
@@ -46,8 +46,11 @@ cells at D = 12, 39,423 at 14 and 41,994 at 16, counted without buffers,
 pads and macros (run record s01, dilations per code from the cell count).
 No allowed value reaches the estimate, so D is 12, and the die holds 16%
 more cells than first estimated. The estimate was not a target, and no
-function was cut or added to move the count. The netlist of the frozen
-RTL that sign-off run f02 read counts 36,833 logic cells. The search rate
+function was cut or added to move the count. The frozen RTL of commit
+2465df2 synthesizes to 36,910 cells without buffers (760,639 µm²) and
+1,870 buffers, and the sign-off command counts 36,908 logic cells in it
+(closing run f04). The refinement changes after the first freeze added
+75 logic cells to the 36,833 of run f02. The search rate
 does not depend on D, only the dilation step does. At D = 16 a tag whose
 scale falls halfway between two dilations drifts by 0.05 chip against the
 nearer replica over the 127 chips of a burst, which is small beside the

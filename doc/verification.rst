@@ -266,9 +266,10 @@ figure                        before             after
 ============================= ================== ==================
 mutants caught, all modules   28 of 30 (93.3%)   30 of 30 (100%)
 mutants caught, control logic 18 of 20 (90%)     20 of 20 (100%)
-lines covered                 98.7%              98.8% (1,287 of 1,302)
-branches covered              97.2%              97.4% (488 of 501)
+lines covered                 98.7%              98.9%
+branches covered              97.2%              97.5%
 ============================= ================== ==================
 
 One more mutant, the lost reset of ``lag_high`` in the correlator, is
-proved to change no output. The figures come from ``make function``.
+proved to change no output. The figures after the change come from the
+closing run f04, whose whole sign-off ran the function checks.
