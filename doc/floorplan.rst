@@ -8,10 +8,11 @@ whose outline was frozen with the RTL, and cuts the rows around them. It
 finds every object by master or instance name and takes the macro count
 and the lane area from the netlist, so the placements below follow the
 RTL of the run. It still sizes the core from the netlist on every run and
-stops if the netlist asks for more than the frozen outline. Positions are
-die coordinates in µm, counted from the die's lower left corner. The
-figures are those of run f02, the second whole sign-off run, of commit
-568532c (run record f02, second whole sign-off run, both workloads).
+reports that side, and the floorplan check holds the starting utilization
+in the frozen outline to within one point of 53%. Positions are die
+coordinates in µm, counted from the die's lower left corner. The figures
+are those of run f04, the closing run, a clean build and whole sign-off
+of commit 2465df2 (run record f04, closing run).
 
 Core and die
 ============
@@ -30,23 +31,26 @@ pads of 80 µm between two corner cells, 1,247 µm of core). Neither binds.
 =============================== ===================== =====
 figure                          value                 run
 =============================== ===================== =====
-standard-cell area (synthesis)  775,622 µm²           f02
-added by the scan swap          147,286 µm²           f02
-macro area (8 x 512x32,         824,120 µm²           f02
+standard-cell area (synthesis)  777,554 µm²           f04
+added by the scan swap          147,489 µm²           f04
+macro area (8 x 512x32,         824,120 µm²           f04
 2 x 256x64)
-side from the netlist           1,859.1 µm            f02
-frozen core                     1,859.52 x 1,859.76   f02
+side from the netlist           1,860.2 µm            f04
+frozen core                     1,859.52 x 1,859.76   f04
                                 µm
-starting utilization            52.97%                f02
-die                             2,533.44 x 2,540.16   f02
+starting utilization            53.03%                f04
+die                             2,533.44 x 2,540.16   f04
                                 µm, 6.435 mm²
 =============================== ===================== =====
 
 The frozen core (``CORE_WIDTH``, ``CORE_HEIGHT`` in ``flow/settings.tcl``)
-is the side that 53% gave at the RTL freeze, rounded up to the site width
-(0.48 µm, 3,874 sites) in x and the row height (3.78 µm, 492 rows) in y.
-It is fixed so that a small netlist change can't move the die. The goal
-for the die is at most 6.44 mm², and the die meets it by 0.07%.
+is the side that 53% gave at the earlier RTL freeze (commit 3b7dc2c),
+rounded up to the site width (0.48 µm, 3,874 sites) in x and the row
+height (3.78 µm, 492 rows) in y. It is fixed so that a small netlist
+change can't move the die. The netlist of the present freeze (commit
+2465df2) asks for a side of 1,860.2 µm, a little more than the frozen
+width, so the same outline starts at 53.03%. The goal for the die is at
+most 6.44 mm², and the die meets it by 0.07%.
 
 Each side adds 336.5 µm from core to die edge: 16.5 µm for the core ring,
 180 µm of pad cell, 70 µm of bond pad and 70 µm of seal-ring offset. The
@@ -57,9 +61,9 @@ The core spans (336.96, 340.20) to (2,196.48, 2,199.96).
 
 The plan expected about 0.68 mm² of cells with scan flops at 16
 dilations, and a core of about 1.73 mm. With 12 dilations the synthesized
-cells are 0.92 mm² with scan flops, so the core is 0.13 mm wider than
-planned. After the clock tree and repair, cells and macros fill 54.4% of
-the whole core (f02).
+cells are 0.93 mm² with scan flops, so the core is 0.13 mm wider than
+planned. After the clock tree and repair, cells and macros fill 54.3% of
+the whole core (f04).
 
 Macros
 ======
@@ -86,7 +90,7 @@ macro                                   orient lower left (µm)  size (µm)
 ======================================= ====== ================ ============
 
 The raw-buffer column x is 336.96 for macros 0 to 3 and 793.44 for
-macros 4 to 7 (f02).
+macros 4 to 7 (f04).
 
 The two replica macros lie flush on the south edge in MX, so their pins
 face the lane band, one at the west edge and one flush with the east edge
@@ -109,10 +113,10 @@ Lane band and channels
 The lane band lies between the replica row and the raw-buffer stack, each
 with its halo, from y = 478.98 to 1,170.70, so 692 µm of the core height
 are free there. At no more than 60% density the lanes need 143 µm of it
-(159,899 µm² of lane cells over the core width, f02), so the stack fits
+(159,899 µm² of lane cells over the core width, f04), so the stack fits
 the core height and no pair moves. Placed at the design's own density,
-nine in ten lane cells lie between y = 514 and 1,005, with the peak
-detector east of them (f02).
+nine in ten lane cells lie between y = 495 and 1,055, with the peak
+detector east of them (f04).
 
 ========================== ================================================
 channel                    width and use
@@ -131,7 +135,7 @@ A 400 µm square at the core's north-east corner, from (1,796.48,
 1,799.96) to (2,196.48, 2,199.96), holds no row, a hard placement
 blockage and routing obstructions on Metal1 to Metal5. Only the
 TopMetal1 and TopMetal2 straps of the grid cross it. The floorplan check
-found it empty of cells and signal wires in the final DEF of f02.
+found it empty of cells and signal wires in the final DEF of f04.
 
 Pads
 ====
@@ -156,7 +160,7 @@ south 116   scan_out[0..1], VDD, scan_out[2], VSS, scan_out[3], IOVDD, clk_core,
             IOVSS, scan_out[4], VDD, scan_out[5], VSS, scan_out[6..7]
 ===== ===== ==========================================================================
 
-The pitch is in µm, from the pinout file of f02. ``clk_core`` sits near
+The pitch is in µm, from the pinout file of f04. ``clk_core`` sits near
 the middle of the south side, below the channel between the replica
 macros. The ring pads lie in the middle of the east side, below the
 keep-out, where the control unit is placed.
@@ -166,8 +170,11 @@ Placement guidance
 
 No region or soft blockage is used. The lanes follow the replica pins,
 the capture unit the west pads and the control unit the east pads in
-timing-driven global placement. Global routing of f02 reported no
-overflow, so no guidance was added at the channel mouths.
+timing-driven global placement. Global routing of f04 left 14 gcell
+edges over their adjusted capacity, in the channel inside a raw-buffer
+pair, at its east mouth and along the keep-out, and every one had free
+tracks. Detailed routing then finished with no violation, so no guidance
+was added at the channel mouths.
 
 Power grid
 ==========
@@ -183,9 +190,8 @@ The ring lies 3.5 µm outside the core (``PDN_RING_OFFSET``), so its 12 µm
 end 1 µm inside the 16.5 µm of core ring space. At 4.5 µm its outer via
 stacks came within one cut space of the east pads' own supply vias, and
 DRC marked three Metal2 and three Metal3 spacing errors there (rules M2.b
-and M3.b) in f01 and f02. Layout run r10, built at 3.5 µm, showed neither
-rule in the kit's DRC deck, and the outline was frozen with that offset.
-Run f02 was built at 4.5 µm.
+and M3.b) in runs f01 and f02. The outline was frozen with the offset of
+3.5 µm, and the DRC of run f04, built with it, found no marker.
 
 The static drop must stay under 1.6% of 1.2 V (19.2 mV) on each rail at
 the workload's power. The straps were sized for 80 mW, the top of the
@@ -198,12 +204,13 @@ measured the drop below, fed at the ten core supply pads.
 ================ ========= ============ ============ =====
 workload         power     VDD drop     VSS drop     run
 ================ ========= ============ ============ =====
-functional peak  55.16 mW  6.84 mV      5.94 mV      f02
-shift            50.08 mW  5.21 mV      4.14 mV      f02
+functional peak  55.86 mW  5.85 mV      6.03 mV      f04
+shift            50.49 mW  4.76 mV      4.21 mV      f04
 ================ ========= ============ ============ =====
 
 The measured drop is about twice the hand estimate. Its worst points lie
-in the lane band above the replica macros, at (1,310, 662) on VDD and
-(1,063, 613) on VSS, where the clock tree and the lanes draw most current
-and the nearest core supply pads are about 560 µm away. It is 36% of the
-limit.
+in the lane band just above the replica macros and the channel between
+them, at (1,281, 616) on VDD and (1,081, 544) on VSS. There the clock
+tree and the lanes draw most current, and the nearest VDD pad is about
+550 µm away and the nearest VSS pad about 380 µm. The worst drop, on
+VSS, is 31% of the limit.

@@ -5,11 +5,10 @@ Mauchline-RX is delivered as a complete padded die in IHP SG13G2, with a
 seal ring and fill. It has 55 pads and four corner cells, and no other
 connection. Its ports and registers are given in the Mauchline-RX
 interface, and its test access in the Mauchline-RX test-mode note. Every
-figure below names the layout run that it comes from. Run f02 is the
-second whole sign-off run, of commit 568532c (run record f02, second whole
-sign-off run, both workloads), and g01 holds the project's own checks on
-the same layout (run record g01, the project's own checks on the routed
-netlist).
+figure below names the layout run that it comes from. Run f04 is the
+closing run, a clean build and whole sign-off of commit 2465df2 (run
+record f04, closing run), which also ran the project's own checks on the
+same layout.
 
 Die
 ---
@@ -27,7 +26,7 @@ core                           1,859.52 x 1,859.76 µm, lower left corner at
 pad cells                      80 µm wide, 180 µm deep, outside the core ring
 bond pads                      70 x 70 µm on TopMetal2, one outside each pad cell,
                                centred about 105 µm inside the die edge
-pad pitch (f02)                west 132 µm, north 123 µm, east 180 µm, south 116 µm
+pad pitch (f04)                west 132 µm, north 123 µm, east 180 µm, south 116 µm
 keep-out                       (1,796.48, 1,799.96) to (2,196.48, 2,199.96) µm
 ============================== =====================================================
 
@@ -36,7 +35,7 @@ Coordinates count from the die's lower left corner. The keep-out is a
 process monitor of the next revision. It holds no row, no cell and no
 signal wire, and only the TopMetal1 and TopMetal2 straps of the power grid
 cross it. ``make handoff-views`` runs the floorplan check on the final DEF,
-which passed on f02 with the keep-out empty.
+which passed on f04 with the keep-out empty.
 
 Pads
 ----
@@ -100,8 +99,8 @@ hold VDD at the pads within the range above.
 ================== ========== ========== ============== ============== =====
 workload           power      clock      VDD drop       VSS drop       run
 ================== ========== ========== ============== ============== =====
-functional peak    55.16 mW   12.46 mW   0.57%, 6.8 mV  0.49%, 5.9 mV  f02
-shift              50.08 mW   8.43 mW    0.43%, 5.2 mV  0.35%, 4.1 mV  f02
+functional peak    55.86 mW   13.06 mW   0.49%, 5.85 mV 0.50%, 6.03 mV f04
+shift              50.49 mW   7.94 mW    0.40%, 4.76 mV 0.35%, 4.21 mV f04
 ================== ========== ========== ============== ============== =====
 
 Power is taken at the typical corner with the testbench's activity of each
@@ -139,8 +138,8 @@ clock          frequency source                        pad   port timing against
                                                              the next one
 ============== ========= ============================= ===== ======================================
 
-The clock trees reach their registers at most 2.653 ns after the clock pad
-with a skew of at most 0.294 ns (g01). The host samples the ring outputs
+The clock trees reach their registers at most 2.460 ns after the clock pad
+with a skew of at most 0.265 ns (f04). The host samples the ring outputs
 on the rising edge of ``clk_ring`` after the one that launched them.
 
 Reset
@@ -159,25 +158,25 @@ Board load and port timing
 
 Every output is timed into 10 pF, and every input is timed as driven by a
 buffer of the strength of sg13g2_buf_8. An sg13g2_IOPadOut16mA output takes
-4.77 ns into 10 pF at the slow corner (f02, ``ring_tx_data``). Its Liberty
+4.72 ns into 10 pF at the slow corner (f04, ``ring_tx_data``). Its Liberty
 limit of 2.1 pF lies below the board load, while its delay tables reach
 15 pF, so the output pads are held to the tables' range. Budgets are
 measured at the pins against the rising edge of the named clock at its
 pin. The slack is the worst over each group of ports in the hand-off
-timing reports of f02, at the slow corner for setup and at the fast corner
+timing reports of f04, at the slow corner for setup and at the fast corner
 for hold.
 
 ==================================== ============== =============== ================================== ================
-ports                                clock          modes           budget                             slack (f02)
+ports                                clock          modes           budget                             slack (f04)
 ==================================== ============== =============== ================================== ================
-``smp_frame``, ``smp_data``          ``clk_sample`` func, mbist     input, 22 ns max, 2 ns min         15.62, 3.77 ns
-``ring_rx_frame``, ``ring_rx_data``  ``clk_ring``   func, mbist     input, 40 ns max, 0 ns min         46.07, 1.79 ns
-``ring_tx_frame``, ``ring_tx_data``, ``clk_ring``   func, mbist     output, 45 ns max, 0 ns min        46.76, 2.39 ns
+``smp_frame``, ``smp_data``          ``clk_sample`` func, mbist     input, 22 ns max, 2 ns min         16.57, 3.57 ns
+``ring_rx_frame``, ``ring_rx_data``  ``clk_ring``   func, mbist     input, 40 ns max, 0 ns min         46.46, 1.72 ns
+``ring_tx_frame``, ``ring_tx_data``, ``clk_ring``   func, mbist     output, 45 ns max, 0 ns min        46.86, 2.29 ns
 ``irq``
-``scan_out[1:0]``                    ``clk_ring``   mbist           output, 45 ns max, 0 ns min        45.92, 2.59 ns
-``scan_in``, sample bus, ring        group clock    shift, capture  input, 13 ns max of 33.333 ns      6.23, 0.20 ns
+``scan_out[1:0]``                    ``clk_ring``   mbist           output, 45 ns max, 0 ns min        46.32, 2.53 ns
+``scan_in``, sample bus, ring        group clock    shift, capture  input, 13 ns max of 33.333 ns      6.55, 0.11 ns
 inputs
-``scan_out``, ring outputs, ``irq``  group clock    shift, capture  output, 15 ns max of 33.333 ns     7.17, 2.33 ns
+``scan_out``, ring outputs, ``irq``  group clock    shift, capture  output, 15 ns max of 33.333 ns     7.13, 2.21 ns
 ==================================== ============== =============== ================================== ================
 
 The scan budgets count from the ``clk_core`` edge at its pin, and the
@@ -196,24 +195,24 @@ reports read the sign-off runs of the same final layout, so
 ``handoff-timing``, ``handoff-ir`` and ``handoff-record RUN=NAME`` are run
 again after ``make signoff``. The record target writes short excerpts of
 the reports to ``runs/NAME_timing.txt`` and ``runs/NAME_ir.txt``. The
-views of f02 were written by these targets on the f02 layout.
+views below were written by these targets on the f04 layout.
 
 ================= ===================================== ========================= =====
 view              file                                  make target               run
 ================= ===================================== ========================= =====
-GDS               ``mauchline_rx.gds``, with seal ring  ``gds``, copied by        f02
+GDS               ``mauchline_rx.gds``, with seal ring  ``gds``, copied by        f04
                   and fill                              ``handoff-views``
-LEF               ``mauchline_rx.lef``, abstract of     ``handoff-views``         f02
+LEF               ``mauchline_rx.lef``, abstract of     ``handoff-views``         f04
                   the die with the bond pads as pins
-netlist           ``mauchline_rx.v``, final Verilog     ``handoff-views``         f02
-SPEF              ``mauchline_rx_CORNER.spef``          ``handoff-views``         f02
-Liberty           ``mauchline_rx_CORNER.lib``, func     ``handoff-views``         f02
+netlist           ``mauchline_rx.v``, final Verilog     ``handoff-views``         f04
+SPEF              ``mauchline_rx_CORNER.spef``          ``handoff-views``         f04
+Liberty           ``mauchline_rx_CORNER.lib``, func     ``handoff-views``         f04
                   mode, one session a corner
-SDC               ``mauchline_rx_MODE.sdc``             ``handoff-views``         f02
-pad order         ``mauchline_rx_pinout.csv``           ``handoff-views``,        f02
+SDC               ``mauchline_rx_MODE.sdc``             ``handoff-views``         f04
+pad order         ``mauchline_rx_pinout.csv``           ``handoff-views``,        f04
                                                         ``check-pinout``
-timing reports    ``reports/timing_*``                  ``handoff-timing``        f02
-IR reports        ``reports/ir_functional.rpt``,        ``handoff-ir``            f02
+timing reports    ``reports/timing_*``                  ``handoff-timing``        f04
+IR reports        ``reports/ir_functional.rpt``,        ``handoff-ir``            f04
                   ``reports/ir_shift.rpt``
 ================= ===================================== ========================= =====
 
@@ -224,23 +223,23 @@ because with several corners loaded the fast view takes the slow corner's
 delays and hides hold misses. It is written from a copy of the
 functional constraints without the board driver, so that no arc of the
 model can hold the driver's delay, which the board's own timing adds
-again. On f02 the slow model came out the same with and without the
+again. On f04 the slow model came out the same with and without the
 driver. The written SDC files keep the driver, since it is the board's.
 
 The extraction rules hold one model. The typical SPEF is that extraction,
 and the slow and fast files scale its capacitance by 1.12 and 0.88, the
 max and min RC corners at which sign-off times the die. The router's
-extraction reads more wire capacitance than the sign-off's (483 pF
-against 409 pF at nominal on f02), so the hand-off SPEF is pessimistic. On
-f02 it gives +0.804 ns of functional setup slack at the slow corner, where
-the sign-off run's own parasitics give +0.883 ns.
+extraction reads more wire capacitance than the sign-off's (479 pF
+against 404 pF at nominal on f04), so the hand-off SPEF is pessimistic. On
+f04 it gives +0.805 ns of functional setup slack at the slow corner, where
+the sign-off run's own parasitics give +0.866 ns.
 
 The timing reports time all four modes in one session a corner, at the
 slow and fast corners, with the kit's Liberty files as the layout flow
 reads them. Sign-off reads its own copies of the standard cells and of one
 SRAM, so its figures differ a little and stay the reference for the
-verdict. On f02 the reports give +0.883 ns of setup (sign-off +0.901 ns)
-and +0.025 ns of hold at the fast corner (sign-off +0.042 ns), with the
+verdict. On f04 the reports give +0.866 ns of setup (sign-off +0.893 ns)
+and +0.049 ns of hold at the fast corner (sign-off +0.071 ns), with the
 same worst paths.
 
 ============================================= ===========================================
@@ -262,11 +261,12 @@ report                                        content
 Status
 ------
 
-The die is not signed off. The RTL is frozen at commit 3b7dc2c, at 12
-dilations. Run f02 met setup and hold in all four modes at all three
-corners, passed LVS and met the IR limit in both workloads. Four DRC rules
-are still open in the project's pending list. Two belong to the fill, and
-two to the core ring's via stacks beside the east pads. The ring offset of
-3.5 µm in the current settings clears the latter, and f02 was built before
-that change. The views above will be written again from the final run that
-closes them.
+The die is signed off. Run f04 built it from a clean checkout of commit
+2465df2 with ``make signoff`` and gave SIGNOFF PASS for the whole
+sign-off, and the project's own scripts passed in the same command. The
+shift workload's power and IR run passed both of its checks. The
+project's pending list is empty. The RTL is frozen at commit 2465df2, at
+12 dilations. It differs from the earlier freeze (commit 3b7dc2c) in the
+accuracy of the refinement loop, in fixes for the testbench's findings
+and in its assertions. The views above are those of f04, and the release
+run rel1 reads the same layout.

@@ -5,12 +5,11 @@ Mauchline-RX has full scan in eight chains, clocked in four staggered
 groups from ``clk_core``, and a memory test (MBIST) of every SRAM macro.
 This note gives the tester's view of both. The structure behind it is in
 the Mauchline-RX specification, section Test modes. Figures name the run
-that they come from. Run f02 is the second whole sign-off run, of commit
-568532c (run record f02, second whole sign-off run, both workloads). Its
-hand-off timing reports give the port figures, and their excerpt is kept
-with the run records. Run g01 holds the gate-level simulations on the
-same layout (run record g01, the project's own checks on the routed
-netlist).
+that they come from. Run f04 is the closing run, a clean build and whole
+sign-off of commit 2465df2 (run record f04, closing run), which also ran
+the gate-level simulations on its routed and final netlists. Its hand-off
+timing reports give the port figures, and their excerpt is kept with the
+run records.
 
 Modes and pins
 --------------
@@ -60,25 +59,25 @@ Chains
 
 Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and belongs to group
 floor(c / 2). No chain crosses into another group. The lengths are those
-of the routed netlist of f02, as ``scripts/check_scan_chains.py`` traces
+of the routed netlist of f04, as ``scripts/check_scan_chains.py`` traces
 them, and they agree with the layout's scan report.
 
 =========== ============== =============== ======= ============
-chain       input          output          group   flops (f02)
+chain       input          output          group   flops (f04)
 =========== ============== =============== ======= ============
-0           ``scan_in[0]`` ``scan_out[0]`` 0       1,244
-1           ``scan_in[1]`` ``scan_out[1]`` 0       1,243
+0           ``scan_in[0]`` ``scan_out[0]`` 0       1,243
+1           ``scan_in[1]`` ``scan_out[1]`` 0       1,242
 2           ``scan_in[2]`` ``scan_out[2]`` 1       1,262
 3           ``scan_in[3]`` ``scan_out[3]`` 1       1,261
-4           ``scan_in[4]`` ``scan_out[4]`` 2       1,287
-5           ``scan_in[5]`` ``scan_out[5]`` 2       1,286
+4           ``scan_in[4]`` ``scan_out[4]`` 2       1,295
+5           ``scan_in[5]`` ``scan_out[5]`` 2       1,294
 6           ``scan_in[6]`` ``scan_out[6]`` 3       1,282
 7           ``scan_in[7]`` ``scan_out[7]`` 3       1,282
 =========== ============== =============== ======= ============
 
-The 10,147 scan flops lie in chains within 3.54% of each other in length.
+The 10,161 scan flops lie in chains within 4.27% of each other in length.
 All eight chains shift in the same frames, so a pattern takes as many
-shift frames as the longest chain has flops (1,287), and the shorter
+shift frames as the longest chain has flops (1,295), and the shorter
 chains are loaded with leading filler bits. The chain lengths change with
 every layout, so a test program takes them from the final run's routed
 netlist.
@@ -133,18 +132,19 @@ Changing scan_en and test_mode
 ``scan_en`` and ``test_mode`` change only while ``clk_core`` is stopped
 low after a slot 3 edge and before the next slot 0 edge. The change is
 made at least 20 ns after that slot 3 edge, so that the edge has reached
-every register (at most 2.653 ns after the pin in g01). ``clk_core`` then
-stays low for at least 50 ns after the change before the slot 0 edge,
-which covers the settle time of ``scan_en`` and of the mode decode across
-the die. A frame is never split between shift and capture.
+every register (at most 2.460 ns after the clock pad in f04).
+``clk_core`` then stays low for at least 50 ns after the change before
+the slot 0 edge, which covers the settle time of ``scan_en`` and of the
+mode decode across the die. A frame is never split between shift and capture.
 
 ================== ============================================ ===========
 pin                last load reached at the slow corner         run
 ================== ============================================ ===========
-``scan_en``        11.04 ns after the pin, at a group clock     f02
-                   gate's enable
-``test_mode[0]``   10.43 ns after the pin                       f02
-``test_mode[1]``   10.70 ns after the pin                       f02
+``scan_en``        9.24 ns after the pin, at the test enable    f04
+                   of a functional clock gate
+``test_mode[0]``   10.75 ns after the pin, at a scan flop's     f04
+                   scan input
+``test_mode[1]``   11.69 ns after the pin, at ``scan_out[7]``   f04
 ================== ============================================ ===========
 
 Shift
@@ -161,25 +161,25 @@ frame.
 ======================================= ========================== =====
 figure                                  value                      run
 ======================================= ========================== =====
-``scan_in`` setup beyond the 13 ns      12.78 ns at least, slow    f02
+``scan_in`` setup beyond the 13 ns      13.26 ns at least, slow    f04
 budget
-``scan_in`` hold beyond the change at   1.70 ns at least, fast     f02
+``scan_in`` hold beyond the change at   1.73 ns at least, fast     f04
 the edge
-``scan_out`` settled after its slot     10.49 ns at most, slow     f02
+``scan_out`` settled after its slot     10.22 ns at most, slow     f04
 edge
-``scan_out`` unchanged after the next   2.95 ns at least, fast     f02
+``scan_out`` unchanged after the next   2.84 ns at least, fast     f04
 slot edge
 ======================================= ========================== =====
 
 The constraints time the scan inputs' hold from 1.5 ns before the edge,
-and on f02 that still left 0.197 ns, so a bit that changes at the edge
-itself has 1.70 ns in hand. The first bit of an unload is on ``scan_out``
+and on f04 that still left 0.226 ns, so a bit that changes at the edge
+itself has 1.73 ns in hand. The first bit of an unload is on ``scan_out``
 before the first shift edge and is strobed while ``clk_core`` is stopped
 after the capture frame.
 
-The shift simulation on the routed netlist of this layout (g01) flushed
+The shift simulation on the routed netlist of this layout (f04) flushed
 random bits through all eight chains, loaded every scan flop, captured
-once and unloaded every bit without error, in 2,775 frames with slot 0 on
+once and unloaded every bit without error, in 2,791 frames with slot 0 on
 the first edge after ``rst_n`` rose. It ran without delays, so the windows
 above rest on static timing.
 
@@ -216,15 +216,15 @@ MBIST
    macros at once, so it takes 5,120 core cycles. ``done`` then passes a
    two-stage synchronizer and a register on ``clk_ring``. On the final
    netlist of this layout it was high 5,162 core cycles after ``rst_n``
-   rose (43.0 µs at 120 MHz, g01), and the tester allows 100 µs before it
+   rose (43.0 µs at 120 MHz, f04), and the tester allows 100 µs before it
    fails the part.
 5. Read ``scan_out[1]`` (``fail``): 0 passes, 1 fails.
 
 ``done`` and ``fail`` are registered on ``clk_ring``. They are valid from
 55 ns after a rising edge of ``clk_ring`` until the next one, which is the
-specification's output budget of 45 ns in the 100 ns ring period. On f02
-they settled at most 8.83 ns after the edge at the slow corner and held
-at least 2.64 ns after the next edge at the fast corner. ``scan_out[7:2]``
+specification's output budget of 45 ns in the 100 ns ring period. On f04
+they settled at most 8.43 ns after the edge at the slow corner and held
+at least 2.58 ns after the next edge at the fast corner. ``scan_out[7:2]``
 are low. ``done`` and ``fail`` hold until the next core reset, so the test
 runs once for each ``rst_n`` pulse, and it stops if ``test_mode`` leaves
 10. The ring works in MBIST mode, so the host can also read the chip's

@@ -27,8 +27,8 @@ r09    2026-12-23 6d76471  hand-off     0.902 func slow      0          0.051   
 r10    2026-12-23 f7357ee  hand-off     0.902 func slow      0          0.051        0        0      1,058,407
 f01    2026-12-23 f31b6bc  sign-off     0.891 func slow      0          0.044 fast   0        0      1,057,768
 f02    2026-12-23 568532c  sign-off     0.901 func slow      0          0.042 fast   0        0      1,057,860
-f03    2026-12-23 e71ee37  sign-off     0.906 func slow      0          0.043 fast   0        0      1,058,445
-f04    2026-12-23 2465df2  sign-off     0.893 func slow      0          0.071 fast   0        0      1,053,237
+f03    2026-12-23 e71ee37  sign-off     0.906 func slow      0          0.043 fast   5        0      1,058,445
+f04    2026-12-23 2465df2  sign-off     0.893 func slow      0          0.071 fast   12       0      1,053,237
 ====== ========== ======== ============ ==================== ========== ============ ======== ====== ===========
 
 The commits of r01 to f02 are those of the checkout, with RTL edits of the
@@ -38,6 +38,10 @@ approximately from their commit. f01 and f02 are whole sign-off runs
 f03 and f04 are ``make signoff`` from clean clones of their commits, so
 each rebuilds exactly from it (runs/f03.rst, runs/f04.rst). f04 is the
 closing run, and the release run rel1 judged its layout (runs/rel1.rst).
+For f03 and f04 the overflow column counts the gcells in the global
+router's congestion report (``build/layout/congestion.rpt``), each one
+track over its adjusted capacity; the detailed router cleared them with no
+marker.
 
 ======= ========== ======== ========================================================
 run     date       commit   verdict
