@@ -268,5 +268,6 @@ shift workload's power and IR run passed both of its checks. The
 project's pending list is empty. The RTL is frozen at commit 2465df2, at
 12 dilations. It differs from the earlier freeze (commit 3b7dc2c) in the
 accuracy of the refinement loop, in fixes for the testbench's findings
-and in its assertions. The views above are those of f04, and the release
-run rel1 reads the same layout.
+and in its assertions. The views above are those of f04. The release
+run rel1 then applied the release bars to the same layout and passed
+(run record rel1, release run of release 1.0).

@@ -49,5 +49,5 @@ run     date       commit   verdict
 f02     2026-12-23 568532c  SIGNOFF FAIL, 24 passed; gatesim, drc and record failed
 f03     2026-12-23 e71ee37  SIGNOFF PASS, 29 passed
 f04     2026-12-23 2465df2  SIGNOFF PASS, 29 passed
-rel1    2026-12-23 2465df2  RELEASE_VERDICT
+rel1    2026-12-23 2465df2  SIGNOFF PASS, 30 passed, --release (runs/rel1.rst)
 ======= ========== ======== ========================================================
