@@ -133,7 +133,7 @@ equiv: $(LAYOUT_DIR)/3_place.odb
 	$(EQUIVALENCE_HOLD_SCAN_EN) $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v
 	rm -rf $(EQUIV_DIR)/in/st && cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/st
 	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' $(EQUIVALENCE_JOB) > $(EQUIV_DIR)/job.yml
-	cd $(EQUIV_DIR) && $(EQUIVALENCE) job.yml 2>&1 | tee eqcheck.log
+	cd $(EQUIV_DIR) && $(EQUIVALENCE) job.yml 2>&1 | tee equivalence.log
 
 flow-ci: synth place check-floorplan check-floorplan-cases flow-checks-fail picture
 	@cat $(SYNTH_DIR)/cell_count.txt $(LAYOUT_DIR)/floorplan.txt
