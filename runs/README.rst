@@ -34,10 +34,10 @@ f04    2026-12-23 2465df2  sign-off     0.893 func slow      0          0.071 fa
 The commits of r01 to f02 are those of the checkout, with RTL edits of the
 units then in progress in the working tree, so those runs reproduce only
 approximately from their commit. f01 and f02 are whole sign-off runs
-(runs/f01.rst, runs/f02.rst), with extracted parasitics at every corner.
+(run records f01 and f02), with extracted parasitics at every corner.
 f03 and f04 are ``make signoff`` from clean clones of their commits, so
-each rebuilds exactly from it (runs/f03.rst, runs/f04.rst). f04 is the
-closing run, and the release run rel1 judged its layout (runs/rel1.rst).
+each rebuilds exactly from it (run records f03 and f04). f04 is the
+closing run, and the release run rel1 judged its layout (run record rel1).
 For f03 and f04 the overflow column counts the gcells in the global
 router's congestion report (``build/layout/congestion.rpt``), each one
 track over its adjusted capacity; the detailed router cleared them with no
@@ -49,5 +49,5 @@ run     date       commit   verdict
 f02     2026-12-23 568532c  SIGNOFF FAIL, 24 passed; gatesim, drc and record failed
 f03     2026-12-23 e71ee37  SIGNOFF PASS, 29 passed
 f04     2026-12-23 2465df2  SIGNOFF PASS, 29 passed
-rel1    2026-12-23 2465df2  SIGNOFF PASS, 30 passed, --release (runs/rel1.rst)
+rel1    2026-12-23 2465df2  SIGNOFF PASS, 30 passed, --release
 ======= ========== ======== ========================================================

@@ -22,7 +22,7 @@ Verdict lines::
 
 The shift run judges power and IR alone, so PARTIAL is its verdict by
 design. ``record`` is not applicable in both, since they wrote
-runs/signoff.csv. The release run on the same layout is runs/rel1.rst.
+runs/signoff.csv. The release run on the same layout is rel1 (run record rel1, release run of release 1.0).
 
 Report lines that matter::
 
