@@ -30,3 +30,7 @@ GATE_SIMULATION = poppy sim -nospecify -DFUNCTIONAL --threads $(THREADS) --top $
 # the testbench on the RTL with the design, and only the design, started in a random two-state
 # state: $(call RANDOM_START_SIMULATION,BENCH_TOP,FILE_LIST,SEED)
 RANDOM_START_SIMULATION = poppy sim -DFUNCTIONAL -nospecify --threads $(THREADS) --top $(1) -f $(2) --two-state=random:$(3) --two-state-module $(TOP)
+
+# the testbench on the RTL, four-state, with the macros' models that the file list names, the kit's
+# in their functional form: $(call BENCH_SIMULATION,BENCH_TOP,FILE_LIST)
+BENCH_SIMULATION = poppy sim -DFUNCTIONAL -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) -f $(2)
