@@ -34,3 +34,10 @@ RANDOM_START_SIMULATION = poppy sim -DFUNCTIONAL -nospecify --threads $(THREADS)
 # the testbench on the RTL, four-state, with the macros' models that the file list names, the kit's
 # in their functional form: $(call BENCH_SIMULATION,BENCH_TOP,FILE_LIST)
 BENCH_SIMULATION = poppy sim -DFUNCTIONAL -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) -f $(2)
+
+# the report filter of release 1.1 alone, for the functional ECO on the release 1.0 layout
+SYNTHESIZE_FILTER = gatesyn tools/synth_filter.tcl
+
+# a stitched netlist ends its chains on scan_out and the RTL does not, so both copies lose that port, and the
+# netlist copy its pads and bond pads too, because the reference drops the pads that nothing reads
+EQUIVALENCE_REMOVE_SCAN_OUT = perl -0pi -e 's/(\bmodule\s+\w+\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s or die "$$ARGV: no scan_out port\n"; s/^\s*output(\s*\[[^\]]*\])?\s+scan_out\s*;\n//m or die "$$ARGV: no scan_out output\n"; s/^[^;]*\bscan_out\[\d+\][^;]*;\n//mg'
