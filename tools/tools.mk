@@ -41,3 +41,6 @@ SYNTHESIZE_FILTER = gatesyn tools/synth_filter.tcl
 # a stitched netlist ends its chains on scan_out and the RTL does not, so both copies lose that port, and the
 # netlist copy its pads and bond pads too, because the reference drops the pads that nothing reads
 EQUIVALENCE_REMOVE_SCAN_OUT = perl -0pi -e 's/(\bmodule\s+\w+\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s or die "$$ARGV: no scan_out port\n"; s/^\s*output(\s*\[[^\]]*\])?\s+scan_out\s*;\n//m or die "$$ARGV: no scan_out output\n"; s/^[^;]*\bscan_out\[\d+\][^;]*;\n//mg'
+
+# the reference without scan_out, for a netlist whose chains are stitched
+SYNTH_REFERENCE_NO_SCAN_OUT = --remove-port scan_out
