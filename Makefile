@@ -345,6 +345,7 @@ clean:
 # bench and sign-off
 include mk/signoff.mk
 include mk/kit_models.mk
+include mk/eco.mk
 
 
 # gate-level test simulations: four-state reset, scan shift through every chain, memory test
