@@ -197,10 +197,24 @@ $(LAYOUT_DIR)/7_eco.odb: $(STAMP_DIR)/eco.md5
 	$(ECO_SPEF_ARGS) FROM_DB=$(LAYOUT_DIR)/6_final.odb STAGE=$(LAYOUT_DIR)/7_eco \
 	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco.log
 
+# release 1.1 is a functional ECO on the release 1.0 layout (mk/eco_layout.mk), whose floorplan it keeps;
+# IMPLEMENTATION=full lays the new RTL out from the start instead
+IMPLEMENTATION ?= eco
+ifeq ($(IMPLEMENTATION),full)
+FLOORPLAN_DIR = $(LAYOUT_DIR)
+
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/7_eco.odb
 	cp $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/7_eco.v $(LAYOUT_DIR)/final.v
 	cp $< $@
+else
+FLOORPLAN_DIR = $(RELEASE_LAYOUT)
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/8_7_eco_final.odb
+	cp $(LAYOUT_DIR)/8_7_eco_final.def $(LAYOUT_DIR)/final.def
+	cp $(LAYOUT_DIR)/8_7_eco_final.v $(LAYOUT_DIR)/final.v
+	cp $< $@
+endif
 
 # GDS: the kit's cells merged into the DEF, own fill, then the kit's seal ring around the die
 GDS_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -217,8 +231,8 @@ $(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py
 	  -rd margin=$(GDS_FILL_MARGIN) 2>&1 | tee $(LAYOUT_DIR)/gds.log
 	@# the kit's seal ring draws its width along y and its height along x
 	$(SEAL_RING) -rd input=$(LAYOUT_DIR)/merged.gds -rd output=$@ \
-	  -rd width=$$(awk '/^die_height_um/ {print $$2}' $(LAYOUT_DIR)/floorplan.txt) \
-	  -rd height=$$(awk '/^die_width_um/ {print $$2}' $(LAYOUT_DIR)/floorplan.txt) 2>&1 | tee -a $(LAYOUT_DIR)/gds.log
+	  -rd width=$$(awk '/^die_height_um/ {print $$2}' $(FLOORPLAN_DIR)/floorplan.txt) \
+	  -rd height=$$(awk '/^die_width_um/ {print $$2}' $(FLOORPLAN_DIR)/floorplan.txt) 2>&1 | tee -a $(LAYOUT_DIR)/gds.log
 	rm -f $(LAYOUT_DIR)/merged.gds
 
 $(LAYOUT_DIR)/$(TOP)_final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
@@ -257,7 +271,7 @@ handoff-views:
 	done
 	HANDOFF_STEP=design $(HANDOFF_LAYOUT) > $(HANDOFF_DIR)/design.log 2>&1 || { tail $(HANDOFF_DIR)/design.log; exit 1; }
 	python3 scripts/check_pinout.py --pinout $(HANDOFF_PINOUT)
-	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/2_2_scan.def --placed $(LAYOUT_DIR)/final.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/2_2_scan.def --placed $(LAYOUT_DIR)/final.def
 	ls $(HANDOFF_DIR)
 
 # timing of every mode, read with the sign-off run's parasitics where that run judged this final
@@ -310,7 +324,7 @@ TARGET_CHECKS = \
   "python3 scripts/check_scan_chains.py --netlist $(LAYOUT_DIR)/final.v"
 targets:
 	@status=0; for check in $(TARGET_CHECKS); do $$check || status=1; done; \
-	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/2_2_scan.def --placed $(LAYOUT_DIR)/3_place.def | grep -i "utiliz" || status=1; \
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/2_2_scan.def --placed $(FLOORPLAN_DIR)/3_place.def | grep -i "utiliz" || status=1; \
 	exit $$status
 
 # each target check has to fail on its bad input, on the rule named in the case's first line
@@ -346,6 +360,7 @@ clean:
 include mk/signoff.mk
 include mk/kit_models.mk
 include mk/eco.mk
+include mk/eco_layout.mk
 
 
 # gate-level test simulations: four-state reset, scan shift through every chain, memory test

@@ -256,6 +256,16 @@ report. Reading any report word while none waits is refused. A report that
 finds the queue full is dropped and counted in ``COUNTERS`` 23:16, so the
 receiver never waits for the host.
 
+From release 1.1 a report reaches the queue only after the search of its
+channel has passed 766 raw samples beyond its start, which is about 3.2 ms
+later than in release 1.0 at the customer's rate. A report whose detection
+has a released detection of the same channel at least twice as strong 256
+to 510 samples (128 to 255 hypotheses) after its start is taken for a
+correlation sidelobe and never reaches the queue, and it is not counted.
+Reports of different channels can therefore reach the queue out of arrival
+order. The rule and its limits are in the Mauchline-RX specification,
+section Report filter.
+
 Contention
 ----------
 

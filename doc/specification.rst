@@ -75,6 +75,9 @@ unit                   clock        function
 ``refinement_unit``    core         code store, Farrow resampler, early,
                                     prompt and late despreaders, delay and
                                     scale loop, report assembly
+``report_filter``      core         holds each report until its sidelobe
+                                    span has been searched, drops sidelobe
+                                    reports (release 1.1)
 ``control_unit``       ring, core   ring interface, registers, report FIFO,
                                     interrupt, soft resets
 ``mbist_controller``   core         March C- of the macros through their
@@ -96,8 +99,9 @@ hypothesis (a channel and a start sample) in 256 core cycles against all
 candidate per code and queues a detection when a candidate has stayed the
 strongest for 127 hypotheses. The refinement unit takes the oldest
 detection, reads the burst again from the raw buffer of its channel at four
-samples per chip, tracks delay and scale chip by chip and writes a report
-into the report FIFO, where the host reads it over the ring.
+samples per chip, tracks delay and scale chip by chip and writes a report,
+which the report filter holds until the search has passed the burst's
+sidelobe span, into the report FIFO, where the host reads it over the ring.
 
 In the pipeline tables below, a request presented in cycle t gives data in
 cycle t plus the latency that ``rx_pkg`` states, and each stage ends in a
@@ -268,9 +272,10 @@ with the hypotheses from 255 ahead of its start to 253 after it. The hold
 of 127 hypotheses covers only the nearer part of the span ahead. A sidelobe
 128 to 255 hypotheses ahead of a strong burst is released before the
 burst's own hypotheses arrive, while the channel's peak is still low, so
-the fraction test keeps it and it is reported as a burst. Such a sidelobe
-is most often one of another code. The Mauchline-RX design review, section
-Verification findings, gives the rate (V1).
+the fraction test keeps it and a report is made. Such a sidelobe is most
+often one of another code. The report filter (section Report filter) drops
+these reports, and the Mauchline-RX design review, section Verification
+findings, gives the rates before and after it (V1).
 
 The hold is not lengthened to the whole span, because the raw buffer can't
 keep the burst that long. A candidate at start s with a hold of H
@@ -312,8 +317,63 @@ and updates position and rate once a chip. The code store holds the
 Signal processing, subsection Refinement, and the cycle budget under
 Refinement loop.
 
-The finished report goes into the report FIFO. A report that finds the FIFO
-full is dropped and counted, so the refinement never waits for the host.
+The finished report passes through the report filter into the report FIFO.
+A report that finds the FIFO full is dropped and counted, so the refinement
+never waits for the host.
+
+Report filter
+-------------
+
+The report filter removes reports of correlation sidelobes that lie 128 to
+255 hypotheses ahead of a strong burst, which the hold of the peak detector
+cannot reach (section Peak detector). It was added in release 1.1 as its
+own module, ``report_filter``, between the refinement unit and the report
+FIFO. It watches the release step of the peak detector and the first result
+of each hypothesis, and changes nothing upstream.
+
+A report of channel ch, start s and magnitude m is held in one of four
+places. While it is held, a released detection of the same channel whose
+start lies 256 to 510 raw samples after s (128 to 255 hypotheses) and whose
+magnitude is at least k times m drops the report. A released detection is
+one that passed the fraction test, whether or not the detection queue then
+had room for it. The report is sent to the FIFO once the search of its
+channel starts the hypothesis at s + 766 or later, because every candidate
+with a start up to s + 510 has been released at the hypothesis s + 764. The
+nearer part of the span, up to 127 hypotheses ahead, is left to the
+fraction test of the peak detector. Starts are compared modulo 2^16.
+
+======================== ===================================================
+quantity                 value
+======================== ===================================================
+ratio k                  2, from the sidelobe-to-peak ratios of the survey
+                         (see below)
+places                   4 reports of 92 stored bits, 376 flip-flops
+full                     a report that finds every place taken goes to the
+                         FIFO at once, unfiltered, and is never lost
+added report latency     256 hypotheses of the channel, less the time in the
+                         detection queue and refinement, which is 3.2 ms at
+                         the customer's set rate and 2.2 ms where the search
+                         runs at its own limit
+order                    due reports leave one a cycle, lowest place first,
+                         so reports of different channels can change order
+search stopped           with ``CONTROL.search`` clear every held report is
+                         sent at once
+======================== ===================================================
+
+The rule needs no timing of the report itself. A detection at start s is
+released at the hypothesis s + 254, and its report arrives within eight
+refinements of at most 3,048 cycles, which is 27,432 cycles. A release of
+the same channel with a start of s + 256 or more comes at least 128
+hypotheses of that channel later, at least 32,768 cycles. Every release in
+the span therefore finds the report already held. After an overrun restart
+the search jumps ahead, and this order is not assured, so a sidelobe can
+then pass.
+
+A genuine burst of another code that lies in the span ahead of a strong
+burst on the same channel is reported only if its detection magnitude is
+more than 1/k of the strong burst's. A weaker one is dropped. This is a
+limit of the design, listed in the Mauchline-RX design review (V1). Bursts
+after a strong burst, and bursts on other channels, are never dropped.
 
 Control unit
 ------------

@@ -62,16 +62,32 @@ its clocks, and the response latency limit is relaxed from 12 to 40 cycles
 only while the ring runs fast. Inputs change on the falling edge of their
 clock and outputs are sampled there.
 
-The nine runs take 32 s of processor time together, one after another on
-a lightly loaded machine (``silence`` 2.4 s of it), within the budget of
-40 s in ``design.json``. Sign-off runs four at a time and adds up their
-wall times, which came to 45 s on a heavily loaded machine.
+The ten runs took 43.6 s together in the function checks of the sign-off
+command, four at a time on a loaded machine (``bursts`` 11.0 s, ``doppler``
+7.0 s, ``errors`` 7.9 s, ``workload`` 6.5 s, ``reset_soft`` 3.5 s,
+``reset_sweep`` 2.8 s, ``silence`` 2.5 s, ``reset_pin`` 1.7 s, ``mbist``
+0.4 s, ``shift`` 0.3 s). The budget in ``design.json`` is 40 s.
 
 Reports are compared as a set keyed by their contents. The order of
 hypotheses across channels depends on timing, but the sequence of starts on
-each channel does not, so the model runs each channel on its own and the
-bench waits until the chip has completed exactly as many hypotheses as the
-model before it compares.
+each channel does not, so the bench waits until the chip has completed
+exactly as many hypotheses as the model before it compares. The model runs
+the channels one hypothesis each in turn, which is the chip's order except
+where a refinement holds a channel back.
+
+The model applies the report filter as a rule on releases. A report takes
+a place when its detection is released, or passes when all four places are
+taken. A held report is dropped by a later release of its channel whose
+start lies 256 to 510 samples after its own and whose magnitude is at least
+k times its own (k = 2). It falls due when the search of its channel
+reaches its start plus 766, which adds 512 samples of search to the report
+latency, or at once when the search stops. Because most runs end before
+the search gets that far, they clear ``CONTROL.search`` before they wait for
+the last reports. Which report finds the places full depends on the order
+across channels, so only reports that the model stores with places to
+spare are held to a drop. Each run prints the most places in use
+(``FIGURE filter_places_max``) and the largest added latency
+(``FIGURE filter_latency_samples``).
 
 Runs
 ----
@@ -85,8 +101,8 @@ Runs
      - checks
      - covers
    * - ``workload``
-     - rst_n low at start. One set per 64 sample clocks on all channels, with one tag burst on four hydrophones and a strong burst on one channel, release fraction 3. The correlator is saturated and the refinement runs. Every clock has its true period in the measured window.
-     - Exactly four reports of the four-channel burst, one a channel, with the right code and dilation. A sidelobe of the strong burst's own code, 150 hypotheses ahead of it, is reported as a burst, counted and printed as ``FIGURE sidelobe_reports`` (1), and only the detections that the model predicts are reported. Every report, ``COUNTERS``, ``SET_COUNT`` and ``HYPOTHESES``. ``HYP_TIME`` keeps the 256-cycle pace while the correlator is saturated (see below). Prints ``FIGURE hypothesis_cycles`` from ``HYPOTHESES`` and ``HYP_TIME`` and fails above 256.
+     - rst_n low at start. One set per 64 sample clocks on all channels, with one tag burst on four hydrophones, strong bursts on channels 3 and 0, and a burst of code 0 300 samples ahead of each, release fraction 3. The correlator is saturated and the refinement runs. Every clock has its true period in the measured window. After the window the search runs past the strong bursts' releases and then stops.
+     - Exactly four reports of the four-channel burst, one a channel, with the right code and dilation. The sidelobe of the strong burst on channel 3, 149 hypotheses ahead of it, is held and dropped. The run fails on any report more than 127 hypotheses ahead of a strong burst that is not a burst's (``FIGURE sidelobe_reports``, 0), and prints the nearer ones (``FIGURE near_sidelobe_reports``, 3). The burst at 0.527 of its strong burst is reported, and the one at 0.459 is dropped. Only the reports that the model predicts are read. Every report, ``COUNTERS``, ``SET_COUNT`` and ``HYPOTHESES``. ``HYP_TIME`` keeps the 256-cycle pace while the correlator is saturated (see below). Prints ``FIGURE hypothesis_cycles`` from ``HYPOTHESES`` and ``HYP_TIME`` and fails above 256.
      - R2, R15, second review case 2, throughput goal, power (func)
    * - ``bursts``
      - 4D bursts in four rounds (48 at D = 12), each round enabling the dilations d = 4k + r with ``DIL_MASK``, on a 60 kHz carrier. Both extreme dilations with the correlator busy. Both soft resets between the two halves of the replica load.
@@ -128,11 +144,30 @@ Runs
 The rate of sidelobe reports in the Mauchline-RX design review (V1) comes from
 ``+test=sidelobe_survey``, which is not one of the listed runs and uses the
 model alone. It places one strong burst on each channel of ``+scenes``
-scenes, as strong as the workload's, and counts the detections that are
-released more than 127 hypotheses ahead of a burst. ``+scenes=100`` prints
-400 bursts, 75 with a report ahead and 79 reports, all of other codes
-(``FIGURE sidelobe_reports_percent 19.8``), with the scene's samples
-averaged over their period.
+scenes, as strong as the workload's, with the scene's samples averaged over
+their period, and runs every channel until the burst's own detection is
+released. Every other detection ahead of the burst's is one that a chip
+without the filter reports. ``+scenes=100`` gives these figures:
+
+=============================================== ==========
+figure                                          value
+=============================================== ==========
+detections 256 to 510 samples ahead              79 (19.8%)
+their offsets                                   262 to 316
+largest ratio to the burst's magnitude          0.2397
+90th percentile, median, smallest ratio         0.218, 0.194, 0.168
+reported with the filter, k = 2                 0 (0.0%)
+detections up to 254 samples ahead              621 (155%)
+largest ratio of those                          0.346
+=============================================== ==========
+
+``FIGURE sidelobe_reports_percent`` gives the rate with the filter and
+``sidelobe_reports_unfiltered_percent`` the rate without it, both over
+every detection ahead. k = 2 drops reports up to half the stronger
+magnitude, 2.09 times the largest ratio. The nearer detections are all of
+other codes, released after the burst's own peak, and pass the fraction
+test at f = 3, because their ratio exceeds 1/8. The filter does not cover
+them.
 
 Every run also checks, at each ring clock, that ``scan_out`` is 0 in func
 mode, that no ring output or ``irq`` is unknown, that ``irq`` stays low

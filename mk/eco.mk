@@ -40,7 +40,7 @@ start-layout:
 # the filter alone, with register names as the flat netlist gives them under u_core.u_report_filter
 ECO_DIR := $(BUILD)/eco
 FILTER_RTL := rtl/rx_pkg.sv rtl/report_filter.sv
-FILTER_PERIOD := 8.333
+FILTER_PERIOD := 5.0
 
 $(ECO_DIR)/report_filter.v: $(FILTER_RTL) tools/synth_filter.tcl tools/tools.mk
 	@mkdir -p $(ECO_DIR)
@@ -57,8 +57,8 @@ ECO_NETLIST = python3 scripts/eco_netlist.py --base $(RELEASE_LAYOUT)/final.v --
 $(ECO_DIR)/eco.v $(ECO_DIR)/eco_changes.json &: $(RELEASE_LAYOUT)/final.v $(ECO_DIR)/report_filter.v scripts/eco_netlist.py
 	$(ECO_NETLIST) --output $(ECO_DIR)/eco.v --changes $(ECO_DIR)/eco_changes.json | tee $(ECO_DIR)/eco_netlist.log
 
-$(RELEASE_LAYOUT)/final.v:
-	@echo "no release 1.0 layout: run make start-layout"; exit 1
+$(RELEASE_LAYOUT)/final.v $(RELEASE_LAYOUT)/final.def $(RELEASE_LAYOUT)/final.odb $(RELEASE_LAYOUT)/scan_chains.rpt:
+	$(MAKE) --no-print-directory start-layout
 
 eco-netlist: $(ECO_DIR)/eco.v
 

@@ -19,7 +19,7 @@ module report_filter
   output logic [REPORT_BITS-1:0] out_data
 );
 
-  localparam int PLACES = 4;
+  localparam int PLACES = 8;
   localparam int FIELD_BITS = REPORT_BITS - 36;
 
   // span of the sidelobes ahead of a burst and end of the hold, in raw samples from the report's start
@@ -33,7 +33,8 @@ module report_filter
   localparam int PRODUCT_BITS = MAG_BITS + 3;
 
   // shift group of each place, so that the scan chains stay balanced
-  localparam int PLACE_GROUP [PLACES] = '{0, 0, 1, 3};
+  localparam int PLACE_GROUP [PLACES] = '{0, 0, 1, 3, 1, 3, 0, 2};
+  localparam int INPUT_GROUP = 2;
 
   function automatic logic [FIELD_BITS-1:0] pack(input logic [REPORT_BITS-1:0] report);
     return {report[127:119], report[113:96], report[80:48], report[31:0]};
@@ -55,8 +56,37 @@ module report_filter
   logic [FIELD_BITS-1:0] fields [PLACES];
   logic                  pass_through;
 
-  assign release_push = release_active && release_due && release_pass;
-  assign release_scaled = PRODUCT_BITS'(release_magnitude) * PRODUCT_BITS'(RATIO_DEN);
+  // the release step and the search progress arrive from far across the die, so they are registered
+  // here first; a cycle's delay cannot change a verdict, because a release in the span comes at least
+  // 128 hypotheses after the report
+  logic                release_seen;
+  logic [1:0]          seen_channel;
+  logic [15:0]         seen_start;
+  logic [MAG_BITS-1:0] seen_magnitude;
+  logic                search_seen;
+  logic [1:0]          search_channel;
+  logic [15:0]         search_start;
+
+  always_ff @(posedge clk_group[INPUT_GROUP] or negedge rst_n) begin
+    if (!rst_n) begin
+      release_seen <= 1'b0;
+      search_seen <= 1'b0;
+    end else begin
+      release_seen <= release_active && release_due && release_pass;
+      search_seen <= res_first;
+    end
+  end
+
+  always_ff @(posedge clk_group[INPUT_GROUP]) begin
+    seen_channel <= release_channel;
+    seen_start <= release_start[15:0];
+    seen_magnitude <= release_magnitude;
+    search_channel <= res_channel;
+    search_start <= res_start[15:0];
+  end
+
+  assign release_push = release_seen;
+  assign release_scaled = PRODUCT_BITS'(seen_magnitude) * PRODUCT_BITS'(RATIO_DEN);
 
   // lowest free place takes an arriving report, which passes at once when all are taken
   always_comb begin
@@ -90,14 +120,14 @@ module report_filter
     assign channel = fields[place][91:90];
     assign magnitude = fields[place][82:65];
     assign start = fields[place][15:0];
-    assign release_offset = release_start[15:0] - start;
-    assign search_offset = res_start[15:0] - start;
+    assign release_offset = seen_start - start;
+    assign search_offset = search_start - start;
     assign threshold = PRODUCT_BITS'(magnitude) * PRODUCT_BITS'(RATIO_NUM);
 
-    assign dropped[place] = held[place] && !due[place] && release_push && release_channel == channel
+    assign dropped[place] = held[place] && !due[place] && release_push && seen_channel == channel
       && release_offset >= SPAN_FIRST && release_offset <= SPAN_LAST && release_scaled >= threshold;
     assign ends[place] = held[place] && (!search_en
-      || (res_first && res_channel == channel && !search_offset[15] && search_offset >= HOLD_END));
+      || (search_seen && search_channel == channel && !search_offset[15] && search_offset >= HOLD_END));
 
     logic                  holding;
     logic                  ended;
