@@ -9,7 +9,9 @@ setting ECO_LEAF_BUFFER sg13g2_buf_4
 setting ECO_STRONG_DRIVERS {sg13g2_buf_8 sg13g2_buf_16}
 setting ECO_WEAK_REACH 30.0
 setting ECO_LATE_MARGIN 0.1
-setting ECO_LATENCY_ROUNDS 2
+setting ECO_LATENCY_ROUNDS 3
+setting ECO_EARLY_MARGIN 0.0
+setting ECO_DELAY_BUFFER sg13g2_buf_2
 
 set db [ord::get_db]
 set changes [read_list $::env(ECO_CHANGES)]
@@ -267,8 +269,12 @@ foreach line [lsearch -all -inline -index 0 $changes flop] {
   dict set new_names [db_name [lindex $line 1]] [lindex $line 4]
 }
 for {set round 0} {$round <= $::env(ECO_LATENCY_ROUNDS)} {incr round} {
+  if {$round > 0} {
+    lappend removed {*}[legalize_eco_cells]
+  }
   estimate_parasitics -placement
   set rehung 0
+  set delayed 0
   foreach root_name [dict keys $flops_by_root] {
     set start_arrivals {}
     set new_arrivals {}
@@ -296,6 +302,36 @@ for {set round 0} {$round <= $::env(ECO_LATENCY_ROUNDS)} {incr round} {
     if {$round == $::env(ECO_LATENCY_ROUNDS)} {
       continue
     }
+    # a new leaf that comes early gets a buffer in front of its leaf buffer
+    foreach net_name [dict keys $new_arrivals] {
+      set early [tcl::mathfunc::min {*}[dict get $new_arrivals $net_name]]
+      if {$early >= $low - $::env(ECO_EARLY_MARGIN)} {
+        continue
+      }
+      set leaf_driver [driver_of [find_net $net_name]]
+      if {![string match clkbuf_eco_* [[$leaf_driver getInst] getName]]} {
+        continue
+      }
+      set input [[$leaf_driver getInst] findITerm A]
+      set parent_net [$input getNet]
+      set name "clkbuf_eco_[incr counter]"
+      set delay [odb::dbInst_create $block [$db findMaster $::env(ECO_DELAY_BUFFER)] $name]
+      set delay_net [odb::dbNet_create $block clknet_eco_$counter]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect $parent_net
+      [$delay findITerm X] connect $delay_net
+      $input disconnect
+      $input connect $delay_net
+      lassign [center_of [$leaf_driver getInst]] x y
+      $delay setLocation [expr {round($x)}] [expr {round($y)}]
+      $delay setPlacementStatus PLACED
+      dict set touched [$parent_net getName] 1
+      dict set touched [$delay_net getName] 1
+      lappend added_leaves [list $name $::env(ECO_DELAY_BUFFER) delay [$parent_net getName] 1]
+      incr delayed
+    }
+    puts "clock $root_name round $round: early leaves delayed $delayed"
+
     foreach net_name [dict keys $new_arrivals] {
       set late [tcl::mathfunc::max {*}[dict get $new_arrivals $net_name]]
       if {$late <= $high + $::env(ECO_LATE_MARGIN)} {

@@ -2,6 +2,7 @@ source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/eco_common.tcl
 
 setting ECO_START_PLACE_ROUNDS 40
+setting ECO_PLACE_DENSITY 0.62
 setting ECO_START_PLACE_MAX_PINS 24
 setting SCAN_SYNC_FIRST {*sync*.stage1*}
 
@@ -112,7 +113,12 @@ foreach inst $new {
 }
 puts "start places of [llength $new] new cells, [expr {$unplaced}] without a placed neighbour"
 
-set removed [legalize_eco_cells]
+# the averaged start places pile the new cells onto a few rows, whose wires global routing could not
+# fit, so the placer spreads them over the free rows around, with every 1.0 cell locked
+set fill [take_out_fill]
+global_placement -skip_initial_place -density $::env(ECO_PLACE_DENSITY)
+detailed_placement
+set removed [put_back_fill $fill]
 check_placement -verbose
 puts "fill cells removed [llength $removed]"
 write_list $::env(LAYOUT_DIR)/eco_place_fillers.txt $removed
