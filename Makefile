@@ -241,7 +241,7 @@ $(LAYOUT_DIR)/$(TOP)_final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 finish: $(LAYOUT_DIR)/6_final.odb
 eco: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/$(TOP).gds
-layout: gds $(LAYOUT_DIR)/$(TOP)_final.png
+layout: gds $(LAYOUT_DIR)/$(TOP)_final.png $(if $(filter eco,$(IMPLEMENTATION)),$(LAYOUT_DIR)/$(TOP)_eco.png)
 
 # hand-off views, one session a corner, from the final database
 .PHONY: handoff-views handoff-timing handoff-ir handoff-record check-pinout check-pinout-cases

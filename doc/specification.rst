@@ -331,8 +331,9 @@ own module, ``report_filter``, between the refinement unit and the report
 FIFO. It watches the release step of the peak detector and the first result
 of each hypothesis, and changes nothing upstream.
 
-A report of channel ch, start s and magnitude m is held in one of four
-places. While it is held, a released detection of the same channel whose
+A report of channel ch, start s and magnitude m is held in one of eight
+places, so that a burst heard on all four channels leaves room for the
+reports of a second one. While it is held, a released detection of the same channel whose
 start lies 256 to 510 raw samples after s (128 to 255 hypotheses) and whose
 magnitude is at least k times m drops the report. A released detection is
 one that passed the fraction test, whether or not the detection queue then
@@ -345,9 +346,12 @@ fraction test of the peak detector. Starts are compared modulo 2^16.
 ======================== ===================================================
 quantity                 value
 ======================== ===================================================
-ratio k                  2, from the sidelobe-to-peak ratios of the survey
-                         (see below)
-places                   4 reports of 92 stored bits, 376 flip-flops
+ratio k                  2: the largest sidelobe-to-peak ratio in the
+                         span is 0.240 over the survey's 400 bursts, and
+                         1/k = 0.5 leaves a margin of 2.09 times
+places                   8 reports of 92 stored bits, 752 flip-flops, and
+                         55 flip-flops that register the release step and
+                         the search progress
 full                     a report that finds every place taken goes to the
                          FIFO at once, unfiltered, and is never lost
 added report latency     256 hypotheses of the channel, less the time in the

@@ -62,11 +62,13 @@ its clocks, and the response latency limit is relaxed from 12 to 40 cycles
 only while the ring runs fast. Inputs change on the falling edge of their
 clock and outputs are sampled there.
 
-The ten runs took 43.6 s together in the function checks of the sign-off
-command, four at a time on a loaded machine (``bursts`` 11.0 s, ``doppler``
-7.0 s, ``errors`` 7.9 s, ``workload`` 6.5 s, ``reset_soft`` 3.5 s,
-``reset_sweep`` 2.8 s, ``silence`` 2.5 s, ``reset_pin`` 1.7 s, ``mbist``
-0.4 s, ``shift`` 0.3 s). The budget in ``design.json`` is 40 s.
+The ten runs took 37.9 s together in the function checks of the sign-off
+command, four at a time (``bursts`` 9.2 s, ``errors`` 7.3 s, ``workload``
+5.3 s, ``doppler`` 4.9 s, ``reset_soft`` 3.2 s, ``silence`` 3.1 s,
+``reset_sweep`` 2.3 s, ``reset_pin`` 1.8 s, ``mbist`` 0.4 s, ``shift``
+0.4 s). The budget in ``design.json`` is 40 s. The times depend on the load
+of the machine, and the bench before the silence run loaded its memories
+took 43.6 s on a busier one.
 
 Reports are compared as a set keyed by their contents. The order of
 hypotheses across channels depends on timing, but the sequence of starts on
@@ -76,18 +78,33 @@ the channels one hypothesis each in turn, which is the chip's order except
 where a refinement holds a channel back.
 
 The model applies the report filter as a rule on releases. A report takes
-a place when its detection is released, or passes when all four places are
-taken. A held report is dropped by a later release of its channel whose
-start lies 256 to 510 samples after its own and whose magnitude is at least
-k times its own (k = 2). It falls due when the search of its channel
-reaches its start plus 766, which adds 512 samples of search to the report
-latency, or at once when the search stops. Because most runs end before
-the search gets that far, they clear ``CONTROL.search`` before they wait for
-the last reports. Which report finds the places full depends on the order
-across channels, so only reports that the model stores with places to
-spare are held to a drop. Each run prints the most places in use
-(``FIGURE filter_places_max``) and the largest added latency
-(``FIGURE filter_latency_samples``).
+a place when its detection is released, or passes when all eight places
+are taken. A held report is dropped by a later release of its channel
+whose start lies 256 to 510 samples after its own and whose magnitude is
+at least k times its own (k = 2). It falls due when the search of its
+channel reaches its start plus 766, which adds 512 samples of search to
+the report latency, or at once when the search stops. Because most runs
+end before the search gets that far, they clear ``CONTROL.search`` before
+they wait for the last reports.
+
+Every report read is compared with the model's prediction, so each
+verdict of the filter (held and sent, dropped or passed) must match. While
+fewer than eight places are in use the model's verdicts are exact. Once
+all eight are taken, which report passes depends on the order of releases
+across channels, which the model follows only approximately, and a
+mismatch there would show as a report that is not predicted. Each run
+prints the most places in use (``FIGURE filter_places_max``) and the
+largest added latency (``FIGURE filter_latency_samples``).
+
+=============== ========== =============== ==========
+run             places max run             places max
+=============== ========== =============== ==========
+``workload``    8          ``reset_pin``   0
+``bursts``      8          ``reset_soft``  4
+``doppler``     4          ``reset_sweep`` 0
+``errors``      8          ``shift``       0
+``silence``     8          ``mbist``       0
+=============== ========== =============== ==========
 
 Runs
 ----
@@ -101,8 +118,8 @@ Runs
      - checks
      - covers
    * - ``workload``
-     - rst_n low at start. One set per 64 sample clocks on all channels, with one tag burst on four hydrophones, strong bursts on channels 3 and 0, and a burst of code 0 300 samples ahead of each, release fraction 3. The correlator is saturated and the refinement runs. Every clock has its true period in the measured window. After the window the search runs past the strong bursts' releases and then stops.
-     - Exactly four reports of the four-channel burst, one a channel, with the right code and dilation. The sidelobe of the strong burst on channel 3, 149 hypotheses ahead of it, is held and dropped. The run fails on any report more than 127 hypotheses ahead of a strong burst that is not a burst's (``FIGURE sidelobe_reports``, 0), and prints the nearer ones (``FIGURE near_sidelobe_reports``, 3). The burst at 0.527 of its strong burst is reported, and the one at 0.459 is dropped. Only the reports that the model predicts are read. Every report, ``COUNTERS``, ``SET_COUNT`` and ``HYPOTHESES``. ``HYP_TIME`` keeps the 256-cycle pace while the correlator is saturated (see below). Prints ``FIGURE hypothesis_cycles`` from ``HYPOTHESES`` and ``HYP_TIME`` and fails above 256.
+     - rst_n low at start. One set per 64 sample clocks on all channels, with one tag burst on four hydrophones at s0 + 20, strong bursts on channels 3 and 0 at s0 + 400, and a burst of code 0 300 samples ahead of each, release fraction 3. The correlator is saturated and the refinement runs. Every clock has its true period in the measured window. After the window the search runs past the strong bursts' releases and then stops.
+     - Exactly four detections of the four-channel burst, one a channel, with the right code and dilation. Its report on channel 3 lies 378 samples ahead of the strong burst there at 0.39 of its magnitude and is dropped, a limit of the filter. One sidelobe ahead of each strong burst, 149 and 152 hypotheses ahead, is held and dropped. The run fails on any report more than 127 hypotheses ahead of a strong burst that is not a burst's (``FIGURE sidelobe_reports``, 0), and prints the nearer ones (``FIGURE near_sidelobe_reports``, 2). The burst at 0.530 of its strong burst is reported, and the one at 0.460 is dropped. Release 1.0, without the filter, fails this run on the two sidelobe reports. Only the reports that the model predicts are read. Every report, ``COUNTERS``, ``SET_COUNT`` and ``HYPOTHESES``. ``HYP_TIME`` keeps the 256-cycle pace while the correlator is saturated (see below). Prints ``FIGURE hypothesis_cycles`` from ``HYPOTHESES`` and ``HYP_TIME`` and fails above 256.
      - R2, R15, second review case 2, throughput goal, power (func)
    * - ``bursts``
      - 4D bursts in four rounds (48 at D = 12), each round enabling the dilations d = 4k + r with ``DIL_MASK``, on a 60 kHz carrier. Both extreme dilations with the correlator busy. Both soft resets between the two halves of the replica load.
@@ -137,7 +154,7 @@ Runs
      - ``scan_out`` is 0 by the first ring clock edge. done rises, fail stays 0, bits 7:2 stay low, and the ring and its registers answer. With each fault done rises with fail set, and ``rst_n`` then clears both at once with every clock stopped. The coupling fault is found only by the descending elements of March C-.
      - R13, V2, V3
    * - ``silence``
-     - Silent input, threshold 0, dilations 0 and 1 disabled, 128 hypotheses a channel, the host reading reports.
+     - Silent input, threshold 0, dilations 0 and 1 disabled, code and replica memories loaded, 128 hypotheses a channel, the host reading reports.
      - Sixteen detections of magnitude 0 at dilation 2, released in one round. The refinement and the queue keep the first nine in release order (all codes of the first two channels, code 0 of the third), seven are counted as dropped, and every report equals the model's.
      - V4, V5
 
@@ -147,27 +164,33 @@ model alone. It places one strong burst on each channel of ``+scenes``
 scenes, as strong as the workload's, with the scene's samples averaged over
 their period, and runs every channel until the burst's own detection is
 released. Every other detection ahead of the burst's is one that a chip
-without the filter reports. ``+scenes=100`` gives these figures:
+without the filter reports. Detections 256 to 510 samples ahead (128 to 255
+hypotheses) lie in the filter's span, and the nearer ones are left to the
+fraction test of the peak detector. ``+survey_fraction`` sets the release
+fraction (3). ``+scenes=100`` gives these figures for 400 bursts:
 
-=============================================== ==========
-figure                                          value
-=============================================== ==========
-detections 256 to 510 samples ahead              79 (19.8%)
-their offsets                                   262 to 316
-largest ratio to the burst's magnitude          0.2397
-90th percentile, median, smallest ratio         0.218, 0.194, 0.168
-reported with the filter, k = 2                 0 (0.0%)
-detections up to 254 samples ahead              621 (155%)
-largest ratio of those                          0.346
-=============================================== ==========
+=============================================== =================== ===================
+figure                                          fraction 3          fraction 1
+=============================================== =================== ===================
+detections in the span, 256 to 510 samples      79 (19.8%)          79 (19.8%)
+their offsets                                   262 to 316          262 to 316
+largest ratio to the burst's magnitude          0.2397              0.2397
+90th percentile, median, smallest ratio         0.218, 0.194, 0.168 0.218, 0.194, 0.168
+in the span and reported with the filter, k = 2 0 (0.0%)            0 (0.0%)
+detections up to 254 samples ahead              621 (155.2%)        0
+largest ratio of those                          0.3456              none
+most places in use                              8                   5
+=============================================== =================== ===================
 
-``FIGURE sidelobe_reports_percent`` gives the rate with the filter and
-``sidelobe_reports_unfiltered_percent`` the rate without it, both over
-every detection ahead. k = 2 drops reports up to half the stronger
-magnitude, 2.09 times the largest ratio. The nearer detections are all of
-other codes, released after the burst's own peak, and pass the fraction
-test at f = 3, because their ratio exceeds 1/8. The filter does not cover
-them.
+``FIGURE sidelobe_reports_percent`` gives the rate in the span with the
+filter, ``sidelobe_reports_unfiltered_percent`` the rate in the span
+without it and ``sidelobe_near_reports_percent`` the rate of the nearer
+detections, all per burst. The survey fails if any detection in the span is
+reported. k = 2 drops reports up to half the stronger magnitude, 2.09 times
+the largest ratio in the span. The nearer detections are all of other
+codes, with ratios from 1/8 to 0.35, so they pass the fraction test at
+fraction 3, and at fraction 1, which releases only detections of at least
+half the channel's peak, none is released. The filter does not cover them.
 
 Every run also checks, at each ring clock, that ``scan_out`` is 0 in func
 mode, that no ring output or ``irq`` is unknown, that ``irq`` stays low
@@ -302,9 +325,10 @@ figure                        before             after
 mutants caught, all modules   28 of 30 (93.3%)   30 of 30 (100%)
 mutants caught, control logic 18 of 20 (90%)     20 of 20 (100%)
 lines covered                 98.7%              98.9%
-branches covered              97.2%              97.5%
+branches covered              97.2%              97.6%
 ============================= ================== ==================
 
 One more mutant, the lost reset of ``lag_high`` in the correlator, is
 proved to change no output. The figures after the change come from the
-closing run f04, whose whole sign-off ran the function checks.
+function checks of the sign-off command on the bench with the report
+filter of release 1.1 and its eight places, which catch every mutant.

@@ -1,6 +1,6 @@
 # release 1.1 as a functional ECO on the routed layout of release 1.0, each stage a database of its own
 
-.PHONY: eco-edit eco-place eco-clock eco-repair eco-grt eco-route eco-layout
+.PHONY: eco-edit eco-place eco-clock eco-repair eco-grt eco-route eco-layout eco-picture
 
 ECO_START_DIR = $(RELEASE_LAYOUT)
 ECO_CHANGES_JSON = $(ECO_DIR)/eco_changes.json
@@ -72,3 +72,9 @@ eco-repair: $(LAYOUT_DIR)/8_4_eco_repair.odb
 eco-grt: $(LAYOUT_DIR)/8_5_eco_grt.odb
 eco-route: $(LAYOUT_DIR)/8_6_eco_route.odb
 eco-layout: $(LAYOUT_DIR)/8_7_eco_final.odb
+
+# the ECO's new cells in red over the start layout
+$(LAYOUT_DIR)/$(TOP)_eco.png: $(LAYOUT_DIR)/final.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py --start $(ECO_START_DIR)/final.def --final $(LAYOUT_DIR)/final.def --output $@
+
+eco-picture: $(LAYOUT_DIR)/$(TOP)_eco.png

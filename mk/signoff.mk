@@ -47,10 +47,10 @@ bench-random-start:
 early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
 
-ci: function flow-ci check-pinout-cases target-cases equiv early
+ci: function flow-ci check-pinout-cases target-cases equiv early equiv-eco eco-netlist-case
 
 # the whole sign-off, for both power workloads, and the project's own scripts
-signoff: layout handoff-views check-pinout-cases targets target-cases check-signal-layers check-signal-layers-case reset-xcheck scan-shift mbist-netlist gls-cases
+signoff: synth layout handoff-views check-pinout-cases targets target-cases check-signal-layers check-signal-layers-case reset-xcheck scan-shift mbist-netlist gls-cases
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)-workload || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D variant=shift -D power_mode=shift \

@@ -664,13 +664,13 @@ module mauchline_rx_tb;
     dil = (2 * D) / 3;
     sc.noise = 6.0 * 256.0;
     for (int ch = 0; ch < CHANNELS; ch++)
-      sc.add(ch, 2, real'(s0 + 62) + 0.7 * ch, dilation_scale(dil), 40.0 * 256.0, 0.9 * ch);
+      sc.add(ch, 2, real'(s0 + 20) + 0.7 * ch, dilation_scale(dil), 40.0 * 256.0, 0.9 * ch);
 
     // a strong burst on channel 3 whose sidelobes pass the threshold more than 127
     // hypotheses ahead of its main peak
     if (!$value$plusargs("strong_code=%d", strong_code)) strong_code = 1;
     if (!$value$plusargs("strong_dilation=%d", strong_dilation)) strong_dilation = 9;
-    strong_start = s0 + 312;
+    strong_start = s0 + 400;
     sc.add(3, strong_code, real'(strong_start) + 0.4, dilation_scale(strong_dilation), 110.0 * 256.0, 0.2);
     if (!$value$plusargs("second_amplitude=%f", second_amplitude)) second_amplitude = 75.0;
     sc.add(0, 3, real'(strong_start) + 0.6, dilation_scale(D / 3), second_amplitude * 256.0, 1.3);
@@ -680,9 +680,9 @@ module mauchline_rx_tb;
 
     // bursts of code 0 300 samples ahead of the strong bursts: on channel 0 just above 1/k of
     // it, so that the report stays, and on channel 3 below, so that the report is dropped. The
-    // four-channel burst lies less than 256 samples ahead, and its reports arrive after these
-    // have taken their places.
-    if (!$value$plusargs("above_amplitude=%f", above_amplitude)) above_amplitude = 29.0;
+    // four-channel burst lies 380 samples ahead, so its report on channel 3, at about 0.39 of
+    // the strong burst, is dropped as well.
+    if (!$value$plusargs("above_amplitude=%f", above_amplitude)) above_amplitude = 34.0;
     if (!$value$plusargs("below_amplitude=%f", below_amplitude)) below_amplitude = 48.0;
     sc.add(0, 0, real'(strong_start - 300) + 0.2, dilation_scale(D / 2), above_amplitude * 256.0, 0.5);
     sc.add(3, 0, real'(strong_start - 300) + 0.5, dilation_scale(D / 2), below_amplitude * 256.0, 2.1);
@@ -1571,12 +1571,14 @@ module mauchline_rx_tb;
   // without the report filter
   task automatic run_sidelobe_survey();
     int scenes;
+    int fraction;
     int start;
     int last;
     int bursts_with_report;
     int same_code;
-    int unfiltered;
-    int filtered;
+    int span_reported;
+    int near_reported;
+    int beyond;
     int after;
     int places;
     int latency;
@@ -1584,13 +1586,15 @@ module mauchline_rx_tb;
     real near_ratios[$];
     int span_offsets[$];
     if (!$value$plusargs("scenes=%d", scenes)) scenes = 25;
+    if (!$value$plusargs("survey_fraction=%d", fraction)) fraction = 3;
     power_on(4);
     start = 600;
     last = start + 2 * HOLD_STEPS + 40;
     bursts_with_report = 0;
     same_code = 0;
-    unfiltered = 0;
-    filtered = 0;
+    span_reported = 0;
+    near_reported = 0;
+    beyond = 0;
     after = 0;
     places = 0;
     latency = 0;
@@ -1606,7 +1610,7 @@ module mauchline_rx_tb;
       survey.build_replicas(burst_scene.carrier_hz);
       for (int n = 0; n < last + WINDOW + 2; n++) survey.push_set(burst_scene.set_at(n));
       survey.threshold = 4500;
-      survey.fraction = 3;
+      survey.fraction = fraction;
       for (int ch = 0; ch < CHANNELS; ch++) survey.next_start[ch] = 32'(start - WINDOW - 9);
       void'(survey.run_until_all(32'(last)));
 
@@ -1626,24 +1630,28 @@ module mauchline_rx_tb;
         foreach (survey.queued[i]) begin
           int offset;
           real ratio;
+          bit kept;
           if (i == main || survey.queued[i].ch != ch) continue;
           offset = int'($signed(survey.queued[main].start - survey.queued[i].start));
           ratio = real'(survey.queued[i].mag) / real'(survey.queued[main].mag);
+          kept = survey.filter_state[i] != DROPPED;
           if (offset < 0) begin
             after++;
             continue;
           end
-          unfiltered++;
           reported = 1;
           if (survey.queued[i].code == survey.queued[main].code) same_code++;
-          if (survey.filter_state[i] != DROPPED) filtered++;
           if (offset >= SPAN_FIRST && offset <= SPAN_LAST) begin
             span_ratios.push_back(ratio);
             span_offsets.push_back(offset);
-          end else begin
+            if (kept) span_reported++;
+          end else if (offset < SPAN_FIRST) begin
             near_ratios.push_back(ratio);
+            if (kept) near_reported++;
+          end else begin
+            beyond++;
           end
-          if (survey.filter_state[i] != DROPPED)
+          if (kept && offset >= SPAN_FIRST)
             note($sformatf("scene %0d channel %0d: code %0d %0d samples ahead at %0.3f of the burst is reported", k, ch,
                            survey.queued[i].code, offset, ratio));
         end
@@ -1656,21 +1664,22 @@ module mauchline_rx_tb;
     span_ratios.sort();
     near_ratios.sort();
     span_offsets.sort();
-    $display("sidelobe survey: %0d bursts, %0d with a detection ahead, %0d detections ahead (%0d of the burst's code), %0d in the span, %0d nearer, %0d after the burst",
-             CHANNELS * scenes, bursts_with_report, unfiltered, same_code, span_ratios.size(), near_ratios.size(), after);
+    $display("sidelobe survey: fraction %0d, %0d bursts, %0d with a detection ahead (%0d of the burst's code), %0d in the span, %0d nearer, %0d beyond, %0d after the burst",
+             fraction, CHANNELS * scenes, bursts_with_report, same_code, span_ratios.size(), near_ratios.size(), beyond, after);
     if (span_offsets.size() > 0) $display("sidelobe survey: span offsets %0d to %0d samples", span_offsets[0], span_offsets[span_offsets.size() - 1]);
     if (span_ratios.size() > 0) begin
       $display("FIGURE sidelobe_ratio_max %0.4f", span_ratios[span_ratios.size() - 1]);
-      $display("FIGURE sidelobe_ratio_p99 %0.4f", span_ratios[(span_ratios.size() * 99) / 100]);
       $display("FIGURE sidelobe_ratio_p90 %0.4f", span_ratios[(span_ratios.size() * 90) / 100]);
       $display("FIGURE sidelobe_ratio_p50 %0.4f", span_ratios[span_ratios.size() / 2]);
       $display("FIGURE sidelobe_ratio_min %0.4f", span_ratios[0]);
     end
     if (near_ratios.size() > 0) $display("FIGURE sidelobe_near_ratio_max %0.4f", near_ratios[near_ratios.size() - 1]);
-    $display("FIGURE sidelobe_reports_unfiltered_percent %0.1f", 100.0 * real'(unfiltered) / real'(CHANNELS * scenes));
-    $display("FIGURE sidelobe_reports_percent %0.1f", 100.0 * real'(filtered) / real'(CHANNELS * scenes));
+    $display("FIGURE sidelobe_reports_unfiltered_percent %0.1f", 100.0 * real'(span_ratios.size()) / real'(CHANNELS * scenes));
+    $display("FIGURE sidelobe_reports_percent %0.1f", 100.0 * real'(span_reported) / real'(CHANNELS * scenes));
+    $display("FIGURE sidelobe_near_reports_percent %0.1f", 100.0 * real'(near_reported) / real'(CHANNELS * scenes));
     $display("FIGURE filter_places_max %0d", places);
     $display("FIGURE filter_latency_samples %0d", latency);
+    if (span_reported != 0) fail($sformatf("sidelobe survey: %0d detections 256 to 510 samples ahead of a burst are reported", span_reported));
   endtask
 
   // silence
@@ -1691,7 +1700,11 @@ module mauchline_rx_tb;
     sc.noise = 0.0;
     set_threshold(0);
     set_mask(dil_mask_reset() & ~32'd3);
-    prefill(n0);
+
+    // the replica macros are loaded, because their unwritten words read as unknown in a
+    // four-state simulation; the silent samples keep every lane sum at 0 whatever they hold
+    plan_memories();
+    prepare_search(n0);
     search_on();
     stream_to(n0 + 2 * HOLD_STEPS, 0);
     stream_wait();
