@@ -4,6 +4,12 @@ BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 STAMP_DIR := $(BUILD)/stamps
+
+# release 1.1 is a functional ECO on the release 1.0 layout (mk/eco_layout.mk), whose floorplan it keeps;
+# IMPLEMENTATION=full lays the new RTL out from the start instead
+IMPLEMENTATION ?= eco
+RELEASE_LAYOUT_DIR = $(abspath $(BUILD))/v1.0/build/layout
+FLOORPLAN_DIR = $(if $(filter full,$(IMPLEMENTATION)),$(LAYOUT_DIR),$(RELEASE_LAYOUT_DIR))
 RTL_FILES := rtl/rx_pkg.sv $(filter-out rtl/rx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC ?= constraints/func.sdc
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -90,8 +96,9 @@ $(LAYOUT_DIR)/$(TOP)_placed.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
 picture: $(LAYOUT_DIR)/$(TOP)_placed.png
 
 # floorplan and scan targets
-check-floorplan: $(LAYOUT_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/2_2_scan.def --placed $(LAYOUT_DIR)/3_place.def
+# the floorplan that the delivered layout has: release 1.0's for the ECO
+check-floorplan: $(if $(filter full,$(IMPLEMENTATION)),$(LAYOUT_DIR)/3_place.odb,$(RELEASE_LAYOUT_DIR)/3_place.def)
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/2_2_scan.def --placed $(FLOORPLAN_DIR)/3_place.def
 
 # the check has to fail on each of these
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*.def))
@@ -136,7 +143,7 @@ equiv: $(LAYOUT_DIR)/3_place.odb
 	cd $(EQUIV_DIR) && $(EQUIVALENCE) job.yml 2>&1 | tee equivalence.log
 
 flow-ci: synth place check-floorplan check-floorplan-cases flow-checks-fail picture
-	@cat $(SYNTH_DIR)/cell_count.txt $(LAYOUT_DIR)/floorplan.txt
+	@cat $(SYNTH_DIR)/cell_count.txt $(FLOORPLAN_DIR)/floorplan.txt
 	@head -2 $(LAYOUT_DIR)/place_timing.rpt
 
 # back end: scan chains, clock trees, timing repair, routing, final database, ECO and GDS
@@ -197,19 +204,12 @@ $(LAYOUT_DIR)/7_eco.odb: $(STAMP_DIR)/eco.md5
 	$(ECO_SPEF_ARGS) FROM_DB=$(LAYOUT_DIR)/6_final.odb STAGE=$(LAYOUT_DIR)/7_eco \
 	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco.log
 
-# release 1.1 is a functional ECO on the release 1.0 layout (mk/eco_layout.mk), whose floorplan it keeps;
-# IMPLEMENTATION=full lays the new RTL out from the start instead
-IMPLEMENTATION ?= eco
 ifeq ($(IMPLEMENTATION),full)
-FLOORPLAN_DIR = $(LAYOUT_DIR)
-
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/7_eco.odb
 	cp $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/7_eco.v $(LAYOUT_DIR)/final.v
 	cp $< $@
 else
-FLOORPLAN_DIR = $(RELEASE_LAYOUT)
-
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/8_7_eco_final.odb
 	cp $(LAYOUT_DIR)/8_7_eco_final.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/8_7_eco_final.v $(LAYOUT_DIR)/final.v

@@ -15,7 +15,8 @@ of f02, r08 and r09 layout runs, and f04 the closing ``make signoff``,
 which ran every bench run, the function checks and each of the project's
 own scripts again and passed. The cases
 V1 to V6 were found later, by the testbench, its mutants and its random
-start states, and are listed under Verification findings.
+start states, and V7 to V11 while release 1.1 was made. They are listed
+under Verification findings.
 
 Plan review
 -----------
@@ -303,16 +304,21 @@ Verification findings
        keeps it and it is reported as a burst. Of 400 bursts at amplitude
        110 over noise 6 (8-bit units) with the threshold at 4,500, 75 gave
        such a report, 79 reports in all (19.8%), each of another code than
-       the burst's. A report of the burst's own code is rarer.
-     - None in the design. A hold over the whole span needs 255 hypotheses,
-       and every detection would then be stale on release (specification,
-       section Peak detector). The host can set such reports aside by
-       their code and arrival, 256 to 510 samples before a stronger report
-       of the same channel.
-     - Bench run ``workload``: its strong burst gives one report of its own
-       code 150 hypotheses ahead (``FIGURE sidelobe_reports``), compared
-       with the model. The rate comes from ``+test=sidelobe_survey
-       +scenes=100`` on the model.
+       the burst's. Their magnitudes are 0.168 to 0.240 of the burst's.
+     - Release 1.1 adds the report filter (specification, section Report
+       filter). A report is held until the search of its channel has passed
+       its sidelobe span, and dropped if a detection of the same channel at
+       least twice as strong is released 256 to 510 samples after its
+       start, which leaves a margin of 2.09 times over the largest ratio.
+       The survey now gives 0 of the 400 bursts (0.0%). A genuine burst of
+       another code in that span at less than half the strong burst's
+       magnitude is dropped too, which is a stated limit.
+     - Bench run ``workload``: fails on any report of a sidelobe in the
+       span (``FIGURE sidelobe_reports`` 0), requires the report of a
+       genuine burst at 0.5303 of a strong burst 300 samples behind it and
+       the drop of one at 0.4599. On the 1.0 RTL the run fails on the
+       sidelobe report of channel 0. The rate comes from ``+test=
+       sidelobe_survey +scenes=100`` on the model.
    * - V2
      - minor
      - A memory test that ran every element in ascending order passed
@@ -363,3 +369,61 @@ Verification findings
      - ``make bench-random-start``: every bench run from random starts 3
        and 5 of the design. Bench run ``mbist`` for the results under
        ``rst_n``.
+   * - V7
+     - serious
+     - With four places in the report filter, the four reports of a burst
+       heard on all four channels filled every place for the whole hold,
+       and the sidelobe report of a strong burst that followed passed
+       unfiltered. The bench's workload scene, with its bursts where
+       release 1.0 had them, failed this way.
+     - Eight places, so that a second burst's reports find room. A report
+       that still finds every place taken passes at once, unfiltered, and
+       is never lost.
+     - Bench run ``workload`` at the 1.0 burst positions: eight places in
+       use and no sidelobe report (``FIGURE filter_places_max 8``).
+   * - V8
+     - minor, open
+     - Sidelobes of other codes up to 127 hypotheses ahead of a strong
+       burst are released after the burst's peak and pass the fraction
+       test at f = 3 (one eighth of the peak), because their magnitudes
+       reach 0.346 of the burst's. The survey counts 621 such reports for
+       400 bursts (155%) at f = 3 and none at f = 1. The report filter
+       does not cover this part of the span, since such a release can come
+       before the report it would drop.
+     - None in the design. The host sets ``CONTROL.fraction`` to 1, which
+       the integration note gives. The reset value, 2, passes sidelobes
+       above a quarter of the peak and was not surveyed.
+     - ``+test=sidelobe_survey +scenes=100`` with ``+survey_fraction=3``
+       and ``=1``. Bench run ``workload`` prints ``FIGURE
+       near_sidelobe_reports`` and does not fail on it.
+   * - V9
+     - minor
+     - Every bench run used the project's own SRAM models, and the test
+       plan said that they behave as the kit's, but no run showed it.
+     - ``make bench-kit-models`` runs every bench run twice in four states,
+       with the bench's models and with the kit's functional models, and
+       compares the outputs line by line. The planted-fault part of the
+       ``mbist`` run is not judged with the kit's models, which cannot
+       carry a fault. The ``silence`` run failed in four states with both
+       sets, because it never loaded the replica memories, and now loads
+       them.
+     - ``make bench-kit-models``, and ``make bench-kit-models-case`` with a
+       kit model whose output bit 13 is stuck at 1.
+   * - V10
+     - minor
+     - The test plan still counted nine runs after the tenth, ``silence``,
+       was added.
+     - The test plan lists the ten runs and their figures.
+     - The test plan's runs table against ``design.json``.
+   * - V11
+     - minor
+     - The rtl check of sign-off leaves compare points of the Farrow
+       resampler to random cycles, and their number differs between runs:
+       run record f04 gave 40 of 32,832, and a later clean run of the same
+       layout gave 170 of 33,050. The project's equivalence target proves
+       every output and macro pin with registers free, so it does not prove
+       those register points one by one either.
+     - Run records take this figure from each run's own report, and say
+       that the points rest on random cycles.
+     - The rtl check's note in each closing run.
+

@@ -57,7 +57,8 @@ ECO_NETLIST = python3 scripts/eco_netlist.py --base $(RELEASE_LAYOUT)/final.v --
 $(ECO_DIR)/eco.v $(ECO_DIR)/eco_changes.json &: $(RELEASE_LAYOUT)/final.v $(ECO_DIR)/report_filter.v scripts/eco_netlist.py
 	$(ECO_NETLIST) --output $(ECO_DIR)/eco.v --changes $(ECO_DIR)/eco_changes.json | tee $(ECO_DIR)/eco_netlist.log
 
-$(RELEASE_LAYOUT)/final.v $(RELEASE_LAYOUT)/final.def $(RELEASE_LAYOUT)/final.odb $(RELEASE_LAYOUT)/scan_chains.rpt:
+$(RELEASE_LAYOUT)/final.v $(RELEASE_LAYOUT)/final.def $(RELEASE_LAYOUT)/final.odb $(RELEASE_LAYOUT)/scan_chains.rpt \
+  $(RELEASE_LAYOUT)/3_place.def:
 	$(MAKE) --no-print-directory start-layout
 
 eco-netlist: $(ECO_DIR)/eco.v
