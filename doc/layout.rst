@@ -240,6 +240,57 @@ power and IR drop of both workloads from the sign-off runs.
 ``make check-pinout-cases`` runs the pinout check on its bad inputs in
 ``tests/cases``.
 
+Release 1.1 ECO
+===============
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0,
+whose placement it keeps. ``make start-layout`` rebuilds the 1.0 final
+layout from commit 2465df2 in a worktree under ``build/v1.0``, at eight
+threads, since the layout repeats exactly only at the thread count that
+built it. The report filter is synthesized alone, and
+``scripts/eco_netlist.py`` adds its cells to the 1.0 final netlist, taps
+the nets that carry its inputs and moves the report FIFO's inputs to its
+outputs. Seven stages in ``flow/eco_*.tcl`` then read the 1.0 final
+database and the change list, each writing its own database.
+
+================ ======================= =================================
+stage            script                  work
+================ ======================= =================================
+edit             ``eco_netlist.tcl``     change list applied, every 1.0
+                                         cell locked
+place            ``eco_place.tcl``       start places, scan swap, spread
+                                         by the placer, legalization,
+                                         scan enable, chain splice
+clock            ``eco_clock.tcl``       new leaves and branches, early
+                                         leaves delayed, late ones hung
+                                         higher
+repair           ``eco_repair.tcl``      setup and hold repair of the new
+                                         cells and their nets, 1.0 cells
+                                         dont_touch
+global route     ``eco_route.tcl``       incremental route of the changed
+                                         nets, diodes, fill in freed sites
+detailed route   ``eco_route.tcl``       changed nets, antenna check
+final            ``eco_finish.tcl``      1.0 cells placed again,
+                                         extraction, reports, stop on any
+                                         moved or removed 1.0 cell
+================ ======================= =================================
+
+New cells start at the mean place of the pins they join. Most of them join
+only one another, so these places pile the filter onto a few rows, and
+the placer spreads them over the free rows around at a density of 0.62
+before they are legalized among the locked cells. Fill is taken out while
+they are placed and put back under its own names wherever no new cell
+landed, so the frozen check counts no removed start cell. New flops become
+their scan twins, take scan enable from the nearest scan-enable net with a
+free load, and are spliced as one segment a chain into their group's two
+chains, at the link nearest to them. They hang on the nearest leaf of
+their group's tree with a free load within 60 µm, or in clusters of eight
+on new leaf buffers fed at the leaves' own level. A new leaf that comes
+later than the 1.0 flops of its tree by more than 0.1 ns is hung one level
+higher, and one that comes earlier gets a buffer in front. Global routing
+reroutes only the nets whose pins changed. The attempts and figures are
+in run record e01.
+
 Target checks
 =============
 

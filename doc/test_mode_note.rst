@@ -5,8 +5,9 @@ Mauchline-RX has full scan in eight chains, clocked in four staggered
 groups from ``clk_core``, and a memory test (MBIST) of every SRAM macro.
 This note gives the tester's view of both. The structure behind it is in
 the Mauchline-RX specification, section Test modes. Figures name the run
-that they come from. Run f04 is the closing run, a clean build and whole
-sign-off of commit 2465df2 (run record f04, closing run), which also ran
+that they come from. Run f05 is the closing run of release 1.1, a clean
+build and whole sign-off of commit 21f1829 (run record f05, closing run),
+which also ran
 the gate-level simulations on its routed and final netlists. Its hand-off
 timing reports give the port figures, and their excerpt is kept with the
 run records.
@@ -59,25 +60,28 @@ Chains
 
 Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and belongs to group
 floor(c / 2). No chain crosses into another group. The lengths are those
-of the routed netlist of f04, as ``scripts/check_scan_chains.py`` traces
-them, and they agree with the layout's scan report.
+of the routed netlist of f05, as ``scripts/check_scan_chains.py`` traces
+them, and they agree with the layout's scan report. Release 1.1 added the
+807 flops of the report filter to the chains of release 1.0: 282 of group
+0, 188 of group 1, 149 of group 2 and 188 of group 3, spliced into each
+of the group's two chains as one segment next to where they sit.
 
 =========== ============== =============== ======= ============
-chain       input          output          group   flops (f04)
+chain       input          output          group   flops (f05)
 =========== ============== =============== ======= ============
-0           ``scan_in[0]`` ``scan_out[0]`` 0       1,243
-1           ``scan_in[1]`` ``scan_out[1]`` 0       1,242
-2           ``scan_in[2]`` ``scan_out[2]`` 1       1,262
-3           ``scan_in[3]`` ``scan_out[3]`` 1       1,261
-4           ``scan_in[4]`` ``scan_out[4]`` 2       1,295
-5           ``scan_in[5]`` ``scan_out[5]`` 2       1,294
-6           ``scan_in[6]`` ``scan_out[6]`` 3       1,282
-7           ``scan_in[7]`` ``scan_out[7]`` 3       1,282
+0           ``scan_in[0]`` ``scan_out[0]`` 0       1,384
+1           ``scan_in[1]`` ``scan_out[1]`` 0       1,383
+2           ``scan_in[2]`` ``scan_out[2]`` 1       1,356
+3           ``scan_in[3]`` ``scan_out[3]`` 1       1,355
+4           ``scan_in[4]`` ``scan_out[4]`` 2       1,369
+5           ``scan_in[5]`` ``scan_out[5]`` 2       1,369
+6           ``scan_in[6]`` ``scan_out[6]`` 3       1,376
+7           ``scan_in[7]`` ``scan_out[7]`` 3       1,376
 =========== ============== =============== ======= ============
 
-The 10,161 scan flops lie in chains within 4.27% of each other in length.
+The 10,968 scan flops lie in chains within 2.14% of each other in length.
 All eight chains shift in the same frames, so a pattern takes as many
-shift frames as the longest chain has flops (1,295), and the shorter
+shift frames as the longest chain has flops (1,384), and the shorter
 chains are loaded with leading filler bits. The chain lengths change with
 every layout, so a test program takes them from the final run's routed
 netlist.

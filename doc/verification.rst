@@ -44,6 +44,33 @@ the ``mbist`` run plants. A fault is given by the depth of its macro and
 the macro's number among those of that depth, in the order the models
 start, so the same bench plants it in the RTL and in a netlist.
 
+``make bench-kit-models`` shows that they behave as the kit's. It runs
+every listed run twice in four states on the same RTL, once with the
+bench's own SRAM models and once with the kit's functional models of the
+two macros in their place, and compares the bench's output line by line.
+The fault package stays in both builds because the bench refers to it. The
+kit's models cannot hold a planted fault, so the two planted-fault results
+of the ``mbist`` run are not judged with them, and the rest of that run,
+the fault-free memory test of all ten macros included, is compared as
+every other run is. The target fails when a run differs between the two
+sets of models or fails with either. ``make bench-kit-models-case`` shows
+the comparison failing on a kit model whose output bit 13 is stuck at 1.
+
+At commit 21f1829 every run gave the same output with both sets of models,
+figures included (4 min 26 s at two runs side by side):
+
+============ ============================= =============================
+run          bench's own models            kit's models
+============ ============================= =============================
+nine runs    ``BENCH PASS``                ``BENCH PASS``, same output
+``mbist``    ``BENCH PASS``                same output, the two planted
+                                           faults not judged
+============ ============================= =============================
+
+Before the ``silence`` run loaded the replica memories, it failed in four
+states with both sets, because their unwritten words read as unknown. The
+two-state runs of sign-off never showed it.
+
 The model takes the dilation count D from the ``ID`` register, which the
 bench reads as its first access after every power-on reset, and takes
 nothing from the RTL. The scene uses its own random generator, seeded by
