@@ -258,6 +258,27 @@ report                                        content
                                               rail's drop and its ten worst 100 µm tiles
 ============================================= ===========================================
 
+Release 1.1
+-----------
+
+Release 1.1 adds the report filter (Mauchline-RX specification, section
+Report filter) and was laid out as a functional ECO on the release 1.0
+layout. Pads, pin shapes, pad order and outline are those of 1.0, and the
+sign-off's frozen check holds them to the 1.0 final DEF, so a board or
+package drawn for 1.0 takes 1.1 unchanged. What the host sees changes:
+
+* A report reaches the report queue only after the search of its channel
+  has passed 766 raw samples beyond its start, about 3.2 ms later than in
+  1.0 at the customer's rate, and reports of different channels can reach
+  it out of arrival order.
+* A report that a detection of the same channel at least twice as strong,
+  256 to 510 samples after its start, marks as a correlation sidelobe is
+  never queued and not counted.
+* Sidelobes of other codes nearer than 128 hypotheses to a strong burst
+  are left to the fraction test, which removes all that the survey found
+  at ``CONTROL.fraction`` = 1 and passes many at 3. The host should set
+  f = 1 (Mauchline-RX design review, V8).
+
 Status
 ------
 
