@@ -225,8 +225,10 @@ GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg
   $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 GDS_FILL_MARGIN ?= 70.0
 
-$(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py
-	$(KLAYOUT) flow/gds.py -rd def=$(LAYOUT_DIR)/final.def -rd output=$(LAYOUT_DIR)/merged.gds \
+GDS_REFILL = $(if $(filter eco,$(IMPLEMENTATION)),-rd refill="$$(cat $(LAYOUT_DIR)/eco_region.txt)")
+
+$(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(if $(filter eco,$(IMPLEMENTATION)),$(LAYOUT_DIR)/$(TOP)_eco.png)
+	$(KLAYOUT) flow/gds.py -rd def=$(LAYOUT_DIR)/final.def -rd output=$(LAYOUT_DIR)/merged.gds $(GDS_REFILL) \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  -rd margin=$(GDS_FILL_MARGIN) 2>&1 | tee $(LAYOUT_DIR)/gds.log
 	@# the kit's seal ring draws its width along y and its height along x

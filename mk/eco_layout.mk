@@ -75,6 +75,7 @@ eco-layout: $(LAYOUT_DIR)/8_7_eco_final.odb
 
 # the ECO's new cells in red over the start layout
 $(LAYOUT_DIR)/$(TOP)_eco.png: $(LAYOUT_DIR)/final.odb scripts/eco_picture.py
-	python3 scripts/eco_picture.py --start $(ECO_START_DIR)/final.def --final $(LAYOUT_DIR)/final.def --output $@
+	python3 scripts/eco_picture.py --start $(ECO_START_DIR)/final.def --final $(LAYOUT_DIR)/final.def --output $@ \
+	  --region $(LAYOUT_DIR)/eco_region.txt
 
 eco-picture: $(LAYOUT_DIR)/$(TOP)_eco.png

@@ -29,6 +29,8 @@ f01    2026-12-23 f31b6bc  sign-off     0.891 func slow      0          0.044 fa
 f02    2026-12-23 568532c  sign-off     0.901 func slow      0          0.042 fast   0        0      1,057,860
 f03    2026-12-23 e71ee37  sign-off     0.906 func slow      0          0.043 fast   5        0      1,058,445
 f04    2026-12-23 2465df2  sign-off     0.893 func slow      0          0.071 fast   12       0      1,053,237
+e01    2026-12-23 e9c6376  ECO, GDS     0.705 func slow      0          0.065 fast   0        0      n/a
+f05    2026-12-23 21f1829  sign-off     0.893 func slow      0          0.072 fast   0        0      1,152,244
 ====== ========== ======== ============ ==================== ========== ============ ======== ====== ===========
 
 The commits of r01 to f02 are those of the checkout, with RTL edits of the
@@ -50,4 +52,10 @@ f02     2026-12-23 568532c  SIGNOFF FAIL, 24 passed; gatesim, drc and record fai
 f03     2026-12-23 e71ee37  SIGNOFF PASS, 29 passed
 f04     2026-12-23 2465df2  SIGNOFF PASS, 29 passed
 rel1    2026-12-23 2465df2  SIGNOFF PASS, 30 passed, --release
+f05     2026-12-23 21f1829  SIGNOFF FAIL, 29 passed; drc failed (M5Fil.h)
 ======= ========== ======== ========================================================
+
+e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to
+a6 with the router's own timing (run record e01). f05 is release 1.1's
+closing ``make signoff`` from a clean clone (run record f05), which failed
+on one Metal5 fill density rule over the ECO's cells.

@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--final", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--size", type=int, default=1200)
+    parser.add_argument("--region", help="writes the new cells' bounding box in um to this file")
     args = parser.parse_args()
 
     _, _, start = components(args.start)
@@ -64,6 +65,13 @@ def main():
             dot(x, y, (220, 0, 0), 1)
             added += 1
     write_png(args.output, image)
+    if args.region:
+        places = [(x, y) for name, (master, x, y) in final.items() if name not in start and not FILL.match(master)]
+        margin = 20 * units
+        box = (min(p[0] for p in places) - margin, min(p[1] for p in places) - margin,
+               max(p[0] for p in places) + margin, max(p[1] for p in places) + margin)
+        with open(args.region, "w") as out:
+            out.write(" ".join(f"{value / units:.3f}" for value in box) + "\n")
     print(f"{added} new cells drawn in red over {len(start)} start components, {args.output}")
     return 0
 
