@@ -291,6 +291,18 @@ higher, and one that comes earlier gets a buffer in front. Global routing
 reroutes only the nets whose pins changed. The attempts and figures are
 in run record e01.
 
+``make eco-stage-cases``, which continuous integration runs, shows two of
+the stages' own stops firing on bad inputs written in ``tests/cases``,
+each run on the 1.0 start layout: the edit stage on a change list that
+claims a cut pin from a net it is not on (``eco_stage_wrong_net.txt``),
+and the final stage on start places in which one 1.0 cell is recorded
+one site from where the layout holds it (``eco_stage_moved_cell.txt``).
+The target fails unless each stage stops with its own message. The
+stages' other stops (a master or pin that the kit lacks, a chain without
+a link in its group, no leaf buffer or scan-enable net with a free load)
+have no bad case. The filter's cells are not fenced, so a later ECO on
+this layout would find them spread over the rows east of the raw buffer.
+
 Target checks
 =============
 

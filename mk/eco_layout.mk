@@ -79,3 +79,40 @@ $(LAYOUT_DIR)/$(TOP)_eco.png: $(LAYOUT_DIR)/final.odb scripts/eco_picture.py
 	  --region $(LAYOUT_DIR)/eco_region.txt
 
 eco-picture: $(LAYOUT_DIR)/$(TOP)_eco.png
+
+# the ECO stages' own checks, each on a bad input written here and run on the start layout:
+# the netlist stage with a cut pin claimed from a net that it is not on, and the final stage
+# with one start cell's recorded place one site away from where the layout has it
+.PHONY: eco-stage-cases
+ECO_STAGE_CASES := $(BUILD)/eco_stage_cases
+eco-stage-cases: $(RELEASE_LAYOUT)/final.odb
+	@rm -rf $(ECO_STAGE_CASES)
+	@mkdir -p $(ECO_STAGE_CASES)/wrong_net $(ECO_STAGE_CASES)/moved
+	@case=tests/cases/eco_stage_wrong_net.txt; log=$(ECO_STAGE_CASES)/wrong_net.log; \
+	if LAYOUT_DIR=$(ECO_STAGE_CASES)/wrong_net ECO_CHANGES=$$case FROM_DB=$(ECO_START_DIR)/final.odb \
+	    STAGE=$(ECO_STAGE_CASES)/wrong_net/8_1_eco_netlist $(LAYOUT) flow/eco_netlist.tcl > $$log 2>&1; then \
+	  echo "$$case: passed, but should fail on the cut pin's net"; exit 1; \
+	elif grep -q "move of _30066_/B_N: on .*, not on u_core.u_refinement.rpt_data" $$log; then \
+	  echo "$$case: fails as it should"; grep -m1 "move of" $$log; \
+	else \
+	  echo "$$case: failed, but not on the cut pin's net"; tail -20 $$log; exit 1; \
+	fi
+	@case=tests/cases/eco_stage_moved_cell.txt; dir=$(ECO_STAGE_CASES)/moved; \
+	LAYOUT_DIR=$$dir ECO_CHANGES=/dev/null FROM_DB=$(ECO_START_DIR)/final.odb STAGE=$$dir/8_1_eco_netlist \
+	  $(LAYOUT) flow/eco_netlist.tcl > $$dir/8_1_eco_netlist.log 2>&1 \
+	  || { echo "$$case: the netlist stage with no change failed"; tail -20 $$dir/8_1_eco_netlist.log; exit 1; }; \
+	python3 -c 'import sys; places, case = sys.argv[1:]; bad = {l.split()[0]: l for l in open(case) if l.strip()}; \
+	  lines = open(places).read().splitlines(); hit = [n for n in bad if any(l.split()[0] == n for l in lines)]; \
+	  assert len(hit) == len(bad), "case names a cell that the start layout lacks"; \
+	  open(places, "w").write("".join((bad.get(l.split()[0], l + "\n")) for l in lines))' \
+	  $$dir/eco_start_places.txt $$case || exit 1; \
+	touch $$dir/eco_rerouted_nets.txt $$dir/eco_leaf_buffers.txt $$dir/eco_hold_buffers.txt; \
+	log=$(ECO_STAGE_CASES)/moved.log; \
+	if LAYOUT_DIR=$$dir ECO_START_DIR=$(ECO_START_DIR) FROM_DB=$$dir/8_1_eco_netlist.odb STAGE=$$dir/8_7_eco_final \
+	    $(LAYOUT) flow/eco_finish.tcl > $$log 2>&1; then \
+	  echo "$$case: passed, but should fail on the moved start cell"; exit 1; \
+	elif grep -q "the ECO moved 1, removed 0 and changed the status of 0 start cells, such as _29101_" $$log; then \
+	  echo "$$case: fails as it should"; grep -m1 "the ECO moved" $$log; \
+	else \
+	  echo "$$case: failed, but not on the moved start cell"; tail -20 $$log; exit 1; \
+	fi

@@ -47,7 +47,7 @@ bench-random-start:
 early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
 
-ci: function flow-ci check-pinout-cases target-cases equiv early equiv-eco eco-netlist-case
+ci: function flow-ci check-pinout-cases target-cases equiv early equiv-eco eco-netlist-case eco-stage-cases
 
 # the whole sign-off, for both power workloads, and the project's own scripts
 signoff: synth layout handoff-views check-pinout-cases targets target-cases check-signal-layers check-signal-layers-case reset-xcheck scan-shift mbist-netlist gls-cases
