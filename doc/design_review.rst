@@ -11,9 +11,10 @@ the design itself are numbered from D1.
 The last column names the bench run, assertion or flow check that covers
 each case. Results are in the run records: f01 is the first whole
 sign-off run, g01 the project's gate-level scripts on the routed netlist
-of f02, r08 and r09 layout runs, and f04 the closing ``make signoff``,
-which ran every bench run, the function checks and each of the project's
-own scripts again and passed. The cases
+of f02, r08 and r09 layout runs, f04 the closing ``make signoff`` of
+release 1.0 and f07 that of release 1.1, each of which ran every bench
+run, the function checks and each of the project's own scripts again and
+passed. The cases
 V1 to V6 were found later, by the testbench, its mutants and its random
 start states, and V7 to V11 while release 1.1 was made. They are listed
 under Verification findings.
@@ -284,6 +285,27 @@ Design review
      - Bench run ``doppler``: eight bursts from -0.6% to +0.6%, each held
        to the accuracy limits. Worst errors 0.77 samples and 0.218% before
        the fix, 0.081 samples and 0.025% after it.
+   * - D2
+     - serious
+     - The release 1.1 ECO rerouted 6,841 nets, and its short Metal5 wires
+       over the report filter's cells broke up the 2 µm Metal5 fill
+       squares. Coverage in 800 µm windows over the ECO fell under the
+       kit's 25% (rule M5Fil.h), and run f05 failed DRC there.
+     - Inside the ECO's region alone (the new cells' bounding box, 20 µm
+       wider), the fill adds 1 µm Metal5 squares 0.45 µm apart in the
+       gaps that the 2 µm pattern leaves. Fill elsewhere, the seal ring
+       and the pad ring are unchanged.
+     - Sign-off ``drc`` in run f06 (the rule passed; only its pending row
+       failed) and in the closing run f07 (pass).
+   * - D3
+     - minor
+     - The ECO stages' own stops (a cut pin on another net than the
+       change list says, a 1.0 cell moved or removed) had never been seen
+       to fire, so a stop that could not fire would not have been noticed.
+     - Bad inputs for two of them in ``tests/cases``. The stages' other
+       stops still have none (Mauchline-RX layout manual, section Release
+       1.1 ECO).
+     - ``make eco-stage-cases``, which continuous integration runs.
 
 Verification findings
 ---------------------

@@ -11,8 +11,11 @@ RTL of the run. It still sizes the core from the netlist on every run and
 reports that side, and the floorplan check holds the starting utilization
 in the frozen outline to within one point of 53%. Positions are die
 coordinates in µm, counted from the die's lower left corner. The figures
-are those of run f04, the closing run, a clean build and whole sign-off
-of commit 2465df2 (run record f04, closing run).
+are those of run f04, release 1.0's closing run, a clean build and whole
+sign-off of commit 2465df2 (run record f04, closing run). Release 1.1 was
+laid out as an ECO on this floorplan and placement, which its frozen
+check holds unchanged, so the floorplan below is also release 1.1's.
+Figures of release 1.1 name its closing run f07 (run record f07).
 
 Core and die
 ============
@@ -206,6 +209,8 @@ workload         power     VDD drop     VSS drop     run
 ================ ========= ============ ============ =====
 functional peak  55.86 mW  5.85 mV      6.03 mV      f04
 shift            50.49 mW  4.76 mV      4.21 mV      f04
+functional peak  62.25 mW  6.57 mV      6.50 mV      f07
+shift            53.65 mW  5.20 mV      4.51 mV      f07
 ================ ========= ============ ============ =====
 
 The measured drop is about twice the hand estimate. Its worst points lie
@@ -213,4 +218,7 @@ in the lane band just above the replica macros and the channel between
 them, at (1,281, 616) on VDD and (1,081, 544) on VSS. There the clock
 tree and the lanes draw most current, and the nearest VDD pad is about
 550 µm away and the nearest VSS pad about 380 µm. The worst drop, on
-VSS, is 31% of the limit.
+VSS, is 31% of the limit (f04). In release 1.1 the worst points move to
+the report filter's cells and its clock leaves in the middle of the core,
+at (1,234, 1,252) on VDD and (1,281, 620) on VSS, and the worst drop, on
+VDD, is 34% of the limit (f07).

@@ -5,10 +5,12 @@ Mauchline-RX is delivered as a complete padded die in IHP SG13G2, with a
 seal ring and fill. It has 55 pads and four corner cells, and no other
 connection. Its ports and registers are given in the Mauchline-RX
 interface, and its test access in the Mauchline-RX test-mode note. Every
-figure below names the layout run that it comes from. Run f04 is the
-closing run, a clean build and whole sign-off of commit 2465df2 (run
-record f04, closing run), which also ran the project's own checks on the
-same layout.
+figure below names the layout run that it comes from. Run f07 is the
+closing run of release 1.1, a clean build and whole sign-off of commit
+bbdce10 (run record f07, closing run), which also ran the project's own
+checks on the same layout. Run f04 is release 1.0's closing run, of
+commit 2465df2 (run record f04). Release 1.1 keeps 1.0's die, pads and
+placement, so figures of the outline and the pads hold for both.
 
 Die
 ---
@@ -26,7 +28,7 @@ core                           1,859.52 x 1,859.76 µm, lower left corner at
 pad cells                      80 µm wide, 180 µm deep, outside the core ring
 bond pads                      70 x 70 µm on TopMetal2, one outside each pad cell,
                                centred about 105 µm inside the die edge
-pad pitch (f04)                west 132 µm, north 123 µm, east 180 µm, south 116 µm
+pad pitch (f04, f07)           west 132 µm, north 123 µm, east 180 µm, south 116 µm
 keep-out                       (1,796.48, 1,799.96) to (2,196.48, 2,199.96) µm
 ============================== =====================================================
 
@@ -35,7 +37,7 @@ Coordinates count from the die's lower left corner. The keep-out is a
 process monitor of the next revision. It holds no row, no cell and no
 signal wire, and only the TopMetal1 and TopMetal2 straps of the power grid
 cross it. ``make handoff-views`` runs the floorplan check on the final DEF,
-which passed on f04 with the keep-out empty.
+which passed on f04 and on f07 with the keep-out empty.
 
 Pads
 ----
@@ -99,13 +101,15 @@ hold VDD at the pads within the range above.
 ================== ========== ========== ============== ============== =====
 workload           power      clock      VDD drop       VSS drop       run
 ================== ========== ========== ============== ============== =====
-functional peak    55.86 mW   13.06 mW   0.49%, 5.85 mV 0.50%, 6.03 mV f04
-shift              50.49 mW   7.94 mW    0.40%, 4.76 mV 0.35%, 4.21 mV f04
+functional peak    62.25 mW   15.53 mW   0.55%, 6.57 mV 0.54%, 6.50 mV f07
+shift              53.65 mW   8.63 mW    0.43%, 5.20 mV 0.38%, 4.51 mV f07
 ================== ========== ========== ============== ============== =====
 
 Power is taken at the typical corner with the testbench's activity of each
 workload, and the SRAMs' power comes from their typical Liberty, so these
-figures are estimates. Capture and MBIST have no IR figure. The
+figures are estimates. Release 1.0 drew 55.86 mW and 50.49 mW with at
+most 0.50% and 0.40% of drop (f04); the report filter's 807 flops and
+their clock add the difference. Capture and MBIST have no IR figure. The
 specification names two workloads for the drop, and only those two were
 simulated for power. Capture pulses every group once in a pattern of more
 than a thousand shift frames, so over a pattern its average current is
@@ -138,8 +142,10 @@ clock          frequency source                        pad   port timing against
                                                              the next one
 ============== ========= ============================= ===== ======================================
 
-The clock trees reach their registers at most 2.460 ns after the clock pad
-with a skew of at most 0.265 ns (f04). The host samples the ring outputs
+The clock trees reach their registers at most 2.775 ns after the clock pad
+with a skew of at most 0.560 ns (f07; 2.460 ns and 0.265 ns in 1.0, f04).
+The report filter's flops hang from the nearest leaf buffers of the 1.0
+trees, which is what widened the skew. The host samples the ring outputs
 on the rising edge of ``clk_ring`` after the one that launched them.
 
 Reset
@@ -158,26 +164,27 @@ Board load and port timing
 
 Every output is timed into 10 pF, and every input is timed as driven by a
 buffer of the strength of sg13g2_buf_8. An sg13g2_IOPadOut16mA output takes
-4.72 ns into 10 pF at the slow corner (f04, ``ring_tx_data``). Its Liberty
+4.72 ns into 10 pF at the slow corner (f04, ``ring_tx_data``; the pads
+are those of 1.0). Its Liberty
 limit of 2.1 pF lies below the board load, while its delay tables reach
 15 pF, so the output pads are held to the tables' range. Budgets are
 measured at the pins against the rising edge of the named clock at its
 pin. The slack is the worst over each group of ports in the hand-off
-timing reports of f04, at the slow corner for setup and at the fast corner
+timing reports of f07, at the slow corner for setup and at the fast corner
 for hold.
 
-==================================== ============== =============== ================================== ================
-ports                                clock          modes           budget                             slack (f04)
-==================================== ============== =============== ================================== ================
-``smp_frame``, ``smp_data``          ``clk_sample`` func, mbist     input, 22 ns max, 2 ns min         16.57, 3.57 ns
-``ring_rx_frame``, ``ring_rx_data``  ``clk_ring``   func, mbist     input, 40 ns max, 0 ns min         46.46, 1.72 ns
-``ring_tx_frame``, ``ring_tx_data``, ``clk_ring``   func, mbist     output, 45 ns max, 0 ns min        46.86, 2.29 ns
+==================================== ============== =============== ================================== ================ ================
+ports                                clock          modes           budget                             slack (f07)      slack (f04)
+==================================== ============== =============== ================================== ================ ================
+``smp_frame``, ``smp_data``          ``clk_sample`` func, mbist     input, 22 ns max, 2 ns min         16.52, 3.58 ns   16.57, 3.57 ns
+``ring_rx_frame``, ``ring_rx_data``  ``clk_ring``   func, mbist     input, 40 ns max, 0 ns min         46.41, 1.72 ns   46.46, 1.72 ns
+``ring_tx_frame``, ``ring_tx_data``, ``clk_ring``   func, mbist     output, 45 ns max, 0 ns min        46.77, 2.33 ns   46.86, 2.29 ns
 ``irq``
-``scan_out[1:0]``                    ``clk_ring``   mbist           output, 45 ns max, 0 ns min        46.32, 2.53 ns
-``scan_in``, sample bus, ring        group clock    shift, capture  input, 13 ns max of 33.333 ns      6.55, 0.11 ns
+``scan_out[1:0]``                    ``clk_ring``   mbist           output, 45 ns max, 0 ns min        46.31, 2.54 ns   46.32, 2.53 ns
+``scan_in``, sample bus, ring        group clock    shift, capture  input, 13 ns max of 33.333 ns      6.50, 0.12 ns    6.55, 0.11 ns
 inputs
-``scan_out``, ring outputs, ``irq``  group clock    shift, capture  output, 15 ns max of 33.333 ns     7.13, 2.21 ns
-==================================== ============== =============== ================================== ================
+``scan_out``, ring outputs, ``irq``  group clock    shift, capture  output, 15 ns max of 33.333 ns     7.13, 2.25 ns    7.13, 2.21 ns
+==================================== ============== =============== ================================== ================ ================
 
 The scan budgets count from the ``clk_core`` edge at its pin, and the
 Mauchline-RX timing constraints, section Ports, explain the 1.5 ns that
@@ -195,24 +202,26 @@ reports read the sign-off runs of the same final layout, so
 ``handoff-timing``, ``handoff-ir`` and ``handoff-record RUN=NAME`` are run
 again after ``make signoff``. The record target writes short excerpts of
 the reports to ``runs/NAME_timing.txt`` and ``runs/NAME_ir.txt``. The
-views below were written by these targets on the f04 layout.
+views below were written by these targets on the f07 layout, release
+1.1's. Those of release 1.0 come from f04 and are rebuilt by ``make
+start-layout`` in its own folder.
 
 ================= ===================================== ========================= =====
 view              file                                  make target               run
 ================= ===================================== ========================= =====
-GDS               ``mauchline_rx.gds``, with seal ring  ``gds``, copied by        f04
+GDS               ``mauchline_rx.gds``, with seal ring  ``gds``, copied by        f07
                   and fill                              ``handoff-views``
-LEF               ``mauchline_rx.lef``, abstract of     ``handoff-views``         f04
+LEF               ``mauchline_rx.lef``, abstract of     ``handoff-views``         f07
                   the die with the bond pads as pins
-netlist           ``mauchline_rx.v``, final Verilog     ``handoff-views``         f04
-SPEF              ``mauchline_rx_CORNER.spef``          ``handoff-views``         f04
-Liberty           ``mauchline_rx_CORNER.lib``, func     ``handoff-views``         f04
+netlist           ``mauchline_rx.v``, final Verilog     ``handoff-views``         f07
+SPEF              ``mauchline_rx_CORNER.spef``          ``handoff-views``         f07
+Liberty           ``mauchline_rx_CORNER.lib``, func     ``handoff-views``         f07
                   mode, one session a corner
-SDC               ``mauchline_rx_MODE.sdc``             ``handoff-views``         f04
-pad order         ``mauchline_rx_pinout.csv``           ``handoff-views``,        f04
+SDC               ``mauchline_rx_MODE.sdc``             ``handoff-views``         f07
+pad order         ``mauchline_rx_pinout.csv``           ``handoff-views``,        f07
                                                         ``check-pinout``
-timing reports    ``reports/timing_*``                  ``handoff-timing``        f04
-IR reports        ``reports/ir_functional.rpt``,        ``handoff-ir``            f04
+timing reports    ``reports/timing_*``                  ``handoff-timing``        f07
+IR reports        ``reports/ir_functional.rpt``,        ``handoff-ir``            f07
                   ``reports/ir_shift.rpt``
 ================= ===================================== ========================= =====
 
@@ -229,18 +238,25 @@ driver. The written SDC files keep the driver, since it is the board's.
 The extraction rules hold one model. The typical SPEF is that extraction,
 and the slow and fast files scale its capacitance by 1.12 and 0.88, the
 max and min RC corners at which sign-off times the die. The router's
-extraction reads more wire capacitance than the sign-off's (479 pF
-against 404 pF at nominal on f04), so the hand-off SPEF is pessimistic. On
-f04 it gives +0.805 ns of functional setup slack at the slow corner, where
-the sign-off run's own parasitics give +0.866 ns.
+extraction reads more wire capacitance than the sign-off's (597 pF
+against 522 pF at nominal, summed over the nets of the two typical SPEF
+files of f07; 479 pF against 404 pF on f04), so the hand-off SPEF is
+pessimistic. With the hand-off SPEF the timing reports give +0.562 ns of
+functional setup slack at the slow corner, where the sign-off run's own
+parasitics give +0.662 ns (read on f06, whose final DEF is f07's; on f04
++0.805 ns against +0.866 ns).
 
 The timing reports time all four modes in one session a corner, at the
 slow and fast corners, with the kit's Liberty files as the layout flow
 reads them. Sign-off reads its own copies of the standard cells and of one
 SRAM, so its figures differ a little and stay the reference for the
-verdict. On f04 the reports give +0.866 ns of setup (sign-off +0.893 ns)
-and +0.049 ns of hold at the fast corner (sign-off +0.071 ns), with the
-same worst paths.
+verdict. On f07 the reports give +0.662 ns of setup (sign-off +0.893 ns)
+and +0.050 ns of hold at the fast corner (sign-off +0.072 ns). The
+reports' worst setup path at the slow corner runs in the refinement's
+loop filter (``position[1]`` to ``position[25]``), while sign-off's is the
+raw-buffer macro path that it also found in f04; the cause of the wider
+gap than in f04 (+0.866 ns against +0.893 ns, with the same worst paths)
+has not been traced. Sign-off's figure is the verdict.
 
 ============================================= ===========================================
 report                                        content
@@ -282,13 +298,19 @@ package drawn for 1.0 takes 1.1 unchanged. What the host sees changes:
 Status
 ------
 
-The die is signed off. Run f04 built it from a clean checkout of commit
-2465df2 with ``make signoff`` and gave SIGNOFF PASS for the whole
-sign-off, and the project's own scripts passed in the same command. The
-shift workload's power and IR run passed both of its checks. The
-project's pending list is empty. The RTL is frozen at commit 2465df2, at
-12 dilations. It differs from the earlier freeze (commit 3b7dc2c) in the
-accuracy of the refinement loop, in fixes for the testbench's findings
-and in its assertions. The views above are those of f04. The release
-run rel1 then applied the release bars to the same layout and passed
-(run record rel1, release run of release 1.0).
+Release 1.1 is signed off. Run f07 built it from a clean checkout of
+commit bbdce10 with ``make signoff``: it rebuilt the release 1.0 layout
+from commit 2465df2, ran the ECO to GDS and gave SIGNOFF PASS for the
+whole sign-off, the frozen check among them, and the project's own
+scripts passed in the same command. The shift workload's power and IR run
+passed both of its checks. The project's pending list is empty. The views
+above are those of f07. The release run rel2 then applied the release
+bars to the same layout (run record rel2, release run of release 1.1).
+
+Release 1.0 was signed off by run f04 from commit 2465df2, where its RTL
+was frozen at 12 dilations, and by the release run rel1 on that layout
+(run records f04 and rel1). It differs from the earlier freeze (commit
+3b7dc2c) in the accuracy of the refinement loop, in fixes for the
+testbench's findings and in its assertions. Release 1.1 changes the RTL
+after that freeze, for design review V1, by the report filter, the peak
+detector outputs that feed it and the wiring between them in ``rx_core``.

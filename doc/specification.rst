@@ -12,7 +12,9 @@ serial ring.
 
 The design is a padded IHP SG13G2 die with ten SRAM macros, clocked at
 120 MHz. It was estimated at about 32,000 cells and came out at 36,910
-with 12 dilations in the closing run f04 (section Sizing parameter). It is built and signed off
+with 12 dilations in release 1.0 (closing run f04) and at 41,854 with the
+report filter in release 1.1 (closing run f07), counted without buffers
+(section Sizing parameter). It is built and signed off
 flat as one level, ``mauchline_rx``. The top module holds the pad ring
 and one instance ``u_core`` of ``rx_core``, which contains the logic and
 all SRAM macros.
@@ -50,7 +52,11 @@ function was cut or added to move the count. The frozen RTL of commit
 2465df2 synthesizes to 36,910 cells without buffers (760,639 µm²) and
 1,870 buffers, and the sign-off command counts 36,908 logic cells in it
 (closing run f04). The refinement changes after the first freeze added
-75 logic cells to the 36,833 of run f02. The search rate
+75 logic cells to the 36,833 of run f02. Release 1.1 adds the report
+filter: the RTL of commit bbdce10 synthesizes to 41,854 cells without
+buffers, and the sign-off command counts 41,852 logic cells and 10,974
+registers in the final netlist (closing run f07). The filter itself,
+synthesized alone for the ECO, is 5,238 cells with 807 flops. The search rate
 does not depend on D, only the dilation step does. At D = 16 a tag whose
 scale falls halfway between two dilations drifts by 0.05 chip against the
 nearer replica over the 127 chips of a burst, which is small beside the

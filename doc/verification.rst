@@ -95,7 +95,11 @@ command, four at a time (``bursts`` 9.2 s, ``errors`` 7.3 s, ``workload``
 ``reset_sweep`` 2.3 s, ``reset_pin`` 1.8 s, ``mbist`` 0.4 s, ``shift``
 0.4 s). The budget in ``design.json`` is 40 s. The times depend on the load
 of the machine, and the bench before the silence run loaded its memories
-took 43.6 s on a busier one.
+took 43.6 s on a busier one. With the report filter the ten runs took
+43 s in run f06 and 63 s in the closing run f07 of release 1.1, each
+while a CI run shared the machine, and 49 s in the release run rel2 with
+nothing else on it, so release 1.1's bench does not meet the budget (a
+note of the sign-off's bench check, not a failure).
 
 Reports are compared as a set keyed by their contents. The order of
 hypotheses across channels depends on timing, but the sequence of starts on

@@ -31,6 +31,8 @@ f03    2026-12-23 e71ee37  sign-off     0.906 func slow      0          0.043 fa
 f04    2026-12-23 2465df2  sign-off     0.893 func slow      0          0.071 fast   12       0      1,053,237
 e01    2026-12-23 e9c6376  ECO, GDS     0.705 func slow      0          0.065 fast   0        0      n/a
 f05    2026-12-23 21f1829  sign-off     0.893 func slow      0          0.072 fast   0        0      1,152,244
+f06    2026-12-23 1bfe255  sign-off     0.893 func slow      0          0.072 fast   0        0      1,152,244
+f07    2026-12-23 bbdce10  sign-off     0.893 func slow      0          0.072 fast   0        0      1,152,244
 ====== ========== ======== ============ ==================== ========== ============ ======== ====== ===========
 
 The commits of r01 to f02 are those of the checkout, with RTL edits of the
@@ -53,9 +55,18 @@ f03     2026-12-23 e71ee37  SIGNOFF PASS, 29 passed
 f04     2026-12-23 2465df2  SIGNOFF PASS, 29 passed
 rel1    2026-12-23 2465df2  SIGNOFF PASS, 30 passed, --release
 f05     2026-12-23 21f1829  SIGNOFF FAIL, 29 passed; drc failed (M5Fil.h)
+f06     2026-12-23 1bfe255  SIGNOFF FAIL, 29 passed; drc failed only on its pending row
+f07     2026-12-23 bbdce10  SIGNOFF PASS, 30 passed
+rel2    2026-12-24 bbdce10  SIGNOFF PASS, 31 passed, --release
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to
 a6 with the router's own timing (run record e01). f05 is release 1.1's
-closing ``make signoff`` from a clean clone (run record f05), which failed
-on one Metal5 fill density rule over the ECO's cells.
+first whole ``make signoff`` from a clean clone (run record f05), which
+failed on one Metal5 fill density rule over the ECO's cells. f06 is the
+same run with the Metal5 refill of the ECO's region: the rule passed, and
+the only failure was the pending row kept for it, which sign-off asked to
+remove (run record f06). f07, from a clean clone after its removal, is
+release 1.1's closing run (run record f07), and the release run rel2
+judged its layout (run record rel2). f05, f06 and f07 have the same final
+DEF, so their figures before the GDS agree.
