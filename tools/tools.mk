@@ -1,9 +1,9 @@
 # synthesis
-SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTHESIZE = THREADS=$(FLOW_THREADS) gatesyn tools/synth.tcl
 SYNTH_REFERENCE = gatesyn ref --top $(TOP) --names verilog
 
 # layout stages, each a Tcl script of OpenROAD commands
-LAYOUT = laypnr -threads $(THREADS) -exit
+LAYOUT = laypnr -threads $(FLOW_THREADS) -exit
 
 # pictures are drawn by OpenROAD itself
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
@@ -36,7 +36,7 @@ RANDOM_START_SIMULATION = poppy sim -DFUNCTIONAL -nospecify --threads $(THREADS)
 BENCH_SIMULATION = poppy sim -DFUNCTIONAL -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) -f $(2)
 
 # the report filter of release 1.1 alone, for the functional ECO on the release 1.0 layout
-SYNTHESIZE_FILTER = gatesyn tools/synth_filter.tcl
+SYNTHESIZE_FILTER = THREADS=$(FLOW_THREADS) gatesyn tools/synth_filter.tcl
 
 # a stitched netlist ends its chains on scan_out and the RTL does not, so both copies lose that port, and the
 # netlist copy its pads and bond pads too, because the reference drops the pads that nothing reads
