@@ -1,16 +1,32 @@
 TOP := mauchline_rx
 THREADS ?= 4
 BUILD ?= build
-SYNTH_DIR := $(BUILD)/synth
-LAYOUT_DIR := $(BUILD)/layout
-STAMP_DIR := $(BUILD)/stamps
 
-# release 1.1 is a functional ECO on the release 1.0 layout (mk/eco_layout.mk), whose floorplan it keeps;
-# IMPLEMENTATION=full lays the new RTL out from the start instead
-IMPLEMENTATION ?= eco
-RELEASE_LAYOUT_DIR = $(abspath $(BUILD))/v1.0/build/layout
-FLOORPLAN_DIR = $(if $(filter full,$(IMPLEMENTATION)),$(LAYOUT_DIR),$(RELEASE_LAYOUT_DIR))
-RTL_FILES := rtl/rx_pkg.sv $(filter-out rtl/rx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# synthesis and layout repeat exactly only at the thread count that built the delivered layouts
+FLOW_THREADS := 8
+
+# release 1.0 is built from the tree, release 1.1 (RELEASE=1.1) from a copy of the tree with the
+# patches of eco/, as an ECO on the routed layout of 1.0 (mk/eco.mk)
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.0)
+RELEASE_BUILD := $(BUILD)
+SOURCE_PREFIX :=
+SIGNOFF_NAME := $(TOP)
+else ifeq ($(RELEASE),1.1)
+RELEASE_BUILD := $(BUILD)/eco
+SOURCE_PREFIX := $(RELEASE_BUILD)/src/
+SIGNOFF_NAME := $(TOP)_eco
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+SYNTH_DIR := $(RELEASE_BUILD)/synth
+LAYOUT_DIR := $(RELEASE_BUILD)/layout
+STAMP_DIR := $(RELEASE_BUILD)/stamps
+
+# both releases have the floorplan of 1.0
+FLOORPLAN_DIR := $(BUILD)/layout
+
+RTL_FILES := $(SOURCE_PREFIX)rtl/rx_pkg.sv $(filter-out $(SOURCE_PREFIX)rtl/rx_pkg.sv,$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
 SDC ?= constraints/func.sdc
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -96,8 +112,7 @@ $(LAYOUT_DIR)/$(TOP)_placed.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
 picture: $(LAYOUT_DIR)/$(TOP)_placed.png
 
 # floorplan and scan targets
-# the floorplan that the delivered layout has: release 1.0's for the ECO
-check-floorplan: $(if $(filter full,$(IMPLEMENTATION)),$(LAYOUT_DIR)/3_place.odb,$(RELEASE_LAYOUT_DIR)/3_place.def)
+check-floorplan: $(FLOORPLAN_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/2_2_scan.def --placed $(FLOORPLAN_DIR)/3_place.def
 
 # the check has to fail on each of these
@@ -191,8 +206,10 @@ $(LAYOUT_DIR)/6_final.odb: $(STAMP_DIR)/finish.md5
 	FROM_DB=$(LAYOUT_DIR)/5_2_route.odb STAGE=$(LAYOUT_DIR)/6_final \
 	  $(LAYOUT) flow/finish.tcl 2>&1 | tee $(LAYOUT_DIR)/6_final.log
 
-# the ECO reads sign-off's parasitics of the last final database where they are newer than it
-SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)-workload/parasitics
+# the ECO round reads sign-off's parasitics of the last final database where they are newer than it and
+# their folder is given (SIGNOFF_SPEF_DIR=build/signoff/mauchline_rx-workload/parasitics); release 1.0
+# was built without them, and a whole run then writes them while the other release reads its layout
+SIGNOFF_SPEF_DIR ?=
 ECO_SPEF = $(shell for spef in $(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef $(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef; do \
   test $$spef -nt $(LAYOUT_DIR)/6_final.odb 2>/dev/null && echo $$spef; done)
 ECO_SPEF_ARGS = $(if $(word 2,$(ECO_SPEF)),SPEF_slow=$(word 1,$(ECO_SPEF)) SPEF_fast=$(word 2,$(ECO_SPEF)))
@@ -204,7 +221,7 @@ $(LAYOUT_DIR)/7_eco.odb: $(STAMP_DIR)/eco.md5
 	$(ECO_SPEF_ARGS) FROM_DB=$(LAYOUT_DIR)/6_final.odb STAGE=$(LAYOUT_DIR)/7_eco \
 	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco.log
 
-ifeq ($(IMPLEMENTATION),full)
+ifeq ($(RELEASE),1.0)
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/7_eco.odb
 	cp $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/7_eco.v $(LAYOUT_DIR)/final.v
@@ -225,9 +242,9 @@ GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg
   $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 GDS_FILL_MARGIN ?= 70.0
 
-GDS_REFILL = $(if $(filter eco,$(IMPLEMENTATION)),-rd refill="$$(cat $(LAYOUT_DIR)/eco_region.txt)")
+GDS_REFILL = $(if $(filter 1.1,$(RELEASE)),-rd refill="$$(cat $(LAYOUT_DIR)/eco_region.txt)")
 
-$(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(if $(filter eco,$(IMPLEMENTATION)),$(LAYOUT_DIR)/$(TOP)_eco.png)
+$(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(if $(filter 1.1,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png)
 	$(KLAYOUT) flow/gds.py -rd def=$(LAYOUT_DIR)/final.def -rd output=$(LAYOUT_DIR)/merged.gds $(GDS_REFILL) \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  -rd margin=$(GDS_FILL_MARGIN) 2>&1 | tee $(LAYOUT_DIR)/gds.log
@@ -237,17 +254,19 @@ $(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(if $(filter eco,
 	  -rd height=$$(awk '/^die_width_um/ {print $$2}' $(FLOORPLAN_DIR)/floorplan.txt) 2>&1 | tee -a $(LAYOUT_DIR)/gds.log
 	rm -f $(LAYOUT_DIR)/merged.gds
 
+ifeq ($(RELEASE),1.0)
 $(LAYOUT_DIR)/$(TOP)_final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ $(PICTURE) flow/picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1
+endif
 
 finish: $(LAYOUT_DIR)/6_final.odb
 eco: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/$(TOP).gds
-layout: gds $(LAYOUT_DIR)/$(TOP)_final.png $(if $(filter eco,$(IMPLEMENTATION)),$(LAYOUT_DIR)/$(TOP)_eco.png)
+layout: gds $(LAYOUT_DIR)/$(TOP)_final.png $(if $(filter 1.1,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png)
 
 # hand-off views, one session a corner, from the final database
 .PHONY: handoff-views handoff-timing handoff-ir handoff-record check-pinout check-pinout-cases
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(RELEASE_BUILD)/handoff
 HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_REPORT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
@@ -256,9 +275,9 @@ HANDOFF_LAYOUT = HANDOFF_DIR=$(HANDOFF_DIR) FROM_DB=$(LAYOUT_DIR)/final.odb $(LA
 
 # the sign-off runs of the final layout: the whole run, with its parasitics and the functional
 # workload's power and IR drop, and the shift workload's own power and IR run
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)-workload
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)-workload
 HANDOFF_FUNCTIONAL_IR ?= $(HANDOFF_SIGNOFF)
-HANDOFF_SHIFT_IR ?= $(BUILD)/signoff/$(TOP)-shift
+HANDOFF_SHIFT_IR ?= $(BUILD)/signoff/$(SIGNOFF_NAME)-shift
 
 handoff: gds
 	@$(MAKE) --no-print-directory handoff-views handoff-timing
@@ -359,15 +378,14 @@ clean:
 
 
 # bench and sign-off
+include mk/eco.mk
 include mk/signoff.mk
 include mk/kit_models.mk
-include mk/eco.mk
-include mk/eco_layout.mk
 
 
 # gate-level test simulations: four-state reset, scan shift through every chain, memory test
 .PHONY: reset-xcheck scan-shift mbist-netlist gls-cases
-GLS_DIR ?= $(BUILD)/gls
+GLS_DIR ?= $(RELEASE_BUILD)/gls
 GLS_ROUTED ?= $(LAYOUT_DIR)/final.v
 GLS_SCAN_REPORT ?= $(LAYOUT_DIR)/scan_chains.rpt
 GLS_SRAM = $(KIT)/sg13g2_sram/verilog
@@ -396,7 +414,7 @@ endef
 reset-xcheck: $(GLS_DIR)/sg13g2_stdcell.v
 	@test -f $(NETLIST) || { echo "no synthesized netlist $(NETLIST): run make synth"; exit 1; }
 	$(call gls_run,reset_xcheck_rtl,reset_xcheck,$(GLS_MODELS) $(GLS_MACROS) $(RTL_FILES) tests/reset_xcheck.sv)
-	$(call gls_run,reset_xcheck_netlist,reset_xcheck,$(GLS_MODELS) $(GLS_MACROS) rtl/rx_pkg.sv $(NETLIST) tests/reset_xcheck.sv)
+	$(call gls_run,reset_xcheck_netlist,reset_xcheck,$(GLS_MODELS) $(GLS_MACROS) $(SOURCE_PREFIX)rtl/rx_pkg.sv $(NETLIST) tests/reset_xcheck.sv)
 
 scan-shift: $(GLS_DIR)/sg13g2_stdcell.v
 	@test -f $(GLS_ROUTED) -a -f $(GLS_SCAN_REPORT) || { echo "no routed netlist $(GLS_ROUTED) or scan report: run make eco"; exit 1; }
@@ -433,7 +451,7 @@ gls-cases: $(GLS_DIR)/sg13g2_stdcell.v
 	  fi; \
 	}; \
 	expect_failure unreset_flop "xcheck: ring_tx_frame" "" reset_xcheck . "" \
-	  $(GLS_MODELS) $(GLS_MACROS) rtl/rx_pkg.sv $(GLS_CASE_DIR)/unreset_flop.v tests/reset_xcheck.sv; \
+	  $(GLS_MODELS) $(GLS_MACROS) $(SOURCE_PREFIX)rtl/rx_pkg.sv $(GLS_CASE_DIR)/unreset_flop.v tests/reset_xcheck.sv; \
 	expect_failure cut_chain "chain 3: .*flushed bits differ" "chain [0-24-7]: .*flushed bits differ" scan_shift \
 	  $(GLS_CASE_DIR)/cut_chain +first_slot=$(SCAN_FIRST_SLOT) \
 	  $(GLS_MODELS) $(GLS_MACROS) $(GLS_CASE_DIR)/cut_chain.v tests/scan_shift.sv; \

@@ -29,7 +29,6 @@
     "rtl/register_bridge.sv",
     "rtl/replica_bank.sv",
     "rtl/report_fifo.sv",
-    "rtl/report_filter.sv",
     "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/ring_receiver.sv",

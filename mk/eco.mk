@@ -1,45 +1,56 @@
-# release 1.1 as a functional ECO on the layout of release 1.0
+# release 1.1: the tree with the patches of eco/, laid out as an ECO on the routed layout of 1.0
 
-.PHONY: start-layout synth-filter eco-netlist eco-netlist-case equiv-eco
+ECO_BUILD := $(BUILD)/eco
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DIR := $(ECO_BUILD)/netlist
+START_DIR := $(BUILD)/layout
 
-# start layout: release 1.0 rebuilt from its own commit, in a worktree of its own
-RELEASE_COMMIT := 2465df2
-RELEASE_DIR := $(abspath $(BUILD))/v1.0
-RELEASE_SOURCE := $(RELEASE_DIR)/src
-RELEASE_BUILD := $(RELEASE_DIR)/build
-RELEASE_LAYOUT := $(RELEASE_BUILD)/layout
+# targets of release 1.1 named from the tree
+ECO_TARGETS := eco-source synth-filter eco-netlist eco-netlist-case equiv-eco eco-edit eco-place eco-clock eco-repair \
+  eco-grt eco-route eco-layout eco-picture eco-stage-cases
+.PHONY: $(ECO_TARGETS) start-layout
 
-# the layout repeats exactly only at the thread count it was built with (closing run f04)
-RELEASE_THREADS := 8
+ifeq ($(RELEASE),1.0)
 
-# the variables that this Makefile exports would reach the release's own make
-RELEASE_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u TOP -u THREADS -u SDC -u NETLIST -u LAYOUT_DIR \
-  -u SYNTH_DIR -u RTL_FILES -u SYNTH_SDC $(MAKE)
+$(ECO_TARGETS):
+	@$(MAKE) --no-print-directory RELEASE=1.1 $@
+
+else
+
+# the copy: rtl/, tb/ and design.json of the tree, patched, with the design's paths moved into the copy;
+# make reads it before anything else, so that the file lists below come from the patched copy
+$(ECO_BUILD)/source.mk: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv) mk/eco.mk
+	@test -n "$(ECO_PATCHES)" || { echo "no patches in eco/"; exit 1; }
+	rm -rf $(ECO_SOURCE) $@
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb design.json $(ECO_SOURCE)/
+	@# a repository of its own, so that the patches never reach the tree
+	cd $(ECO_SOURCE) && git init -q . && for patch in $(abspath $(ECO_PATCHES)); do \
+	  git apply --check $$patch || { echo "$$patch does not apply cleanly to the tree"; exit 1; }; \
+	  git apply $$patch; echo "applied $$patch"; \
+	done
+	sed -i -E 's#"((rtl|tb)/[^"]*)"#"$(ECO_SOURCE)/\1"#' $(ECO_SOURCE)/design.json
+	@grep -q '"$(ECO_SOURCE)/rtl/report_filter.sv"' $(ECO_SOURCE)/design.json || { echo "the patched file list lacks the filter"; exit 1; }
+	echo "# release 1.1 source: $(ECO_PATCHES)" > $@
+
+include $(ECO_BUILD)/source.mk
+
+eco-source: $(ECO_BUILD)/source.mk
+
+# the start layout: release 1.0, built from the tree
+START_FILES := $(START_DIR)/final.odb $(START_DIR)/final.def $(START_DIR)/final.v $(START_DIR)/scan_chains.rpt \
+  $(START_DIR)/2_2_scan.def $(START_DIR)/3_place.def $(START_DIR)/3_place.odb $(START_DIR)/floorplan.txt
+# release 1.0's own make keeps it up to date, except where the caller has built it (START=built)
+ifneq ($(START),built)
+$(START_FILES): start-layout
+endif
 
 start-layout:
-	@mkdir -p $(RELEASE_DIR)
-	@if test "$$(git -C $(RELEASE_SOURCE) rev-parse --show-toplevel 2>/dev/null)" = "$$(realpath -q $(RELEASE_SOURCE))"; then \
-	  git -C $(RELEASE_SOURCE) checkout -q --detach --force $(RELEASE_COMMIT); \
-	  git -C $(RELEASE_SOURCE) clean -fdxq; \
-	else \
-	  rm -rf $(RELEASE_SOURCE); \
-	  git worktree prune; \
-	  git worktree add --detach $(RELEASE_SOURCE) $(RELEASE_COMMIT); \
-	fi
-	@test "$$(git -C $(RELEASE_SOURCE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_COMMIT)^{commit})" \
-	  || { echo "$(RELEASE_SOURCE) is not at $(RELEASE_COMMIT)"; exit 1; }
-	@test -z "$$(git -C $(RELEASE_SOURCE) status --porcelain)" || { echo "$(RELEASE_SOURCE) has changes"; exit 1; }
-	@start=$$(date +%s); \
-	$(RELEASE_MAKE) -C $(RELEASE_SOURCE) BUILD=$(RELEASE_BUILD) THREADS=$(RELEASE_THREADS) eco 2>&1 \
-	  | tee $(RELEASE_DIR)/start_layout.log; \
-	echo "start layout of $(RELEASE_COMMIT) at $(RELEASE_THREADS) threads: $$(( $$(date +%s) - start )) s" \
-	  | tee -a $(RELEASE_DIR)/start_layout.log
-	@ls $(RELEASE_LAYOUT)/final.odb $(RELEASE_LAYOUT)/final.def $(RELEASE_LAYOUT)/final.v \
-	  $(RELEASE_LAYOUT)/scan_chains.rpt $(RELEASE_LAYOUT)/clock_latency.rpt
+	@$(MAKE) --no-print-directory RELEASE=1.0 eco
 
 # the filter alone, with register names as the flat netlist gives them under u_core.u_report_filter
-ECO_DIR := $(BUILD)/eco
-FILTER_RTL := rtl/rx_pkg.sv rtl/report_filter.sv
+FILTER_RTL := $(ECO_SOURCE)/rtl/rx_pkg.sv $(ECO_SOURCE)/rtl/report_filter.sv
 FILTER_PERIOD := 5.0
 
 $(ECO_DIR)/report_filter.v: $(FILTER_RTL) tools/synth_filter.tcl tools/tools.mk
@@ -51,22 +62,17 @@ synth-filter: $(ECO_DIR)/report_filter.v
 
 # ECO netlist and change list from the release 1.0 final netlist
 ECO_LIBS := $(EQUIVALENCE_LIBS)
-ECO_NETLIST = python3 scripts/eco_netlist.py --base $(RELEASE_LAYOUT)/final.v --filter $(ECO_DIR)/report_filter.v \
+ECO_NETLIST = python3 scripts/eco_netlist.py --base $(START_DIR)/final.v --filter $(ECO_DIR)/report_filter.v \
   $(foreach lib,$(ECO_LIBS),--liberty $(lib))
 
-$(ECO_DIR)/eco.v $(ECO_DIR)/eco_changes.json &: $(RELEASE_LAYOUT)/final.v $(ECO_DIR)/report_filter.v scripts/eco_netlist.py
+$(ECO_DIR)/eco.v $(ECO_DIR)/eco_changes.json &: $(START_DIR)/final.v $(ECO_DIR)/report_filter.v scripts/eco_netlist.py
 	$(ECO_NETLIST) --output $(ECO_DIR)/eco.v --changes $(ECO_DIR)/eco_changes.json | tee $(ECO_DIR)/eco_netlist.log
-
-$(RELEASE_LAYOUT)/final.v $(RELEASE_LAYOUT)/final.def $(RELEASE_LAYOUT)/final.odb $(RELEASE_LAYOUT)/scan_chains.rpt \
-  $(RELEASE_LAYOUT)/3_place.def:
-	$(MAKE) --no-print-directory start-layout
 
 eco-netlist: $(ECO_DIR)/eco.v
 
 # the script has to stop on each of these change inputs
 ECO_CASES := $(sort $(wildcard tests/cases/eco_*.json))
-eco-netlist-case: $(ECO_DIR)/report_filter.v
-	@test -f $(RELEASE_LAYOUT)/final.v || { echo "no release 1.0 layout: run make start-layout"; exit 1; }
+eco-netlist-case: $(ECO_DIR)/report_filter.v $(START_DIR)/final.v
 	@test -n "$(ECO_CASES)" || { echo "no cases in tests/cases"; exit 1; }
 	@mkdir -p $(ECO_DIR)/cases
 	@for case in $(ECO_CASES); do \
@@ -82,8 +88,8 @@ eco-netlist-case: $(ECO_DIR)/report_filter.v
 	  fi; \
 	done
 
-# equivalence of the ECO netlist against the new RTL, as make equiv does for the placed netlist
-EQUIV_ECO_DIR = $(realpath $(BUILD))/equiv_eco
+# equivalence of the ECO netlist against the patched RTL, as make equiv does for the placed netlist
+EQUIV_ECO_DIR = $(realpath $(ECO_BUILD))/equiv
 equiv-eco: $(ECO_DIR)/eco.v
 	@mkdir -p $(EQUIV_ECO_DIR)/in
 	$(SYNTH_REFERENCE) $(foreach lib,$(EQUIVALENCE_LIBS) $(KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib,--lib $(lib)) \
@@ -91,7 +97,11 @@ equiv-eco: $(ECO_DIR)/eco.v
 	cp $(ECO_DIR)/eco.v $(EQUIV_ECO_DIR)/in/net.v
 	$(EQUIVALENCE_REMOVE_SCAN_OUT) $(EQUIV_ECO_DIR)/in/net.v
 	$(EQUIVALENCE_HOLD_SCAN_EN) $(EQUIV_ECO_DIR)/in/ref.v $(EQUIV_ECO_DIR)/in/net.v
-	rm -rf $(EQUIV_ECO_DIR)/in/st && cp -r $(RELEASE_BUILD)/synth/stages $(EQUIV_ECO_DIR)/in/st
+	rm -rf $(EQUIV_ECO_DIR)/in/st && cp -r $(BUILD)/synth/stages $(EQUIV_ECO_DIR)/in/st
 	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
 	  $(EQUIVALENCE_JOB) > $(EQUIV_ECO_DIR)/job.yml
 	cd $(EQUIV_ECO_DIR) && $(EQUIVALENCE) job.yml 2>&1 | tee equivalence.log
+
+include mk/eco_layout.mk
+
+endif

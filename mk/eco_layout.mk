@@ -2,7 +2,7 @@
 
 .PHONY: eco-edit eco-place eco-clock eco-repair eco-grt eco-route eco-layout eco-picture
 
-ECO_START_DIR = $(RELEASE_LAYOUT)
+ECO_START_DIR = $(START_DIR)
 ECO_CHANGES_JSON = $(ECO_DIR)/eco_changes.json
 ECO_FLOW := $(FLOW_COMMON) flow/eco_common.tcl
 
@@ -80,12 +80,17 @@ $(LAYOUT_DIR)/$(TOP)_eco.png: $(LAYOUT_DIR)/final.odb scripts/eco_picture.py
 
 eco-picture: $(LAYOUT_DIR)/$(TOP)_eco.png
 
+# the final layout as 1.0's picture shows it, with the filter's cells marked
+$(LAYOUT_DIR)/$(TOP)_final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl flow/eco_picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def ECO_START_DEF=$(ECO_START_DIR)/final.def PICTURE=$@ \
+	  $(PICTURE) flow/eco_picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1
+
 # the ECO stages' own checks, each on a bad input written here and run on the start layout:
 # the netlist stage with a cut pin claimed from a net that it is not on, and the final stage
 # with one start cell's recorded place one site away from where the layout has it
 .PHONY: eco-stage-cases
-ECO_STAGE_CASES := $(BUILD)/eco_stage_cases
-eco-stage-cases: $(RELEASE_LAYOUT)/final.odb
+ECO_STAGE_CASES := $(ECO_BUILD)/stage_cases
+eco-stage-cases: $(START_DIR)/final.odb
 	@rm -rf $(ECO_STAGE_CASES)
 	@mkdir -p $(ECO_STAGE_CASES)/wrong_net $(ECO_STAGE_CASES)/moved
 	@case=tests/cases/eco_stage_wrong_net.txt; log=$(ECO_STAGE_CASES)/wrong_net.log; \

@@ -1,14 +1,14 @@
 # every bench run on the RTL twice, with the bench's own SRAM models and with the kit's, compared run by run
 
 .PHONY: bench-kit-models bench-kit-models-case
-KIT_MODELS_DIR := $(BUILD)/kit_models
+KIT_MODELS_DIR := $(RELEASE_BUILD)/kit_models
 KIT_SRAM_VERILOG := $(KIT)/sg13g2_sram/verilog
 KIT_SRAM_MODELS := $(KIT_SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_SRAM_VERILOG)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(KIT_SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 OWN_SRAM_MODELS := $(shell python3 -c 'import tomllib; print(*sorted({f for m in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["macro"] for f in m["model"]}))')
 
 # the bench refers to the fault package itself, so it stays when the models go
-KIT_BENCH_FILES = $(BENCH_MODELS) $(RTL_FILES) $(filter-out tb/memory_fault_pkg.sv,$(BENCH_FILES))
+KIT_BENCH_FILES = $(BENCH_MODELS) $(RTL_FILES) $(filter-out $(SOURCE_PREFIX)tb/memory_fault_pkg.sv,$(BENCH_FILES))
 
 # the mbist run plants a fault in the bench's own models twice, which the kit's models cannot carry
 KIT_PLANTED_FAULT_RUNS := mbist

@@ -1,34 +1,41 @@
 # sign-off runs and the continuous-integration sequence
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+# each release has a configuration of its own: signoff/mauchline_rx.toml for 1.0 from the tree,
+# signoff/mauchline_rx_eco.toml for the ECO of 1.1 from its patched copy
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= $(THREADS)
 # --record renews runs/signoff.csv from a closing run
 SIGNOFF_ARGS ?=
 
-.PHONY: bench function early ci signoff release
+# the two releases side by side share the cores
+PAIR_CORES := 7
+
+.PHONY: bench function function-both early ci checks signoff-runs signoff release release-runs
 
 # testbench and mutants on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-function
 
 # every bench run from random start states of the design, before any reset has acted
 BENCH_RANDOM_SEEDS ?= 3 5
-BENCH_RANDOM_DIR := $(BUILD)/bench_random
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
-BENCH_RUNS := $(shell python3 -c 'import json; print(*(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RANDOM_DIR := $(RELEASE_BUILD)/bench_random
+DESIGN_JSON := $(SOURCE_PREFIX)design.json
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])' 2>/dev/null)
+BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["files"])' 2>/dev/null)
+BENCH_RUNS := $(shell python3 -c 'import json; print(*(p.split("=")[1] for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
 BENCH_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $(KIT)/sg13g2_io/verilog/sg13g2_io.v tb/memory_fault_pkg.sv tb/sram_model.sv \
-  tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv
+  $(KIT)/sg13g2_io/verilog/sg13g2_io.v $(SOURCE_PREFIX)tb/memory_fault_pkg.sv $(SOURCE_PREFIX)tb/sram_model.sv \
+  $(SOURCE_PREFIX)tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv $(SOURCE_PREFIX)tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv
 
 .PHONY: bench-random-start
 bench-random-start:
 	@mkdir -p $(BENCH_RANDOM_DIR)
-	@printf '%s\n' $(BENCH_MODELS) $(RTL_FILES) $(filter-out tb/memory_fault_pkg.sv,$(BENCH_FILES)) > $(BENCH_RANDOM_DIR)/bench.f
+	@printf '%s\n' $(BENCH_MODELS) $(RTL_FILES) $(filter-out $(SOURCE_PREFIX)tb/memory_fault_pkg.sv,$(BENCH_FILES)) > $(BENCH_RANDOM_DIR)/bench.f
 	@status=0; \
 	for seed in $(BENCH_RANDOM_SEEDS); do \
 	  for run in $(BENCH_RUNS); do \
@@ -45,22 +52,68 @@ bench-random-start:
 
 # constraints and taps on the placed database
 early: $(LAYOUT_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-early
 
-ci: function flow-ci check-pinout-cases target-cases equiv early equiv-eco eco-netlist-case eco-stage-cases
+# both configurations' bench, coverage and mutants, side by side
+function-both:
+	@$(MAKE) --no-print-directory RELEASE=1.1 eco-source
+	@$(MAKE) --no-print-directory -j2 -Otarget function-1.0 function-1.1
 
-# the whole sign-off, for both power workloads, and the project's own scripts
-signoff: synth layout handoff-views check-pinout-cases targets target-cases check-signal-layers check-signal-layers-case reset-xcheck scan-shift mbist-netlist gls-cases
+function-1.0 function-1.1: function-%:
+	@$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(PAIR_CORES) function
+
+ci: function-both flow-ci check-pinout-cases target-cases equiv early equiv-eco eco-netlist-case eco-stage-cases
+
+# the project's own checks of one release, with their bad cases
+RELEASE_CHECKS := bench-random-start bench-kit-models bench-kit-models-case synth layout handoff-views check-pinout-cases \
+  targets target-cases check-signal-layers check-signal-layers-case reset-xcheck scan-shift mbist-netlist gls-cases
+ifeq ($(RELEASE),1.1)
+RELEASE_CHECKS += eco-netlist-case eco-stage-cases equiv-eco
+endif
+checks: $(RELEASE_CHECKS)
+
+# one configuration's whole sign-off, for both power workloads
+signoff-runs:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP)-workload || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-workload || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D variant=shift -D power_mode=shift \
-	  --only power,ir --out $(SIGNOFF_OUT)/$(TOP)-shift || status=1; \
-	$(MAKE) --no-print-directory handoff-timing handoff-ir || status=1; \
+	  --only power,ir --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-shift || status=1; \
 	exit $$status
 
-# the release bars, on the layout that the last whole run judged
+# a release's checks and then its sign-off, which runs even where a check failed; the layouts
+# are built before, so that the two sides never run the same stage
+release-signoff-1.0 release-signoff-1.1: release-signoff-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; { \
+	$(MAKE) --no-print-directory RELEASE=$* THREADS=$(PAIR_CORES) START=built checks || status=1; \
+	$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(PAIR_CORES) signoff-runs || status=1; \
+	exit $$status; } 2>&1 | tee $(SIGNOFF_OUT)/release-$*.log
+
+# release 1.0 from the tree and the ECO of 1.1 on it, the two sign-offs side by side, then the hand-off
+# reports of the delivered release 1.1
+signoff:
+	$(MAKE) --no-print-directory RELEASE=1.0 layout
+	$(MAKE) --no-print-directory RELEASE=1.1 layout
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 -Otarget -k release-signoff-1.0 release-signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.1 handoff-timing handoff-ir || status=1; \
+	$(MAKE) --no-print-directory hashes || status=1; \
+	exit $$status
+
+# the final DEFs and GDS files that the runs judged, the GDS files also without their dates
+hashes:
+	@sha256sum $(BUILD)/layout/final.def $(BUILD)/layout/$(TOP).gds $(BUILD)/eco/layout/final.def $(BUILD)/eco/layout/$(TOP).gds
+	@python3 scripts/gds_hash.py $(BUILD)/layout/$(TOP).gds $(BUILD)/eco/layout/$(TOP).gds
+
+# the release bars of both configurations, on the layouts that the last whole run judged
+release-runs:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-release
+
+release-1.0 release-1.1: release-%:
+	@$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(PAIR_CORES) release-runs
+
 release:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release
+	$(MAKE) --no-print-directory -j2 -Otarget -k release-1.0 release-1.1
 
 # the small picture that the README shows, made from the final layout's picture
 .PHONY: readme-picture
@@ -69,11 +122,11 @@ readme-picture: $(LAYOUT_DIR)/$(TOP)_final.png
 
 # signal wiring on Metal1 to Metal5, with only the bond pads above; it stands in for the
 # sign-off routing check's top-layer item, which counts the bond pads as signal metal
-.PHONY: check-signal-layers check-signal-layers-case
+.PHONY: check-signal-layers check-signal-layers-case function-1.0 function-1.1 release-signoff-1.0 release-signoff-1.1 release-1.0 release-1.1 hashes
 check-signal-layers: $(LAYOUT_DIR)/final.def
 	python3 scripts/check_signal_layers.py --def $<
 
 check-signal-layers-case:
-	@if python3 scripts/check_signal_layers.py --def tests/cases/signal_layers_topmetal.def > $(BUILD)/signal_layers_case.log 2>&1; then \
+	@if python3 scripts/check_signal_layers.py --def tests/cases/signal_layers_topmetal.def > $(RELEASE_BUILD)/signal_layers_case.log 2>&1; then \
 	  echo "tests/cases/signal_layers_topmetal.def: passed, but should fail"; exit 1; \
-	else grep -m1 "^FAIL signal_layers:" $(BUILD)/signal_layers_case.log; fi
+	else grep -m1 "^FAIL signal_layers:" $(RELEASE_BUILD)/signal_layers_case.log; fi

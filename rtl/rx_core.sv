@@ -102,20 +102,10 @@ module rx_core
   logic                det_pop;
   logic                det_drop;
 
-  // released candidates, seen by the report filter
-  logic                candidate_active;
-  logic                candidate_due;
-  logic                candidate_pass;
-  logic [1:0]          candidate_channel;
-  logic [31:0]         candidate_start;
-  logic [MAG_BITS-1:0] candidate_magnitude;
-
   // reports
   logic                   rpt_valid;
   logic [REPORT_BITS-1:0] rpt_data;
   logic                   stale;
-  logic                   filtered_valid;
-  logic [REPORT_BITS-1:0] filtered_data;
 
   // memory test
   logic                      bist_en;
@@ -269,13 +259,7 @@ module rx_core
     .det_start(det_start),
     .det_magnitude(det_magnitude),
     .det_pop(det_pop),
-    .det_drop(det_drop),
-    .candidate_active(candidate_active),
-    .candidate_due(candidate_due),
-    .candidate_pass(candidate_pass),
-    .candidate_channel(candidate_channel),
-    .candidate_start(candidate_start),
-    .candidate_magnitude(candidate_magnitude)
+    .det_drop(det_drop)
   );
 
   refinement_unit u_refinement (
@@ -307,25 +291,6 @@ module rx_core
     .rpt_valid(rpt_valid),
     .rpt_data(rpt_data),
     .stale(stale)
-  );
-
-  report_filter u_report_filter (
-    .clk_group(clk_group),
-    .rst_n(rst_core_n),
-    .search_en(search_en),
-    .in_valid(rpt_valid),
-    .in_data(rpt_data),
-    .release_active(candidate_active),
-    .release_due(candidate_due),
-    .release_pass(candidate_pass),
-    .release_channel(candidate_channel),
-    .release_start(candidate_start),
-    .release_magnitude(candidate_magnitude),
-    .res_first(res_first),
-    .res_channel(res_channel),
-    .res_start(res_start),
-    .out_valid(filtered_valid),
-    .out_data(filtered_data)
   );
 
   control_unit u_control (
@@ -364,8 +329,8 @@ module rx_core
     .stale(stale),
     .write_lost(write_lost),
     .hyp_done(res_first),
-    .rpt_valid(filtered_valid),
-    .rpt_data(filtered_data)
+    .rpt_valid(rpt_valid),
+    .rpt_data(rpt_data)
   );
 
   mbist_controller u_mbist (

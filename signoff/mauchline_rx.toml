@@ -144,8 +144,3 @@ reason = "core answer held until the next request"
 scheme = "qualified"
 from = ["u_core.u_control.u_report_fifo.gen_entry*"]
 reason = "report FIFO words, read only below the synchronized write pointer"
-
-# release 1.1 as an ECO on the placement of release 1.0
-[frozen]
-start = "build/v1.0/build/layout/final.def"
-keep = ["placement", "pins", "pin_order", "outline"]
