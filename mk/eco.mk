@@ -8,7 +8,7 @@ START_DIR := $(BUILD)/layout
 
 # targets of release 1.1 named from the tree
 ECO_TARGETS := eco-source synth-filter eco-netlist eco-netlist-case equiv-eco eco-edit eco-place eco-clock eco-repair \
-  eco-grt eco-route eco-layout eco-picture eco-stage-cases
+  eco-grt eco-route eco-layout eco-picture eco-stage-cases rerouted-nets
 .PHONY: $(ECO_TARGETS) start-layout
 
 ifeq ($(RELEASE),1.0)

@@ -121,3 +121,11 @@ eco-stage-cases: $(START_DIR)/final.odb
 	else \
 	  echo "$$case: failed, but not on the moved start cell"; tail -20 $$log; exit 1; \
 	fi
+
+# nets whose wiring differs between the start and final DEFs, by class and by the stage that changed them
+ECO_STAGE_DEFS = $(foreach stage,8_1_eco_netlist 8_2_eco_place 8_3_eco_clock 8_4_eco_repair 8_5_eco_grt 8_6_eco_route \
+  8_7_eco_final,$(LAYOUT_DIR)/$(stage).def)
+.PHONY: rerouted-nets
+rerouted-nets: $(LAYOUT_DIR)/final.odb
+	python3 scripts/rerouted_nets.py --start $(ECO_START_DIR)/final.def --final $(LAYOUT_DIR)/final.def \
+	  --stages $(ECO_STAGE_DEFS) --listed $(LAYOUT_DIR)/eco_rerouted_nets.txt
