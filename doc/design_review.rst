@@ -306,6 +306,32 @@ Design review
        stops still have none (Mauchline-RX layout manual, section Release
        1.1 ECO).
      - ``make eco-stage-cases``, which continuous integration runs.
+   * - D4
+     - major
+     - Release 1.1 was kept by changing ``rtl/``, ``tb/``, ``design.json``
+       and the sign-off configuration in place, so the tree no longer built
+       the frozen release 1.0, which could only be rebuilt from a worktree
+       of commit 2465df2, and one configuration judged both the ECO and the
+       frozen design's limits.
+     - The tree holds release 1.0 again. Release 1.1's RTL and test change
+       stands as patches in ``eco/``, which make applies to a copy under
+       ``build/eco``, and the ECO has its own configuration with the ECO's
+       targets as goals (Mauchline-RX layout manual, section Release 1.1
+       ECO).
+     - Run f08: one ``make signoff`` builds 1.0 from the tree with the
+       final DEF of f04 and the ECO on it with the final DEF of f07, and
+       signs off both configurations.
+   * - D5
+     - minor
+     - Nineteen of the ECO's clock branch buffers (``sg13g2_buf_8``, such as
+       ``clkbuf_eco_100``) drive nothing, since the clock stage hung all
+       their leaves one level higher. They still load their parent clock
+       nets and draw leakage.
+     - None in the delivered layout, which is frozen. A later ECO on it
+       should remove them, and the clock stage should drop a branch buffer
+       whose last leaf it moves.
+     - ``make RELEASE=1.1 rerouted-nets`` lists the 19 nets that the ECO
+       stages routed anew and that have no wiring (run record f08).
 
 Verification findings
 ---------------------
@@ -427,8 +453,9 @@ Verification findings
        compares the outputs line by line. The planted-fault part of the
        ``mbist`` run is not judged with the kit's models, which cannot
        carry a fault. The ``silence`` run failed in four states with both
-       sets, because it never loaded the replica memories, and now loads
-       them.
+       sets, because it never loaded the replica memories, and release
+       1.1's bench now loads them. Release 1.0's bench is frozen and still
+       fails so (run f08), which stands in the pending list.
      - ``make bench-kit-models``, and ``make bench-kit-models-case`` with a
        kit model whose output bit 13 is stuck at 1.
    * - V10

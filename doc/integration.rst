@@ -5,12 +5,15 @@ Mauchline-RX is delivered as a complete padded die in IHP SG13G2, with a
 seal ring and fill. It has 55 pads and four corner cells, and no other
 connection. Its ports and registers are given in the Mauchline-RX
 interface, and its test access in the Mauchline-RX test-mode note. Every
-figure below names the layout run that it comes from. Run f07 is the
-closing run of release 1.1, a clean build and whole sign-off of commit
-bbdce10 (run record f07, closing run), which also ran the project's own
-checks on the same layout. Run f04 is release 1.0's closing run, of
-commit 2465df2 (run record f04). Release 1.1 keeps 1.0's die, pads and
-placement, so figures of the outline and the pads hold for both.
+figure below names the layout run that it comes from. Run f08 is the
+closing run of both releases, a clean build and whole sign-off of commit
+f1b1e38 (run record f08, closing run), which built release 1.0 from the
+tree and release 1.1 as an ECO on it, and ran the project's own checks on
+both layouts. Its layouts are byte for byte those of f04, release 1.0's
+first closing run, and of f07, release 1.1's, so their figures hold too.
+Release 1.1 keeps 1.0's die, pads and placement, so figures of the
+outline and the pads hold for both. The delivered release is 1.1, whose
+views are built with ``make RELEASE=1.1 handoff``.
 
 Die
 ---
@@ -28,7 +31,7 @@ core                           1,859.52 x 1,859.76 µm, lower left corner at
 pad cells                      80 µm wide, 180 µm deep, outside the core ring
 bond pads                      70 x 70 µm on TopMetal2, one outside each pad cell,
                                centred about 105 µm inside the die edge
-pad pitch (f04, f07)           west 132 µm, north 123 µm, east 180 µm, south 116 µm
+pad pitch (f04, f08)           west 132 µm, north 123 µm, east 180 µm, south 116 µm
 keep-out                       (1,796.48, 1,799.96) to (2,196.48, 2,199.96) µm
 ============================== =====================================================
 
@@ -37,7 +40,7 @@ Coordinates count from the die's lower left corner. The keep-out is a
 process monitor of the next revision. It holds no row, no cell and no
 signal wire, and only the TopMetal1 and TopMetal2 straps of the power grid
 cross it. ``make handoff-views`` runs the floorplan check on the final DEF,
-which passed on f04 and on f07 with the keep-out empty.
+which passed on f04 and on f08 with the keep-out empty.
 
 Pads
 ----
@@ -101,8 +104,8 @@ hold VDD at the pads within the range above.
 ================== ========== ========== ============== ============== =====
 workload           power      clock      VDD drop       VSS drop       run
 ================== ========== ========== ============== ============== =====
-functional peak    62.25 mW   15.53 mW   0.55%, 6.57 mV 0.54%, 6.50 mV f07
-shift              53.65 mW   8.63 mW    0.43%, 5.20 mV 0.38%, 4.51 mV f07
+functional peak    62.25 mW   15.53 mW   0.55%, 6.57 mV 0.54%, 6.50 mV f08
+shift              53.65 mW   8.63 mW    0.43%, 5.20 mV 0.38%, 4.51 mV f08
 ================== ========== ========== ============== ============== =====
 
 Power is taken at the typical corner with the testbench's activity of each
@@ -143,7 +146,7 @@ clock          frequency source                        pad   port timing against
 ============== ========= ============================= ===== ======================================
 
 The clock trees reach their registers at most 2.775 ns after the clock pad
-with a skew of at most 0.560 ns (f07; 2.460 ns and 0.265 ns in 1.0, f04).
+with a skew of at most 0.560 ns (f08; 2.460 ns and 0.265 ns in 1.0, f04).
 The report filter's flops hang from the nearest leaf buffers of the 1.0
 trees, which is what widened the skew. The host samples the ring outputs
 on the rising edge of ``clk_ring`` after the one that launched them.
@@ -170,11 +173,11 @@ limit of 2.1 pF lies below the board load, while its delay tables reach
 15 pF, so the output pads are held to the tables' range. Budgets are
 measured at the pins against the rising edge of the named clock at its
 pin. The slack is the worst over each group of ports in the hand-off
-timing reports of f07, at the slow corner for setup and at the fast corner
+timing reports of f08, at the slow corner for setup and at the fast corner
 for hold.
 
 ==================================== ============== =============== ================================== ================ ================
-ports                                clock          modes           budget                             slack (f07)      slack (f04)
+ports                                clock          modes           budget                             slack (f08)      slack (f04)
 ==================================== ============== =============== ================================== ================ ================
 ``smp_frame``, ``smp_data``          ``clk_sample`` func, mbist     input, 22 ns max, 2 ns min         16.52, 3.58 ns   16.57, 3.57 ns
 ``ring_rx_frame``, ``ring_rx_data``  ``clk_ring``   func, mbist     input, 40 ns max, 0 ns min         46.41, 1.72 ns   46.46, 1.72 ns
@@ -194,34 +197,36 @@ the tester.
 Hand-off views
 --------------
 
-Every view is built by the Makefile from the final database
-(``build/layout/final.odb``) and written under ``build/handoff``. None of
-them is kept in the repository. ``make handoff`` builds the layout to GDS
-and then runs ``handoff-views`` and ``handoff-timing``. The timing and IR
-reports read the sign-off runs of the same final layout, so
-``handoff-timing``, ``handoff-ir`` and ``handoff-record RUN=NAME`` are run
-again after ``make signoff``. The record target writes short excerpts of
-the reports to ``runs/NAME_timing.txt`` and ``runs/NAME_ir.txt``. The
-views below were written by these targets on the f07 layout, release
-1.1's. Those of release 1.0 come from f04 and are rebuilt by ``make
-start-layout`` in its own folder.
+Every view is built by the Makefile from a final database and written
+beside it. The delivered release 1.1 is built with ``RELEASE=1.1``, from
+``build/eco/layout/final.odb`` into ``build/eco/handoff``. Without it the
+same targets build release 1.0's views from ``build/layout/final.odb``
+into ``build/handoff``. None of them is kept in the repository. ``make
+RELEASE=1.1 handoff`` builds both layouts to GDS and then runs
+``handoff-views`` and ``handoff-timing``. The timing and IR reports read
+the sign-off runs of the same final layout, so ``handoff-timing``,
+``handoff-ir`` and ``handoff-record RUN=NAME`` are run again after ``make
+signoff``, which runs them for release 1.1. The record target writes
+short excerpts of the reports to ``runs/NAME_timing.txt`` and
+``runs/NAME_ir.txt``. The views below were written by these targets on
+release 1.1's layout in run f08.
 
 ================= ===================================== ========================= =====
 view              file                                  make target               run
 ================= ===================================== ========================= =====
-GDS               ``mauchline_rx.gds``, with seal ring  ``gds``, copied by        f07
+GDS               ``mauchline_rx.gds``, with seal ring  ``gds``, copied by        f08
                   and fill                              ``handoff-views``
-LEF               ``mauchline_rx.lef``, abstract of     ``handoff-views``         f07
+LEF               ``mauchline_rx.lef``, abstract of     ``handoff-views``         f08
                   the die with the bond pads as pins
-netlist           ``mauchline_rx.v``, final Verilog     ``handoff-views``         f07
-SPEF              ``mauchline_rx_CORNER.spef``          ``handoff-views``         f07
-Liberty           ``mauchline_rx_CORNER.lib``, func     ``handoff-views``         f07
+netlist           ``mauchline_rx.v``, final Verilog     ``handoff-views``         f08
+SPEF              ``mauchline_rx_CORNER.spef``          ``handoff-views``         f08
+Liberty           ``mauchline_rx_CORNER.lib``, func     ``handoff-views``         f08
                   mode, one session a corner
-SDC               ``mauchline_rx_MODE.sdc``             ``handoff-views``         f07
-pad order         ``mauchline_rx_pinout.csv``           ``handoff-views``,        f07
+SDC               ``mauchline_rx_MODE.sdc``             ``handoff-views``         f08
+pad order         ``mauchline_rx_pinout.csv``           ``handoff-views``,        f08
                                                         ``check-pinout``
-timing reports    ``reports/timing_*``                  ``handoff-timing``        f07
-IR reports        ``reports/ir_functional.rpt``,        ``handoff-ir``            f07
+timing reports    ``reports/timing_*``                  ``handoff-timing``        f08
+IR reports        ``reports/ir_functional.rpt``,        ``handoff-ir``            f08
                   ``reports/ir_shift.rpt``
 ================= ===================================== ========================= =====
 
@@ -240,23 +245,26 @@ and the slow and fast files scale its capacitance by 1.12 and 0.88, the
 max and min RC corners at which sign-off times the die. The router's
 extraction reads more wire capacitance than the sign-off's (597 pF
 against 522 pF at nominal, summed over the nets of the two typical SPEF
-files of f07; 479 pF against 404 pF on f04), so the hand-off SPEF is
+files of f08; 479 pF against 404 pF on f04), so the hand-off SPEF is
 pessimistic. With the hand-off SPEF the timing reports give +0.562 ns of
 functional setup slack at the slow corner, where the sign-off run's own
-parasitics give +0.662 ns (read on f06, whose final DEF is f07's; on f04
-+0.805 ns against +0.866 ns).
+parasitics give +0.662 ns (on f04 +0.805 ns against +0.866 ns). The
+reports read the sign-off run's parasitics wherever that run judged the
+same final DEF.
 
 The timing reports time all four modes in one session a corner, at the
-slow and fast corners, with the kit's Liberty files as the layout flow
-reads them. Sign-off reads its own copies of the standard cells and of one
-SRAM, so its figures differ a little and stay the reference for the
-verdict. On f07 the reports give +0.662 ns of setup (sign-off +0.893 ns)
-and +0.050 ns of hold at the fast corner (sign-off +0.072 ns). The
-reports' worst setup path at the slow corner runs in the refinement's
-loop filter (``position[1]`` to ``position[25]``), while sign-off's is the
-raw-buffer macro path that it also found in f04; the cause of the wider
-gap than in f04 (+0.866 ns against +0.893 ns, with the same worst paths)
-has not been traced. Sign-off's figure is the verdict.
+slow and fast corners, with the kit's Liberty files as synthesis and the
+layout read them. Sign-off times the same layout with its platform's
+copies of the standard cells, an earlier revision (0.1.3 against the
+kit's 0.1.4) that collapses each input capacitance range onto its nominal
+value, so it loads late paths less and early paths more than the kit's
+files do (run record h01). The timing reports are therefore the figures
+for chip integration: +0.662 ns of functional setup at the slow corner,
+on the refinement's loop filter (``position[1]`` to ``position[25]``),
+and +0.050 ns of hold at the fast corner, where sign-off reads +0.893 ns
+and +0.072 ns. Both sets pass. In release 1.0 the same library gap stood
+on the loop filter's path, which was not yet the worst, so the reports and
+sign-off differed by only 0.027 ns on the raw-buffer macro path.
 
 ============================================= ===========================================
 report                                        content
@@ -298,18 +306,20 @@ package drawn for 1.0 takes 1.1 unchanged. What the host sees changes:
 Status
 ------
 
-Release 1.1 is signed off. Run f07 built it from a clean checkout of
-commit bbdce10 with ``make signoff``: it rebuilt the release 1.0 layout
-from commit 2465df2, ran the ECO to GDS and gave SIGNOFF PASS for the
-whole sign-off, the frozen check among them, and the project's own
-scripts passed in the same command. The shift workload's power and IR run
-passed both of its checks. The project's pending list is empty. The views
-above are those of f07. The release run rel2 then applied the release
-bars to the same layout (run record rel2, release run of release 1.1).
+Release 1.1 is signed off. Run f08 built it from a clean checkout of
+commit f1b1e38 with ``make signoff``: it built release 1.0 from the tree,
+ran the ECO on that layout to GDS and gave SIGNOFF PASS for the ECO's own
+configuration, the frozen check and the ECO's goals among it, and every
+one of the project's own scripts passed on it in the same command. The
+shift workload's power and IR run passed both of its checks. The views
+above are those of f08.
 
 Release 1.0 was signed off by run f04 from commit 2465df2, where its RTL
 was frozen at 12 dilations, and by the release run rel1 on that layout
-(run records f04 and rel1). It differs from the earlier freeze (commit
+(run records f04 and rel1). In f08 its configuration passed again on the
+layout that the tree builds, whose final DEF is f04's, while the bench
+check with the kit's SRAM models, written after the freeze, failed on its
+``silence`` run in four states (run record f08). It differs from the earlier freeze (commit
 3b7dc2c) in the accuracy of the refinement loop, in fixes for the
 testbench's findings and in its assertions. Release 1.1 changes the RTL
 after that freeze, for design review V1, by the report filter, the peak

@@ -244,14 +244,71 @@ Release 1.1 ECO
 ===============
 
 Release 1.1 is a functional ECO on the routed layout of release 1.0,
-whose placement it keeps. ``make start-layout`` rebuilds the 1.0 final
-layout from commit 2465df2 in a worktree under ``build/v1.0``, at eight
-threads, since the layout repeats exactly only at the thread count that
-built it. The report filter is synthesized alone, and
-``scripts/eco_netlist.py`` adds its cells to the 1.0 final netlist, taps
-the nets that carry its inputs and moves the report FIFO's inputs to its
-outputs. Seven stages in ``flow/eco_*.tcl`` then read the 1.0 final
-database and the change list, each writing its own database.
+whose placement it keeps. The tree holds release 1.0: its RTL, bench,
+model, ``design.json``, constraints, layout scripts and
+``signoff/mauchline_rx.toml`` are those of commit 2465df2, so ``make
+layout`` rebuilds the 1.0 database under ``build/layout``. Synthesis and
+every layout stage run at eight threads (``FLOW_THREADS``), whatever
+``THREADS`` is, because the placer and router repeat a layout byte for
+byte only at the thread count that built it.
+
+Release 1.1's change to the RTL, bench and model stands in ``eco/`` as
+five patches, one a file or change. ``make eco-source`` copies ``rtl/``,
+``tb/`` and ``design.json`` into ``build/eco/src``, applies the patches
+there in name order and stops if one does not apply exactly. It then
+points the paths in the copy's ``design.json`` into the copy, since the
+sign-off command reads them from the project's root. Every target of
+release 1.1 is the same make target with ``RELEASE=1.1``, which reads the
+copy and writes under ``build/eco``: ``make RELEASE=1.1 layout`` builds
+the 1.0 layout first if it is missing or out of date, synthesizes the
+report filter alone from the copy, and runs the ECO.
+
+==================== ============================= ==========================
+item                 release 1.0                   release 1.1
+==================== ============================= ==========================
+RTL, bench, model    the tree                      ``build/eco/src``, the
+                                                   tree with ``eco/*.patch``
+layout               ``build/layout``              ``build/eco/layout``, from
+                                                   ``build/layout/final.odb``
+sign-off             ``signoff/mauchline_rx.toml`` ``signoff/mauchline_rx_eco.toml``
+configuration
+hand-off views       ``build/handoff``             ``build/eco/handoff``
+make targets         ``make TARGET``               ``make RELEASE=1.1 TARGET``
+==================== ============================= ==========================
+
+Five files of the tree that release 1.0 already had differ from commit
+2465df2. None of them changes the 1.0 database, whose final DEF has the
+sha256 that f04's had (run record f08).
+
+======================= ==================================================
+file                    change
+======================= ==================================================
+``Makefile``            ``RELEASE`` selects the release, the ECO's make
+                        files are included, synthesis and layout take
+                        ``FLOW_THREADS``, and the ECO round reads sign-off's
+                        parasitics only when their folder is given, so that
+                        a later make never rebuilds 1.0 from a sign-off run
+``mk/signoff.mk``       both configurations, side by side in ``make
+                        signoff``, ``make release`` and CI
+``tools/tools.mk``      thread count pinned, the filter's synthesis, the
+                        ECO netlist's equivalence and the bench with the
+                        kit's SRAM models
+``tools/README.rst``    the steps above
+``flow/gds.py``         the Metal5 refill of the ECO's region, which runs
+                        only when that region is given
+======================= ==================================================
+
+Files that 2465df2 did not have serve release 1.1 alone (``eco/``,
+``flow/eco_*.tcl``, ``mk/eco*.mk``, ``scripts/eco_*.py``,
+``signoff/mauchline_rx_eco*.toml``), or are checks of the project's own
+that run on both releases (``mk/kit_models.mk``,
+``tests/compare_bench_logs.py``, ``scripts/gds_hash.py``,
+``scripts/rerouted_nets.py``).
+
+``scripts/eco_netlist.py`` adds the filter's cells to the 1.0 final
+netlist, taps the nets that carry its inputs and moves the report FIFO's
+inputs to its outputs. Seven stages in ``flow/eco_*.tcl`` then read the
+1.0 final database and the change list, each writing its own database.
 
 ================ ======================= =================================
 stage            script                  work
@@ -297,7 +354,10 @@ each run on the 1.0 start layout: the edit stage on a change list that
 claims a cut pin from a net it is not on (``eco_stage_wrong_net.txt``),
 and the final stage on start places in which one 1.0 cell is recorded
 one site from where the layout holds it (``eco_stage_moved_cell.txt``).
-The target fails unless each stage stops with its own message. The
+The target fails unless each stage stops with its own message.
+``make RELEASE=1.1 rerouted-nets`` sorts the nets whose wiring differs
+between the two final DEFs by the stage that changed them and by what
+changed, as run record f08 gives them. The
 stages' other stops (a master or pin that the kit lacks, a chain without
 a link in its group, no leaf buffer or scan-enable net with a free load)
 have no bad case. The filter's cells are not fenced, so a later ECO on

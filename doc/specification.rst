@@ -53,9 +53,9 @@ function was cut or added to move the count. The frozen RTL of commit
 1,870 buffers, and the sign-off command counts 36,908 logic cells in it
 (closing run f04). The refinement changes after the first freeze added
 75 logic cells to the 36,833 of run f02. Release 1.1 adds the report
-filter: the RTL of commit bbdce10 synthesizes to 41,854 cells without
-buffers, and the sign-off command counts 41,852 logic cells and 10,974
-registers in the final netlist (closing run f07). The filter itself,
+filter: the patched RTL of release 1.1 synthesizes to 41,854 cells
+without buffers, and the sign-off command counts 41,852 logic cells and
+10,974 registers in the final netlist (closing runs f07 and f08). The filter itself,
 synthesized alone for the ECO, is 5,238 cells with 807 flops. The search rate
 does not depend on D, only the dilation step does. At D = 16 a tag whose
 scale falls halfway between two dilations drifts by 0.05 chip against the

@@ -5,12 +5,16 @@ Mauchline-RX has full scan in eight chains, clocked in four staggered
 groups from ``clk_core``, and a memory test (MBIST) of every SRAM macro.
 This note gives the tester's view of both. The structure behind it is in
 the Mauchline-RX specification, section Test modes. Figures name the run
-that they come from. Run f07 is the closing run of release 1.1, a clean
-build and whole sign-off of commit bbdce10 (run record f07, closing run),
-which also ran the gate-level simulations on its routed and final
-netlists. Its hand-off timing reports give the port figures, and their
-excerpt is kept with the run records. Run f04 is release 1.0's closing
-run (run record f04).
+that they come from. Run f08 is the closing run of both releases, a clean
+build and whole sign-off of commit f1b1e38 (run record f08, closing run):
+release 1.0 from the tree and release 1.1 as an ECO on it, with the
+gate-level simulations run on each release's routed and final netlists.
+Its hand-off timing reports of release 1.1 give the port figures, and
+their excerpt is kept with the run records. The layouts of f08 are those
+of release 1.0's first closing run f04 and of release 1.1's f07, byte for
+byte, so figures of those runs hold too. A tester of release 1.0 runs the
+targets below as they are, and one of release 1.1 adds ``RELEASE=1.1``
+(``make RELEASE=1.1 scan-shift``).
 
 Modes and pins
 --------------
@@ -60,14 +64,14 @@ Chains
 
 Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and belongs to group
 floor(c / 2). No chain crosses into another group. The lengths are those
-of the routed netlist of f07, as ``scripts/check_scan_chains.py`` traces
+of the routed netlist of f08, as ``scripts/check_scan_chains.py`` traces
 them, and they agree with the layout's scan report. Release 1.1 added the
 807 flops of the report filter to the chains of release 1.0: 282 of group
 0, 188 of group 1, 149 of group 2 and 188 of group 3, spliced into each
 of the group's two chains as one segment next to where they sit.
 
 =========== ============== =============== ======= ============
-chain       input          output          group   flops (f07)
+chain       input          output          group   flops (f08)
 =========== ============== =============== ======= ============
 0           ``scan_in[0]`` ``scan_out[0]`` 0       1,384
 1           ``scan_in[1]`` ``scan_out[1]`` 0       1,383
@@ -136,7 +140,7 @@ Changing scan_en and test_mode
 ``scan_en`` and ``test_mode`` change only while ``clk_core`` is stopped
 low after a slot 3 edge and before the next slot 0 edge. The change is
 made at least 20 ns after that slot 3 edge, so that the edge has reached
-every register (at most 2.775 ns after the clock pad in f07, 2.460 ns in
+every register (at most 2.775 ns after the clock pad in f08, 2.460 ns in
 f04).
 ``clk_core`` then stays low for at least 50 ns after the change before
 the slot 0 edge, which covers the settle time of ``scan_en`` and of the
@@ -145,11 +149,11 @@ mode decode across the die. A frame is never split between shift and capture.
 ================== ============================================ ===========
 pin                last load reached at the slow corner         run
 ================== ============================================ ===========
-``scan_en``        11.29 ns after the pin, at the test enable   f07
+``scan_en``        11.29 ns after the pin, at the test enable   f08
                    of a functional clock gate (9.24 ns in f04)
-``test_mode[0]``   10.91 ns after the pin, at a scan flop's     f07
+``test_mode[0]``   10.91 ns after the pin, at a scan flop's     f08
                    scan input (10.75 ns in f04)
-``test_mode[1]``   12.05 ns after the pin, at ``scan_out[7]``   f07
+``test_mode[1]``   12.05 ns after the pin, at ``scan_out[7]``   f08
                    (11.69 ns in f04)
 ================== ============================================ ===========
 
@@ -167,23 +171,23 @@ frame.
 ======================================= ========================== =====
 figure                                  value                      run
 ======================================= ========================== =====
-``scan_in`` setup beyond the 13 ns      13.16 ns at least, slow    f07
+``scan_in`` setup beyond the 13 ns      13.16 ns at least, slow    f08
 budget
-``scan_in`` hold beyond the change at   1.73 ns at least, fast     f07
+``scan_in`` hold beyond the change at   1.73 ns at least, fast     f08
 the edge
-``scan_out`` settled after its slot     10.23 ns at most, slow     f07
+``scan_out`` settled after its slot     10.23 ns at most, slow     f08
 edge
-``scan_out`` unchanged after the next   2.84 ns at least, fast     f07
+``scan_out`` unchanged after the next   2.84 ns at least, fast     f08
 slot edge
 ======================================= ========================== =====
 
 The constraints time the scan inputs' hold from 1.5 ns before the edge,
-and on f07 that still left 0.225 ns, so a bit that changes at the edge
+and on f08 that still left 0.225 ns, so a bit that changes at the edge
 itself has 1.73 ns in hand. The first bit of an unload is on ``scan_out``
 before the first shift edge and is strobed while ``clk_core`` is stopped
 after the capture frame.
 
-The shift simulation on the routed netlist of this layout (f07) flushed
+The shift simulation on the routed netlist of this layout (f08) flushed
 random bits through all eight chains, loaded every scan flop, captured
 once and unloaded every bit without error, in 2,969 frames with slot 0 on
 the first edge after ``rst_n`` rose. It ran without delays, so the windows
@@ -222,13 +226,13 @@ MBIST
    macros at once, so it takes 5,120 core cycles. ``done`` then passes a
    two-stage synchronizer and a register on ``clk_ring``. On the final
    netlist of this layout it was high 5,162 core cycles after ``rst_n``
-   rose (43.0 µs at 120 MHz, f07, as in f04), and the tester allows 100 µs before it
+   rose (43.0 µs at 120 MHz, f08, as in f04), and the tester allows 100 µs before it
    fails the part.
 5. Read ``scan_out[1]`` (``fail``): 0 passes, 1 fails.
 
 ``done`` and ``fail`` are registered on ``clk_ring``. They are valid from
 55 ns after a rising edge of ``clk_ring`` until the next one, which is the
-specification's output budget of 45 ns in the 100 ns ring period. On f07
+specification's output budget of 45 ns in the 100 ns ring period. On f08
 they settled at most 8.44 ns after the edge at the slow corner and held
 at least 2.59 ns after the next edge at the fast corner. ``scan_out[7:2]``
 are low. ``done`` and ``fail`` hold until the next core reset, so the test

@@ -33,6 +33,10 @@ e01    2026-12-23 e9c6376  ECO, GDS     0.705 func slow      0          0.065 fa
 f05    2026-12-23 21f1829  sign-off     0.893 func slow      0          0.072 fast   0        0      1,152,244
 f06    2026-12-23 1bfe255  sign-off     0.893 func slow      0          0.072 fast   0        0      1,152,244
 f07    2026-12-23 bbdce10  sign-off     0.893 func slow      0          0.072 fast   0        0      1,152,244
+f08    2026-12-24 f1b1e38  sign-off,    0.893 func slow      0          0.071 fast   12       0      1,053,237
+                           release 1.0
+f08    2026-12-24 f1b1e38  sign-off,    0.893 func slow      0          0.072 fast   0        0      1,152,244
+                           release 1.1
 ====== ========== ======== ============ ==================== ========== ============ ======== ====== ===========
 
 The commits of r01 to f02 are those of the checkout, with RTL edits of the
@@ -58,6 +62,8 @@ f05     2026-12-23 21f1829  SIGNOFF FAIL, 29 passed; drc failed (M5Fil.h)
 f06     2026-12-23 1bfe255  SIGNOFF FAIL, 29 passed; drc failed only on its pending row
 f07     2026-12-23 bbdce10  SIGNOFF PASS, 30 passed
 rel2    2026-12-24 bbdce10  SIGNOFF PASS, 31 passed, --release
+f08     2026-12-24 f1b1e38  release 1.0: SIGNOFF PASS, 29 passed; release 1.1 (ECO
+                            configuration): SIGNOFF PASS, 30 passed
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to
@@ -70,3 +76,9 @@ remove (run record f06). f07, from a clean clone after its removal, is
 release 1.1's closing run (run record f07), and the release run rel2
 judged its layout (run record rel2). f05, f06 and f07 have the same final
 DEF, so their figures before the GDS agree.
+
+f08 is the closing run of both releases from the tree, after release 1.1
+became patches in ``eco/`` on a tree that holds release 1.0 (run record
+f08). Its 1.0 layout has the final DEF of f04 and its 1.1 layout that of
+f05 to f07, so their rows repeat those runs' figures. h01 traced the gaps
+between the hand-off and sign-off on f07's layout (run record h01).

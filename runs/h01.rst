@@ -1,6 +1,6 @@
-=====================================
+=================================
 h01: hand-off gaps of release 1.1
-=====================================
+=================================
 
 The closing run f07 of release 1.1 left two figures of the hand-off
 unexplained: its timing reports read +0.662 ns of setup at the slow corner

@@ -1,22 +1,40 @@
 name,figure,value
-mauchline_rx-shift,power_mw,53.654
-mauchline_rx-workload,bench_filter_latency_samples,0
-mauchline_rx-workload,bench_filter_places_max,8
+mauchline_rx-shift,power_mw,50.4863
 mauchline_rx-workload,bench_hypothesis_cycles,256
-mauchline_rx-workload,bench_near_sidelobe_reports,2
-mauchline_rx-workload,bench_sidelobe_reports,0
-mauchline_rx-workload,bench_window_end_ns,2.67732e+06
+mauchline_rx-workload,bench_sidelobe_reports,1
+mauchline_rx-workload,bench_window_end_ns,2.66602e+06
 mauchline_rx-workload,bench_window_start_ns,839519
-mauchline_rx-workload,cell_area_um2,1.15224e+06
+mauchline_rx-workload,cell_area_um2,1.05324e+06
 mauchline_rx-workload,core_area_um2,3.45826e+06
 mauchline_rx-workload,die_area_um2,6.43534e+06
-mauchline_rx-workload,excepted_endpoints,31972
+mauchline_rx-workload,excepted_endpoints,31900
 mauchline_rx-workload,exceptions,20
-mauchline_rx-workload,hold_slack_ns,0.072047
+mauchline_rx-workload,hold_slack_ns,0.070814
 mauchline_rx-workload,max_delays_ns,8.333
 mauchline_rx-workload,period_ns,8.333
-mauchline_rx-workload,power_mw,62.2523
-mauchline_rx-workload,setup_slack_ns,0.892673
-mauchline_rx-workload,synth_cells,44127
-mauchline_rx-workload,timed_endpoints,122727
-mauchline_rx-workload,wire_length_um,3.46472e+06
+mauchline_rx-workload,power_mw,55.863
+mauchline_rx-workload,setup_slack_ns,0.892584
+mauchline_rx-workload,synth_cells,38817
+mauchline_rx-workload,timed_endpoints,116199
+mauchline_rx-workload,wire_length_um,2.86674e+06
+mauchline_rx_eco-shift,power_mw,53.654
+mauchline_rx_eco-workload,bench_filter_latency_samples,0
+mauchline_rx_eco-workload,bench_filter_places_max,8
+mauchline_rx_eco-workload,bench_hypothesis_cycles,256
+mauchline_rx_eco-workload,bench_near_sidelobe_reports,2
+mauchline_rx_eco-workload,bench_sidelobe_reports,0
+mauchline_rx_eco-workload,bench_window_end_ns,2.67732e+06
+mauchline_rx_eco-workload,bench_window_start_ns,839519
+mauchline_rx_eco-workload,cell_area_um2,1.15224e+06
+mauchline_rx_eco-workload,core_area_um2,3.45826e+06
+mauchline_rx_eco-workload,die_area_um2,6.43534e+06
+mauchline_rx_eco-workload,excepted_endpoints,31972
+mauchline_rx_eco-workload,exceptions,20
+mauchline_rx_eco-workload,hold_slack_ns,0.072047
+mauchline_rx_eco-workload,max_delays_ns,8.333
+mauchline_rx_eco-workload,period_ns,8.333
+mauchline_rx_eco-workload,power_mw,62.2523
+mauchline_rx_eco-workload,setup_slack_ns,0.892673
+mauchline_rx_eco-workload,synth_cells,44127
+mauchline_rx_eco-workload,timed_endpoints,122727
+mauchline_rx_eco-workload,wire_length_um,3.46472e+06
