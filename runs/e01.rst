@@ -1,6 +1,6 @@
-=====================================
+======================================
 e01: release 1.1 ECO on the 1.0 layout
-=====================================
+======================================
 
 Release 1.1 adds the report filter (Mauchline-RX specification, section
 Report filter) as a functional ECO on the release 1.0 layout. These runs
@@ -45,9 +45,9 @@ a1           5b2e9f9   four places, inputs unregistered,   setup -3.04 ns   ripp
                        legalized
 a2           c439586   eight places (V7), release and      overflow 307%    the averaged start places piled 5,238
                        search inputs registered, filter    near (1195,      cells onto a few rows beside the
-                       synthesized at 5 ns                 1483) um; stopped report FIFO; 192,437 markers at the
-                                                           in detailed      router's pass 11, run stopped
-                                                           route
+                       synthesized at 5 ns                 1483) um;        report FIFO; 192,437 markers at the
+                                                           stopped in       router's pass 11, run stopped
+                                                           detailed route
 a3           c439586   the placer spreads the new cells    setup +0.688,    new leaves up to 0.6 ns later than
              + place   at a density of 0.62 over free      hold +0.065,     the 1.0 flops of their tree
              change    rows, 1.0 cells locked              DRC 0, skew

@@ -1,6 +1,6 @@
-=======================================
+========================================
 f01: first whole sign-off run of the die
-=======================================
+========================================
 
 The whole sign-off (``signoff run signoff/mauchline_rx.toml -j 8``) ran on
 a clean clone of commit f31b6bc, after ``make layout THREADS=8`` had built

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 f03: first make signoff, frozen outline, clean fill
-==================================================
+===================================================
 
 A clean clone of commit e71ee37, with ``build/`` a link to an empty folder
 under /var/cache, ran ``make signoff THREADS=7 SIGNOFF_ARGS=--record`` in

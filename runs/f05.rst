@@ -1,6 +1,6 @@
-==================================================
+===================================================
 f05: closing run of release 1.1, SIGNOFF FAIL (drc)
-==================================================
+===================================================
 
 A clean clone of commit 21f1829, with ``build/`` a link to an empty folder
 under /var/cache, ran one command::
