@@ -274,7 +274,18 @@ sign-off             ``signoff/mauchline_rx.toml`` ``signoff/mauchline_rx_eco.to
 configuration
 hand-off views       ``build/handoff``             ``build/eco/handoff``
 make targets         ``make TARGET``               ``make RELEASE=1.1 TARGET``
+build                ``make layout``               ``make RELEASE=1.1 layout``
+own checks, then     ``make checks``, then         ``make RELEASE=1.1 checks``,
+sign-off alone       ``make signoff-runs``         then ``make RELEASE=1.1
+                                                   signoff-runs``
+hand-off             ``make handoff``              ``make RELEASE=1.1 handoff``
 ==================== ============================= ==========================
+
+``make signoff`` builds both releases and then runs each one's checks and
+sign-off side by side, at seven cores each, and ``make release`` applies
+the release bars to both. A release's sign-off alone, as in the table,
+runs the checks first, because some of them write the views that the
+hand-off reports and the run records read.
 
 Five files of the tree that release 1.0 already had differ from commit
 2465df2. None of them changes the 1.0 database, whose final DEF has the
