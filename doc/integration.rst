@@ -312,7 +312,8 @@ ran the ECO on that layout to GDS and gave SIGNOFF PASS for the ECO's own
 configuration, the frozen check and the ECO's goals among it, and every
 one of the project's own scripts passed on it in the same command. The
 shift workload's power and IR run passed both of its checks. The views
-above are those of f08.
+above are those of f08. The release runs rel3 then applied the release
+bars to both layouts and passed (run record rel3).
 
 Release 1.0 was signed off by run f04 from commit 2465df2, where its RTL
 was frozen at 12 dilations, and by the release run rel1 on that layout

@@ -64,6 +64,8 @@ f07     2026-12-23 bbdce10  SIGNOFF PASS, 30 passed
 rel2    2026-12-24 bbdce10  SIGNOFF PASS, 31 passed, --release
 f08     2026-12-24 f1b1e38  release 1.0: SIGNOFF PASS, 29 passed; release 1.1 (ECO
                             configuration): SIGNOFF PASS, 30 passed
+rel3    2026-12-24 f1b1e38  release 1.0: SIGNOFF PASS, 30 passed; release 1.1:
+                            SIGNOFF PASS, 31 passed; both --release
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to
@@ -80,5 +82,6 @@ DEF, so their figures before the GDS agree.
 f08 is the closing run of both releases from the tree, after release 1.1
 became patches in ``eco/`` on a tree that holds release 1.0 (run record
 f08). Its 1.0 layout has the final DEF of f04 and its 1.1 layout that of
-f05 to f07, so their rows repeat those runs' figures. h01 traced the gaps
+f05 to f07, so their rows repeat those runs' figures. The release runs
+rel3 judged both of its layouts (run record rel3). h01 traced the gaps
 between the hand-off and sign-off on f07's layout (run record h01).
