@@ -320,7 +320,8 @@ Design review
        ECO).
      - Run f08: one ``make signoff`` builds 1.0 from the tree with the
        final DEF of f04 and the ECO on it with the final DEF of f07, and
-       signs off both configurations.
+       signs off both configurations. ``make eco-source-case`` shows
+       the copy stopping on a patch that no longer applies.
    * - D5
      - minor
      - Nineteen of the ECO's clock branch buffers (``sg13g2_buf_8``, such as

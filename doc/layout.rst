@@ -255,7 +255,10 @@ byte only at the thread count that built it.
 Release 1.1's change to the RTL, bench and model stands in ``eco/`` as
 five patches, one a file or change. ``make eco-source`` copies ``rtl/``,
 ``tb/`` and ``design.json`` into ``build/eco/src``, applies the patches
-there in name order and stops if one does not apply exactly. It then
+there in name order and stops if one does not apply exactly. ``make
+eco-source-case``, which CI runs, shows that stop on a scratch copy of
+the project whose ``rx_core.sv`` names another net at a line that the
+wiring patch changes. It then
 points the paths in the copy's ``design.json`` into the copy, since the
 sign-off command reads them from the project's root. Every target of
 release 1.1 is the same make target with ``RELEASE=1.1``, which reads the

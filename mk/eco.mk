@@ -11,6 +11,25 @@ ECO_TARGETS := eco-source synth-filter eco-netlist eco-netlist-case equiv-eco ec
   eco-grt eco-route eco-layout eco-picture eco-stage-cases rerouted-nets
 .PHONY: $(ECO_TARGETS) start-layout
 
+# the copy has to stop where a patch does not apply exactly: the same rule, run on a scratch copy of
+# the project whose rx_core.sv names another net at a line that the wiring patch changes
+ECO_SOURCE_CASE = $(BUILD)/eco_source_case
+.PHONY: eco-source-case
+eco-source-case:
+	@rm -rf $(ECO_SOURCE_CASE) && mkdir -p $(ECO_SOURCE_CASE)/project
+	@git ls-files -z | xargs -0 cp --parents -t $(ECO_SOURCE_CASE)/project
+	@sed -i 's/\.rpt_valid(rpt_valid),/.rpt_valid(rpt_valid_held),/' $(ECO_SOURCE_CASE)/project/rtl/rx_core.sv
+	@grep -q 'rpt_valid(rpt_valid_held)' $(ECO_SOURCE_CASE)/project/rtl/rx_core.sv || { echo "the case found no line to change"; exit 1; }
+	@if $(MAKE) --no-print-directory -C $(ECO_SOURCE_CASE)/project RELEASE=1.1 BUILD=build eco-source \
+	    > $(ECO_SOURCE_CASE)/make.log 2>&1; then \
+	  echo "changed rx_core.sv: the patches applied, but should not"; exit 1; \
+	elif grep -q "3_core_wiring.patch does not apply cleanly to the tree" $(ECO_SOURCE_CASE)/make.log \
+	    && ! test -f $(ECO_SOURCE_CASE)/project/build/eco/source.mk; then \
+	  echo "changed rx_core.sv: the copy stops as it should"; grep -m1 "^error: patch failed" $(ECO_SOURCE_CASE)/make.log; \
+	else \
+	  echo "changed rx_core.sv: failed, but not on the wiring patch"; tail -20 $(ECO_SOURCE_CASE)/make.log; exit 1; \
+	fi
+
 ifeq ($(RELEASE),1.0)
 
 $(ECO_TARGETS):

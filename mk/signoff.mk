@@ -62,13 +62,14 @@ function-both:
 function-1.0 function-1.1: function-%:
 	@$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(PAIR_CORES) function
 
-ci: function-both flow-ci check-pinout-cases target-cases equiv early equiv-eco eco-netlist-case eco-stage-cases
+ci: function-both flow-ci check-pinout-cases target-cases equiv early equiv-eco eco-netlist-case eco-stage-cases \
+  eco-source-case
 
 # the project's own checks of one release, with their bad cases
 RELEASE_CHECKS := bench-random-start bench-kit-models bench-kit-models-case synth layout handoff-views check-pinout-cases \
   targets target-cases check-signal-layers check-signal-layers-case reset-xcheck scan-shift mbist-netlist gls-cases
 ifeq ($(RELEASE),1.1)
-RELEASE_CHECKS += eco-netlist-case eco-stage-cases equiv-eco
+RELEASE_CHECKS += eco-netlist-case eco-stage-cases equiv-eco eco-source-case
 endif
 checks: $(RELEASE_CHECKS)
 
