@@ -99,7 +99,17 @@ took 43.6 s on a busier one. With the report filter the ten runs took
 43 s in run f06 and 63 s in the closing run f07 of release 1.1, each
 while a CI run shared the machine, and 49 s in the release run rel2 with
 nothing else on it, so release 1.1's bench does not meet the budget (a
-note of the sign-off's bench check, not a failure).
+note of the sign-off's bench check, not a failure). In the closing run f08
+neither configuration's bench check gave that note, and in the release
+runs rel3, side by side, release 1.1's took 41 s.
+
+Release 1.0's bench is frozen with the tree, and its ``silence`` run still
+fails in four states with both sets of SRAM models in ``make
+bench-kit-models`` (12 failures of the peak detector's ``ages_bounded``
+assertion in run f08), because it does not load the replica memories. The
+sign-off command runs the bench in two states, where the run passes.
+Release 1.1's bench, built from the patched copy with ``make RELEASE=1.1
+bench-kit-models``, passes every run with both sets.
 
 Reports are compared as a set keyed by their contents. The order of
 hypotheses across channels depends on timing, but the sequence of starts on
