@@ -66,6 +66,8 @@ f08     2026-12-24 f1b1e38  release 1.0: SIGNOFF PASS, 29 passed; release 1.1 (E
                             configuration): SIGNOFF PASS, 30 passed
 rel3    2026-12-24 f1b1e38  release 1.0: SIGNOFF PASS, 30 passed; release 1.1:
                             SIGNOFF PASS, 31 passed; both --release
+h02     2026-12-24 c67b8a4  release 1.0: SIGNOFF PARTIAL, 8 passed; release 1.1:
+                            SIGNOFF PARTIAL, 8 passed; both --only timing
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to
@@ -84,4 +86,8 @@ became patches in ``eco/`` on a tree that holds release 1.0 (run record
 f08). Its 1.0 layout has the final DEF of f04 and its 1.1 layout that of
 f05 to f07, so their rows repeat those runs' figures. The release runs
 rel3 judged both of its layouts (run record rel3). h01 traced the gaps
-between the hand-off and sign-off on f07's layout (run record h01).
+between the hand-off and sign-off on f07's layout (run record h01). h02
+timed f08's layouts again with the kit's standard-cell Liberty at every
+corner, in place of the platform's copies. The worst setup slack became
++0.869 ns in release 1.0 and +0.663 ns in release 1.1, and the worst hold
+slack +0.048 and +0.050 ns (run record h02).
