@@ -6,7 +6,8 @@ BUILD ?= build
 FLOW_THREADS := 8
 
 # release 1.0 is built from the tree, release 1.1 (RELEASE=1.1) from a copy of the tree with the
-# patches of eco/, as an ECO on the routed layout of 1.0 (mk/eco.mk)
+# first five patches of eco/, as an ECO on the routed layout of 1.0, and release 1.2 (RELEASE=1.2) with
+# the sixth too, as an ECO on the routed layout of 1.1 (mk/eco.mk)
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 RELEASE_BUILD := $(BUILD)
@@ -16,8 +17,12 @@ else ifeq ($(RELEASE),1.1)
 RELEASE_BUILD := $(BUILD)/eco
 SOURCE_PREFIX := $(RELEASE_BUILD)/src/
 SIGNOFF_NAME := $(TOP)_eco
+else ifeq ($(RELEASE),1.2)
+RELEASE_BUILD := $(BUILD)/eco2
+SOURCE_PREFIX := $(RELEASE_BUILD)/src/
+SIGNOFF_NAME := $(TOP)_eco2
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or 1.2)
 endif
 SYNTH_DIR := $(RELEASE_BUILD)/synth
 LAYOUT_DIR := $(RELEASE_BUILD)/layout
@@ -226,10 +231,15 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/7_eco.odb
 	cp $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/7_eco.v $(LAYOUT_DIR)/final.v
 	cp $< $@
-else
+else ifeq ($(RELEASE),1.1)
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/8_7_eco_final.odb
 	cp $(LAYOUT_DIR)/8_7_eco_final.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/8_7_eco_final.v $(LAYOUT_DIR)/final.v
+	cp $< $@
+else
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/9_7_gate_final.odb
+	cp $(LAYOUT_DIR)/9_7_gate_final.def $(LAYOUT_DIR)/final.def
+	cp $(LAYOUT_DIR)/9_7_gate_final.v $(LAYOUT_DIR)/final.v
 	cp $< $@
 endif
 
@@ -242,9 +252,9 @@ GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg
   $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 GDS_FILL_MARGIN ?= 70.0
 
-GDS_REFILL = $(if $(filter 1.1,$(RELEASE)),-rd refill="$$(cat $(LAYOUT_DIR)/eco_region.txt)")
+GDS_REFILL = $(if $(filter 1.1 1.2,$(RELEASE)),-rd refill="$$(cat $(LAYOUT_DIR)/eco_region.txt)")
 
-$(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(if $(filter 1.1,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png)
+$(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(if $(filter 1.1 1.2,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png)
 	$(KLAYOUT) flow/gds.py -rd def=$(LAYOUT_DIR)/final.def -rd output=$(LAYOUT_DIR)/merged.gds $(GDS_REFILL) \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  -rd margin=$(GDS_FILL_MARGIN) 2>&1 | tee $(LAYOUT_DIR)/gds.log
@@ -262,7 +272,7 @@ endif
 finish: $(LAYOUT_DIR)/6_final.odb
 eco: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/$(TOP).gds
-layout: gds $(LAYOUT_DIR)/$(TOP)_final.png $(if $(filter 1.1,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png)
+layout: gds $(LAYOUT_DIR)/$(TOP)_final.png $(if $(filter 1.1 1.2,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png)
 
 # hand-off views, one session a corner, from the final database
 .PHONY: handoff-views handoff-timing handoff-ir handoff-record check-pinout check-pinout-cases

@@ -385,6 +385,16 @@ more than 1/k of the strong burst's. A weaker one is dropped. This is a
 limit of the design, listed in the Mauchline-RX design review (V1). Bursts
 after a strong burst, and bursts on other channels, are never dropped.
 
+From release 1.2 the data register of each place has a clock gate of its
+own on the group clock of the place, enabled in the cycle in which the
+place stores a report. The gate takes ``scan_en`` on its test enable, so
+the data flops shift with their group, and in capture the gate follows
+the enable as other gated banks do. The ``holding`` and ``ended`` flags
+stay on the ungated group clock, because sending, dropping and the end of
+the hold also change them. Release 1.1 reloads each data register through
+a hold multiplexer on every edge instead, and the filter behaves the same
+in both releases cycle for cycle.
+
 Control unit
 ------------
 

@@ -1,10 +1,19 @@
-# release 1.1: the tree with the patches of eco/, laid out as an ECO on the routed layout of 1.0
+# release 1.1: the tree with the first five patches of eco/, laid out as an ECO on the routed layout of 1.0;
+# release 1.2: with the sixth too, laid out as an ECO on the routed layout of 1.1
 
+ifeq ($(RELEASE),1.2)
+ECO_BUILD := $(BUILD)/eco2
+ECO_PATCHES := $(sort $(wildcard eco/[1-6]_*.patch))
+START_DIR := $(BUILD)/eco/layout
+START_RELEASE := 1.1
+else
 ECO_BUILD := $(BUILD)/eco
-ECO_SOURCE := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DIR := $(ECO_BUILD)/netlist
+ECO_PATCHES := $(sort $(wildcard eco/[1-5]_*.patch))
 START_DIR := $(BUILD)/layout
+START_RELEASE := 1.0
+endif
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_DIR := $(ECO_BUILD)/netlist
 
 # targets of release 1.1 named from the tree
 ECO_TARGETS := eco-source synth-filter eco-netlist eco-netlist-case equiv-eco eco-edit eco-place eco-clock eco-repair \
@@ -51,22 +60,26 @@ $(ECO_BUILD)/source.mk: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv) 
 	done
 	sed -i -E 's#"((rtl|tb)/[^"]*)"#"$(ECO_SOURCE)/\1"#' $(ECO_SOURCE)/design.json
 	@grep -q '"$(ECO_SOURCE)/rtl/report_filter.sv"' $(ECO_SOURCE)/design.json || { echo "the patched file list lacks the filter"; exit 1; }
-	echo "# release 1.1 source: $(ECO_PATCHES)" > $@
+	echo "# release $(RELEASE) source: $(ECO_PATCHES)" > $@
 
 include $(ECO_BUILD)/source.mk
 
 eco-source: $(ECO_BUILD)/source.mk
 
-# the start layout: release 1.0, built from the tree
-START_FILES := $(START_DIR)/final.odb $(START_DIR)/final.def $(START_DIR)/final.v $(START_DIR)/scan_chains.rpt \
-  $(START_DIR)/2_2_scan.def $(START_DIR)/3_place.def $(START_DIR)/3_place.odb $(START_DIR)/floorplan.txt
-# release 1.0's own make keeps it up to date, except where the caller has built it (START=built)
+# the start layout: release 1.0 built from the tree, or release 1.1 for release 1.2
+START_FILES := $(START_DIR)/final.odb $(START_DIR)/final.def $(START_DIR)/final.v $(START_DIR)/scan_chains.rpt
+ifeq ($(RELEASE),1.1)
+START_FILES += $(START_DIR)/2_2_scan.def $(START_DIR)/3_place.def $(START_DIR)/3_place.odb $(START_DIR)/floorplan.txt
+endif
+# the start release's own make keeps it up to date, except where the caller has built it (START=built)
 ifneq ($(START),built)
 $(START_FILES): start-layout
 endif
 
 start-layout:
-	@$(MAKE) --no-print-directory RELEASE=1.0 eco
+	@$(MAKE) --no-print-directory RELEASE=$(START_RELEASE) eco
+
+ifeq ($(RELEASE),1.1)
 
 # the filter alone, with register names as the flat netlist gives them under u_core.u_report_filter
 FILTER_RTL := $(ECO_SOURCE)/rtl/rx_pkg.sv $(ECO_SOURCE)/rtl/report_filter.sv
@@ -107,20 +120,27 @@ eco-netlist-case: $(ECO_DIR)/report_filter.v $(START_DIR)/final.v
 	  fi; \
 	done
 
+include mk/eco_layout.mk
+
+ECO_NETLIST_FILE := $(ECO_DIR)/eco.v
+else
+include mk/gate.mk
+
+ECO_NETLIST_FILE := $(LAYOUT_DIR)/9_1_gate_netlist.v
+endif
+
 # equivalence of the ECO netlist against the patched RTL, as make equiv does for the placed netlist
 EQUIV_ECO_DIR = $(realpath $(ECO_BUILD))/equiv
-equiv-eco: $(ECO_DIR)/eco.v
+equiv-eco: $(ECO_NETLIST_FILE)
 	@mkdir -p $(EQUIV_ECO_DIR)/in
 	$(SYNTH_REFERENCE) $(foreach lib,$(EQUIVALENCE_LIBS) $(KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib,--lib $(lib)) \
 	  $(SYNTH_REFERENCE_NO_SCAN_OUT) -o $(EQUIV_ECO_DIR)/in/ref.v $(RTL_FILES)
-	cp $(ECO_DIR)/eco.v $(EQUIV_ECO_DIR)/in/net.v
+	cp $(ECO_NETLIST_FILE) $(EQUIV_ECO_DIR)/in/net.v
 	$(EQUIVALENCE_REMOVE_SCAN_OUT) $(EQUIV_ECO_DIR)/in/net.v
 	$(EQUIVALENCE_HOLD_SCAN_EN) $(EQUIV_ECO_DIR)/in/ref.v $(EQUIV_ECO_DIR)/in/net.v
 	rm -rf $(EQUIV_ECO_DIR)/in/st && cp -r $(BUILD)/synth/stages $(EQUIV_ECO_DIR)/in/st
 	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
 	  $(EQUIVALENCE_JOB) > $(EQUIV_ECO_DIR)/job.yml
 	cd $(EQUIV_ECO_DIR) && $(EQUIVALENCE) job.yml 2>&1 | tee equivalence.log
-
-include mk/eco_layout.mk
 
 endif

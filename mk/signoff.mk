@@ -1,17 +1,18 @@
 # sign-off runs and the continuous-integration sequence
 
 # each release has a configuration of its own: signoff/mauchline_rx.toml for 1.0 from the tree,
-# signoff/mauchline_rx_eco.toml for the ECO of 1.1 from its patched copy
+# signoff/mauchline_rx_eco.toml for the ECO of 1.1 and signoff/mauchline_rx_eco2.toml for the ECO of 1.2,
+# each from its patched copy
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= $(THREADS)
 # --record renews runs/signoff.csv from a closing run
 SIGNOFF_ARGS ?=
 
-# the two releases side by side share the cores
-PAIR_CORES := 7
+# the three releases side by side share the cores
+SIDE_CORES := 5
 
-.PHONY: bench function function-both early ci checks signoff-runs signoff release release-runs
+.PHONY: bench function function-all early ci ci-1.2 checks signoff-runs signoff release release-runs
 
 # testbench and mutants on the RTL
 bench:
@@ -54,22 +55,30 @@ bench-random-start:
 early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-early
 
-# both configurations' bench, coverage and mutants, side by side
-function-both:
+# every configuration's bench, coverage and mutants, side by side
+function-all:
 	@$(MAKE) --no-print-directory RELEASE=1.1 eco-source
-	@$(MAKE) --no-print-directory -j2 -Otarget function-1.0 function-1.1
+	@$(MAKE) --no-print-directory RELEASE=1.2 eco-source
+	@$(MAKE) --no-print-directory -j3 -Otarget function-1.0 function-1.1 function-1.2
 
-function-1.0 function-1.1: function-%:
-	@$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(PAIR_CORES) function
+function-1.0 function-1.1 function-1.2: function-%:
+	@$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(SIDE_CORES) function
 
-ci: function-both flow-ci check-pinout-cases target-cases equiv early equiv-eco eco-netlist-case eco-stage-cases \
-  eco-source-case
+ci: function-all flow-ci check-pinout-cases target-cases equiv early equiv-eco eco-netlist-case eco-stage-cases \
+  eco-source-case ci-1.2
+
+# release 1.2's ECO netlist, its proof and the stops of its stages, on the layouts of 1.0 and 1.1
+ci-1.2:
+	@$(MAKE) --no-print-directory RELEASE=1.2 equiv-eco gate-stage-cases check-frozen-except
 
 # the project's own checks of one release, with their bad cases
 RELEASE_CHECKS := bench-random-start bench-kit-models bench-kit-models-case synth layout handoff-views check-pinout-cases \
   targets target-cases check-signal-layers check-signal-layers-case reset-xcheck scan-shift mbist-netlist gls-cases
 ifeq ($(RELEASE),1.1)
 RELEASE_CHECKS += eco-netlist-case eco-stage-cases equiv-eco eco-source-case
+endif
+ifeq ($(RELEASE),1.2)
+RELEASE_CHECKS += equiv-eco gate-stage-cases check-frozen-except skew-goal
 endif
 checks: $(RELEASE_CHECKS)
 
@@ -83,38 +92,40 @@ signoff-runs:
 
 # a release's checks and then its sign-off, which runs even where a check failed; the layouts
 # are built before, so that the two sides never run the same stage
-release-signoff-1.0 release-signoff-1.1: release-signoff-%:
+release-signoff-1.0 release-signoff-1.1 release-signoff-1.2: release-signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; { \
-	$(MAKE) --no-print-directory RELEASE=$* THREADS=$(PAIR_CORES) START=built checks || status=1; \
-	$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(PAIR_CORES) signoff-runs || status=1; \
+	$(MAKE) --no-print-directory RELEASE=$* THREADS=$(SIDE_CORES) START=built checks || status=1; \
+	$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(SIDE_CORES) signoff-runs || status=1; \
 	exit $$status; } 2>&1 | tee $(SIGNOFF_OUT)/release-$*.log
 
-# release 1.0 from the tree and the ECO of 1.1 on it, the two sign-offs side by side, then the hand-off
-# reports of the delivered release 1.1
+# release 1.0 from the tree, the ECO of 1.1 on it and the ECO of 1.2 on that, the three sign-offs side by
+# side, then the hand-off reports of the delivered release 1.2
 signoff:
 	$(MAKE) --no-print-directory RELEASE=1.0 layout
 	$(MAKE) --no-print-directory RELEASE=1.1 layout
+	$(MAKE) --no-print-directory RELEASE=1.2 layout
 	@status=0; \
-	$(MAKE) --no-print-directory -j2 -Otarget -k release-signoff-1.0 release-signoff-1.1 || status=1; \
-	$(MAKE) --no-print-directory RELEASE=1.1 handoff-timing handoff-ir || status=1; \
+	$(MAKE) --no-print-directory -j3 -Otarget -k release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.2 handoff-timing handoff-ir || status=1; \
 	$(MAKE) --no-print-directory hashes || status=1; \
 	exit $$status
 
 # the final DEFs and GDS files that the runs judged, the GDS files also without their dates
 hashes:
-	@sha256sum $(BUILD)/layout/final.def $(BUILD)/layout/$(TOP).gds $(BUILD)/eco/layout/final.def $(BUILD)/eco/layout/$(TOP).gds
-	@python3 scripts/gds_hash.py $(BUILD)/layout/$(TOP).gds $(BUILD)/eco/layout/$(TOP).gds
+	@sha256sum $(BUILD)/layout/final.def $(BUILD)/layout/$(TOP).gds $(BUILD)/eco/layout/final.def $(BUILD)/eco/layout/$(TOP).gds \
+	  $(BUILD)/eco2/layout/final.def $(BUILD)/eco2/layout/$(TOP).gds
+	@python3 scripts/gds_hash.py $(BUILD)/layout/$(TOP).gds $(BUILD)/eco/layout/$(TOP).gds $(BUILD)/eco2/layout/$(TOP).gds
 
-# the release bars of both configurations, on the layouts that the last whole run judged
+# the release bars of every configuration, on the layouts that the last whole run judged
 release-runs:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-release
 
-release-1.0 release-1.1: release-%:
-	@$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(PAIR_CORES) release-runs
+release-1.0 release-1.1 release-1.2: release-%:
+	@$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(SIDE_CORES) release-runs
 
 release:
-	$(MAKE) --no-print-directory -j2 -Otarget -k release-1.0 release-1.1
+	$(MAKE) --no-print-directory -j3 -Otarget -k release-1.0 release-1.1 release-1.2
 
 # the small picture that the README shows, made from the final layout's picture
 .PHONY: readme-picture
@@ -123,7 +134,8 @@ readme-picture: $(LAYOUT_DIR)/$(TOP)_final.png
 
 # signal wiring on Metal1 to Metal5, with only the bond pads above; it stands in for the
 # sign-off routing check's top-layer item, which counts the bond pads as signal metal
-.PHONY: check-signal-layers check-signal-layers-case function-1.0 function-1.1 release-signoff-1.0 release-signoff-1.1 release-1.0 release-1.1 hashes
+.PHONY: check-signal-layers check-signal-layers-case function-1.0 function-1.1 function-1.2 release-signoff-1.0 \
+  release-signoff-1.1 release-signoff-1.2 release-1.0 release-1.1 release-1.2 hashes
 check-signal-layers: $(LAYOUT_DIR)/final.def
 	python3 scripts/check_signal_layers.py --def $<
 
