@@ -2,8 +2,8 @@ setting GATE_CELL sg13g2_slgcp_1
 setting GATE_SOURCE_FANOUT 8
 setting GATE_HANG_GAIN 0.03
 setting GATE_WIRE_DELAY 0.0002
-setting GATE_SOURCE_LEVEL 2
-setting GATE_FEEDER_BUFFER ""
+setting GATE_SOURCE_LEVEL 1
+setting GATE_FEEDER_BUFFER sg13g2_buf_8
 setting GATE_FEEDER_DELAY 0.15
 
 # a group's clock tree below its gate: the nets through buffers alone, and the flops through buffers and
@@ -128,8 +128,8 @@ proc branch_arrivals {branches} {
   list $result $below_nets
 }
 
-# with GATE_FEEDER_BUFFER set, a branch takes its clock through a feeder buffer of its own beside the
-# driver of its tree net, so that the long wire to the branch loads the feeder and not the tree
+# a branch takes its clock through a feeder buffer of its own beside the driver of its tree net, so that
+# the long wire to the branch loads the feeder and not the tree (none where GATE_FEEDER_BUFFER is empty)
 proc feeder_of {branch} {
   set driver [driver_of [[branch_input $branch] getNet]]
   if {$driver ne "NULL" && [string match clkbuf_feed_* [[$driver getInst] getName]]} {
@@ -167,7 +167,7 @@ proc best_source {branch tree below_nets hung_on own target low high reach} {
   # a branch on the top of its tree moves whatever the gain
   set best $source
   set best_score [expr {[score 0.0] - $::env(GATE_HANG_GAIN)}]
-  if {![info exists ::tree_level([$source getName])] || $::tree_level([$source getName]) < $::env(GATE_SOURCE_LEVEL)} {
+  if {[string match *u_group_gate* [[[driver_of $source] getInst] getName]]} {
     set best_score Inf
   }
   foreach net $tree {

@@ -27,9 +27,21 @@ foreach name [concat [read_list $::env(LAYOUT_DIR)/eco_netlist_nets.txt] [read_l
     dict set eco_nets [$net getName] 1
   }
 }
+# the clock branches were balanced on a routed trial, so repair leaves their nets and cells as they are
+foreach name [dict keys $eco_nets] {
+  if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+    dict unset eco_nets $name
+  }
+}
 set held_cells {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {LOCKED FIRM FIXED COVER}} {
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  if {[$inst getPlacementStatus] in {LOCKED FIRM FIXED COVER} || $clock_cell} {
     $inst setDoNotTouch 1
     lappend held_cells $inst
   }
