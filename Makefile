@@ -272,7 +272,7 @@ endif
 finish: $(LAYOUT_DIR)/6_final.odb
 eco: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/$(TOP).gds
-layout: gds $(LAYOUT_DIR)/$(TOP)_final.png $(if $(filter 1.1 1.2,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png)
+layout: gds $(LAYOUT_DIR)/$(TOP)_final.png $(if $(filter 1.1 1.2,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png) $(if $(filter 1.2,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_gates.png)
 
 # hand-off views, one session a corner, from the final database
 .PHONY: handoff-views handoff-timing handoff-ir handoff-record check-pinout check-pinout-cases

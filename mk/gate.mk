@@ -129,3 +129,13 @@ GATE_SKEW_BOUND := 0.40
 .PHONY: skew-goal
 skew-goal: $(LAYOUT_DIR)/final.odb
 	python3 scripts/check_clock_skew.py --latency $(LAYOUT_DIR)/clock_latency.rpt --limit $(GATE_SKEW_BOUND)
+
+# the gates and their branches, a colour a place, over the final layout (the README's picture)
+$(LAYOUT_DIR)/$(TOP)_gates.png: $(LAYOUT_DIR)/final.odb scripts/gate_picture.py scripts/eco_picture.py
+	python3 scripts/gate_picture.py --final $(LAYOUT_DIR)/final.def --output $@
+
+.PHONY: gate-picture readme-gates-picture
+gate-picture: $(LAYOUT_DIR)/$(TOP)_gates.png
+
+readme-gates-picture: $(LAYOUT_DIR)/$(TOP)_gates.png
+	convert $< -resize 600x600 -strip -colors 64 doc/images/$(TOP)_gates.png
