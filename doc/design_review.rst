@@ -14,7 +14,8 @@ sign-off run, g01 the project's gate-level scripts on the routed netlist
 of f02, r08 and r09 layout runs, f04 the closing ``make signoff`` of
 release 1.0 and f07 that of release 1.1, each of which ran every bench
 run, the function checks and each of the project's own scripts again and
-passed. The cases
+passed, and f09 that of the three releases from the tree, with release
+1.2 as an ECO on 1.1. The cases
 V1 to V6 were found later, by the testbench, its mutants and its random
 start states, and V7 to V11 while release 1.1 was made. They are listed
 under Verification findings.
@@ -328,11 +329,75 @@ Design review
        ``clkbuf_eco_100``) drive nothing, since the clock stage hung all
        their leaves one level higher. They still load their parent clock
        nets and draw leakage.
-     - None in the delivered layout, which is frozen. A later ECO on it
-       should remove them, and the clock stage should drop a branch buffer
-       whose last leaf it moves.
-     - ``make RELEASE=1.1 rerouted-nets`` lists the 19 nets that the ECO
-       stages routed anew and that have no wiring (run record f08).
+     - None in release 1.1, which is frozen. Release 1.2's netlist stage
+       removes them with every other cell that drives nothing (G1).
+     - ``make RELEASE=1.1 rerouted-nets`` lists the 19 nets in 1.1 (run
+       record f08). Release 1.2's final stage stops on any cell without a
+       load, and passed in run f09.
+
+Release 1.2 plan review
+-----------------------
+
+The plan for release 1.2, the report filter's places behind clock gates
+as an ECO on the routed 1.1 layout, was reviewed by one reviewer with only
+the requirements and the plan. The four minor cases below were fixed in
+the plan before the ECO was built. The review recomputed the function in
+functional and capture mode, the gates in shift, the chain lengths, the
+power estimate and the skew margin, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - minor
+     - With only the hold muxes, the 1.1 branch buffers whose loads are
+       all place flops and the 19 dead buffers removed, the buffers of the
+       ``store`` fan-out to the mux selects and the upper branch buffers
+       whose loads all went are left driving nothing, and the clocked ones
+       still toggle at 120 MHz.
+     - Every cell that the removals leave without a load also goes, in
+       rounds until none is left, and counts against the bound on cells
+       removed (run record e02: 2,089 cells in 14 rounds).
+     - The final stage's check that no cell is without a load, seen to
+       stop on ``tests/cases/gate_unloaded_cell.txt`` (``make RELEASE=1.2
+       gate-stage-cases``); sign-off's frozen check with the removed cells
+       listed, in run f09.
+   * - G2
+     - minor
+     - The gate's enable is taken at its latch, whose clock comes earlier
+       than the flops' by the gate and the branch, and the enable comes
+       through the priority chain of small gates, which the older Liberty
+       copies read up to 0.32 ns optimistic.
+     - The hazard is stated as the gate and branch delay, less the
+       removed select fan-out and mux, and the gating check is made with
+       the kit's Liberty.
+     - Sign-off's slack check with the kit's Liberty, and the worst
+       enable slack at the gates' GATE pins in run record f09.
+   * - G3
+     - minor
+     - The plan's +0.866 and +0.662 ns read as gains from the library
+       change, which can only lower a slack.
+     - Restated as the worst slack with the kit's files (setup +0.866 and
+       +0.662 ns, hold +0.049 and +0.050 ns in 1.0 and 1.1); a frozen
+       release that fails with them stays listed with its figure.
+     - Run record h02 (+0.869 and +0.663 ns setup, +0.048 and +0.050 ns
+       hold by sign-off), and the sign-off of 1.0 and 1.1 on the kit's
+       Liberty in run f09.
+   * - G4
+     - minor
+     - Hold at the 736 place D pins falls by the lost mux delay on
+       ``pack(in_data)`` even where the capture clock comes earlier, which
+       the plan did not name.
+     - Both causes are named, and the repair stage mends hold at the fast
+       corner in functional, capture and shift mode, within the 8% limit.
+     - Sign-off's hold slack at the fast corner in every mode and the
+       project's hold-buffer check, in run f09.
 
 Verification findings
 ---------------------

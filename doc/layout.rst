@@ -245,9 +245,10 @@ Release 1.1 ECO
 
 Release 1.1 is a functional ECO on the routed layout of release 1.0,
 whose placement it keeps. The tree holds release 1.0: its RTL, bench,
-model, ``design.json``, constraints, layout scripts and
-``signoff/mauchline_rx.toml`` are those of commit 2465df2, so ``make
-layout`` rebuilds the 1.0 database under ``build/layout``. Synthesis and
+model, ``design.json``, constraints and layout scripts are those of commit
+2465df2, and ``signoff/mauchline_rx.toml`` differs only in the Liberty
+that it names (below), so ``make layout`` rebuilds the 1.0 database under
+``build/layout``. Synthesis and
 every layout stage run at eight threads (``FLOW_THREADS``), whatever
 ``THREADS`` is, because the placer and router repeat a layout byte for
 byte only at the thread count that built it.
@@ -284,38 +285,44 @@ sign-off alone       ``make signoff-runs``         then ``make RELEASE=1.1
 hand-off             ``make handoff``              ``make RELEASE=1.1 handoff``
 ==================== ============================= ==========================
 
-``make signoff`` builds both releases and then runs each one's checks and
-sign-off side by side, at seven cores each, and ``make release`` applies
-the release bars to both. A release's sign-off alone, as in the table,
+``make signoff`` builds the three releases and then runs each one's
+checks and sign-off side by side, at five cores each, and ``make
+release`` applies the release bars to all three. A release's sign-off alone, as in the table,
 runs the checks first, because some of them write the views that the
 hand-off reports and the run records read.
 
-Five files of the tree that release 1.0 already had differ from commit
+Six files of the tree that release 1.0 already had differ from commit
 2465df2. None of them changes the 1.0 database, whose final DEF has the
-sha256 that f04's had (run record f08).
+sha256 that f04's had (run records f08 and f09).
 
-======================= ==================================================
-file                    change
-======================= ==================================================
-``Makefile``            ``RELEASE`` selects the release, the ECO's make
-                        files are included, synthesis and layout take
-                        ``FLOW_THREADS``, and the ECO round reads sign-off's
-                        parasitics only when their folder is given, so that
-                        a later make never rebuilds 1.0 from a sign-off run
-``mk/signoff.mk``       both configurations, side by side in ``make
-                        signoff``, ``make release`` and CI
-``tools/tools.mk``      thread count pinned, the filter's synthesis, the
-                        ECO netlist's equivalence and the bench with the
-                        kit's SRAM models
-``tools/README.rst``    the steps above
-``flow/gds.py``         the Metal5 refill of the ECO's region, which runs
-                        only when that region is given
-======================= ==================================================
+============================= ==================================================
+file                          change
+============================= ==================================================
+``Makefile``                  ``RELEASE`` selects the release, the ECO's make
+                              files are included, synthesis and layout take
+                              ``FLOW_THREADS``, and the ECO round reads sign-off's
+                              parasitics only when their folder is given, so that
+                              a later make never rebuilds 1.0 from a sign-off run
+``mk/signoff.mk``             the three configurations, side by side in
+                              ``make signoff``, ``make release`` and CI
+``tools/tools.mk``            thread count pinned, the filter's synthesis, the
+                              ECO netlist's equivalence and the bench with the
+                              kit's SRAM models
+``tools/README.rst``          the steps above
+``flow/gds.py``               the Metal5 refill of the ECO's region, which runs
+                              only when that region is given
+``signoff/mauchline_rx.toml`` each corner names the kit's standard-cell Liberty,
+                              which synthesis and layout use, in place of the
+                              sign-off platform's older copies, which read up to
+                              0.32 ns optimistic (run records h01 and h02)
+============================= ==================================================
 
-Files that 2465df2 did not have serve release 1.1 alone (``eco/``,
-``flow/eco_*.tcl``, ``mk/eco*.mk``, ``scripts/eco_*.py``,
+Files that 2465df2 did not have serve releases 1.1 and 1.2 alone
+(``eco/``, ``flow/eco_*.tcl``, ``flow/gate_*.tcl``, ``mk/eco*.mk``,
+``mk/gate.mk``, ``scripts/eco_*.py``, ``scripts/gate_picture.py``,
+``scripts/frozen_except.py``, ``tests/cut_load.tcl``,
 ``signoff/mauchline_rx_eco*.toml``), or are checks of the project's own
-that run on both releases (``mk/kit_models.mk``,
+that run on every release (``mk/kit_models.mk``,
 ``tests/compare_bench_logs.py``, ``scripts/gds_hash.py``,
 ``scripts/rerouted_nets.py``).
 
@@ -376,6 +383,87 @@ stages' other stops (a master or pin that the kit lacks, a chain without
 a link in its group, no leaf buffer or scan-enable net with a free load)
 have no bad case. The filter's cells are not fenced, so a later ECO on
 this layout would find them spread over the rows east of the raw buffer.
+
+Release 1.2 ECO
+===============
+
+Release 1.2 puts each of the report filter's eight places behind a clock
+gate of its own, as an ECO on the routed layout of release 1.1. Its RTL
+change is the sixth patch in ``eco/``, which ``make RELEASE=1.2
+eco-source`` applies after the other five to a copy under
+``build/eco2/src`` (release 1.1 takes only the first five). ``make
+RELEASE=1.2 layout`` builds the 1.1 layout first if it is missing or out
+of date and runs seven stages on its final database under
+``build/eco2/layout``. The configuration is
+``signoff/mauchline_rx_eco2.toml``, with its goals in
+``signoff/mauchline_rx_eco2.limits.toml`` and the cells that the ECO
+removes in ``signoff/mauchline_rx_eco2.removed.toml``, which ``make
+RELEASE=1.2 frozen-except`` writes from the netlist stage's list and
+``make RELEASE=1.2 check-frozen-except`` compares with it.
+
+================ ======================= =================================
+stage            script                  work
+================ ======================= =================================
+netlist          ``gate_netlist.tcl``    place D pins to the report bits,
+                                         gates and enable cells added,
+                                         every cell without a load
+                                         removed in rounds, start cells
+                                         locked
+clock            ``gate_clock.tcl``      a branch a gate (two buffers,
+                                         16 leaves), each gate fed at its
+                                         group's mean latency through a
+                                         feeder beside its tree net
+balance          ``gate_balance.tcl``    trial route and extraction,
+                                         moves of gates and 1.1 branch
+                                         tops kept where the routed
+                                         spread falls
+repair           ``gate_repair.tcl``     setup and hold repair of the new
+                                         cells and the nets whose pins
+                                         changed, clock nets and start
+                                         cells dont_touch
+global route     ``eco_route.tcl``       incremental route of the changed
+                                         nets, diodes, fill in freed sites
+detailed route   ``eco_route.tcl``       changed nets, antenna check
+final            ``gate_finish.tcl``     start cells placed again, stop on
+                                         a moved start cell, on a removed
+                                         cell that the netlist stage did
+                                         not list and on any cell without
+                                         a load; extraction, reports
+================ ======================= =================================
+
+The netlist stage needs no synthesis. It moves the D pin of each place
+flop from its hold mux to the refinement register that holds its report
+bit, computes ``store[place]`` with 15 new cells from ``rpt_valid`` and
+the places' ``holding`` flags, and puts a ``sg13g2_slgcp_1`` at the centre
+of each place's flops, with its test enable on the nearest scan-enable
+net with a free load. Every cell whose outputs drive nothing then goes,
+and then every cell that this leaves without a load, until none is left.
+Diodes on a removed net go with it. The flops keep their scan links, so
+the chains and their lengths do not change. ``make RELEASE=1.2 equiv-eco``
+proves the netlist that this stage writes equal to the patched RTL.
+
+Each gate drives two ``sg13g2_buf_8`` at the centres of the halves of its
+place, and these drive 16 ``sg13g2_buf_4`` leaves of five or six flops.
+A gate takes its clock from its group's tree through a feeder
+(``sg13g2_buf_8``) placed beside the driver of the tree net, so that the
+long wire to the gate loads the feeder and not the tree, whose other flops
+a long wire made late by up to 0.19 ns (run record e02). The clock stage
+picks the tree net by the placement estimate. The balance stage then
+routes and extracts the changed nets and measures the spread of the core
+clock and of each shift group. It moves the gate or 1.1 branch top
+furthest outside the window that the other flops leave for the 0.40 ns
+bound, routes again, and keeps the move only where the spread falls, up
+to 16 trials or until the spread is under 0.30 ns. Repair then leaves the
+clock nets as they are.
+
+``make RELEASE=1.2 gate-stage-cases``, which continuous integration runs,
+shows two stops firing: the netlist stage on release 1.0's final database,
+which has no filter (``place 0: 0 data flops, not 92``), and the final
+stage on the routed database with the gate of place 3 cut from its enable
+(``tests/cases/gate_unloaded_cell.txt``), which leaves the cell that
+selects place 3 without a load. ``make RELEASE=1.2 skew-goal`` holds the
+skew of every domain and group to 0.40 ns, and ``make RELEASE=1.2
+gate-picture`` draws the gates and their branches over the layout.
 
 Target checks
 =============

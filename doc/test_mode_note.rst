@@ -90,6 +90,19 @@ chains are loaded with leading filler bits. The chain lengths change with
 every layout, so a test program takes them from the final run's routed
 netlist.
 
+Release 1.2 puts the data flops of each of the filter's eight places
+behind a clock gate of its own (``sg13g2_slgcp_1``), whose test enable is
+``scan_en``. The gates are not scan elements, and the chains, their order
+and their lengths are those of release 1.1. In shift, ``scan_en`` holds
+each gate open, so the place's 92 flops shift on their group's slot like
+every other flop of the group. In capture the gate follows its enable,
+which is high only where a report arrives (``rpt_valid`` of the
+refinement) while that place is the lowest free one (its ``holding`` flag
+low, those of every lower place high), as the other gated banks follow
+theirs. A place's data flops therefore capture only in patterns that set
+those flops so, and an ATPG tool must model the gate as the kit's
+integrated clock gate with its scan enable.
+
 Slots and frames
 ----------------
 
