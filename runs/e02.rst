@@ -106,7 +106,8 @@ capacity by one track with free tracks left, setup read +0.235 ns (func,
 slow, estimated) and hold +0.054 ns; the detailed route ended with no
 violation and no antenna fault.
 
-The first attempt's sign-off figures set the goals of the 1.2
+The first attempt's sign-off figures (2,089 cells removed, 419 added, 3,907
+nets rerouted, the removed cells' own nets among them) set the goals of the 1.2
 configuration (``signoff/mauchline_rx_eco2.limits.toml``), each with 10%
 over. They were read with ``signoff run signoff/mauchline_rx_eco2.toml
 --only frozen`` in a clone of commit c2c3305.

@@ -12,25 +12,27 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the first attempt's figures with 10% over (set below once measured)
+# attempt a1 of run record e02, by sign-off's count: 2,089 cells removed, 419 added and 3,907 nets
+# rerouted, the removed cells' nets among them; each bound leaves 10% over
 [[goal]]
 figure = "cells_removed"
-max = 2300
+max = 2298
 
 [[goal]]
 figure = "cells_added"
-max = 600
+max = 461
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4000
+max = 4298
 
 # the filter's purpose stays: no report of a sidelobe in the bench
 [[goal]]
 figure = "bench_sidelobe_reports"
 max = 0
 
-# the functional peak without the places' idle clock pins and the earlier branch
+# the functional peak of 1.1 (62.25 mW in f08) less the places' idle clock pins (about 2.2 mW) and the
+# branch below them (about 1 mW), with about 1 mW of that estimate kept as margin
 [[goal]]
 figure = "power_mw"
 max = 60.0
