@@ -111,6 +111,16 @@ sign-off command runs the bench in two states, where the run passes.
 Release 1.1's bench, built from the patched copy with ``make RELEASE=1.1
 bench-kit-models``, passes every run with both sets.
 
+Release 1.2 changes only the report filter's clocking, and its bench and
+model are those of release 1.1 unchanged: ``tb/`` and the bench and model
+patches are locked, and the sixth patch touches ``rtl/`` alone. Its bench
+runs on the copy under ``build/eco2/src`` in the sign-off command's
+function checks, in four states with both sets of SRAM models and from
+random start states (``make RELEASE=1.2 bench-kit-models`` and
+``bench-random-start``). The gates are exercised in shift only on the
+netlists, since the chains have no length on the RTL, by ``make
+RELEASE=1.2 scan-shift`` on the routed netlist.
+
 Reports are compared as a set keyed by their contents. The order of
 hypotheses across channels depends on timing, but the sequence of starts on
 each channel does not, so the bench waits until the chip has completed
