@@ -5,15 +5,16 @@ Mauchline-RX is delivered as a complete padded die in IHP SG13G2, with a
 seal ring and fill. It has 55 pads and four corner cells, and no other
 connection. Its ports and registers are given in the Mauchline-RX
 interface, and its test access in the Mauchline-RX test-mode note. Every
-figure below names the layout run that it comes from. Run f08 is the
-closing run of both releases, a clean build and whole sign-off of commit
-f1b1e38 (run record f08, closing run), which built release 1.0 from the
-tree and release 1.1 as an ECO on it, and ran the project's own checks on
-both layouts. Its layouts are byte for byte those of f04, release 1.0's
-first closing run, and of f07, release 1.1's, so their figures hold too.
-Release 1.1 keeps 1.0's die, pads and placement, so figures of the
-outline and the pads hold for both. The delivered release is 1.1, whose
-views are built with ``make RELEASE=1.1 handoff``.
+figure below names the layout run that it comes from. Run f09 is the
+closing run of the three releases, a clean build and whole sign-off of
+commit 82fe5e4 (run record f09, closing run), which built release 1.0
+from the tree, release 1.1 as an ECO on it and release 1.2 as an ECO on
+1.1, and ran the project's own checks on the three layouts. Its 1.0 and
+1.1 layouts are byte for byte those of f04 and f08, and of f07 and f08,
+so their figures hold too. Releases 1.1 and 1.2 keep 1.0's die, pads and
+placement, so figures of the outline and the pads hold for all three. The
+delivered release is 1.2, whose views are built with ``make RELEASE=1.2
+handoff``.
 
 Die
 ---
@@ -31,7 +32,7 @@ core                           1,859.52 x 1,859.76 µm, lower left corner at
 pad cells                      80 µm wide, 180 µm deep, outside the core ring
 bond pads                      70 x 70 µm on TopMetal2, one outside each pad cell,
                                centred about 105 µm inside the die edge
-pad pitch (f04, f08)           west 132 µm, north 123 µm, east 180 µm, south 116 µm
+pad pitch (f04, f09)           west 132 µm, north 123 µm, east 180 µm, south 116 µm
 keep-out                       (1,796.48, 1,799.96) to (2,196.48, 2,199.96) µm
 ============================== =====================================================
 
@@ -40,7 +41,7 @@ Coordinates count from the die's lower left corner. The keep-out is a
 process monitor of the next revision. It holds no row, no cell and no
 signal wire, and only the TopMetal1 and TopMetal2 straps of the power grid
 cross it. ``make handoff-views`` runs the floorplan check on the final DEF,
-which passed on f04 and on f08 with the keep-out empty.
+which passed on f04, f08 and f09 with the keep-out empty.
 
 Pads
 ----

@@ -68,6 +68,8 @@ rel3    2026-12-24 f1b1e38  release 1.0: SIGNOFF PASS, 30 passed; release 1.1:
                             SIGNOFF PASS, 31 passed; both --release
 h02     2026-12-24 c67b8a4  release 1.0: SIGNOFF PARTIAL, 8 passed; release 1.1:
                             SIGNOFF PARTIAL, 8 passed; both --only timing
+f09     2026-12-24 82fe5e4  release 1.0: SIGNOFF PASS, 29 passed; 1.1: SIGNOFF
+                            PASS, 30 passed; 1.2: SIGNOFF PASS, 30 passed
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to
@@ -90,4 +92,6 @@ between the hand-off and sign-off on f07's layout (run record h01). h02
 timed f08's layouts again with the kit's standard-cell Liberty at every
 corner, in place of the platform's copies. The worst setup slack became
 +0.869 ns in release 1.0 and +0.663 ns in release 1.1, and the worst hold
-slack +0.048 and +0.050 ns (run record h02).
+slack +0.048 and +0.050 ns (run record h02). e02 is the
+ECO of release 1.2 on the 1.1 layout (run record e02), and f09 the closing
+run of the three releases on the kit's Liberty (run record f09).

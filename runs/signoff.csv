@@ -1,5 +1,5 @@
 name,figure,value
-mauchline_rx-shift,power_mw,50.4863
+mauchline_rx-shift,power_mw,50.9013
 mauchline_rx-workload,bench_hypothesis_cycles,256
 mauchline_rx-workload,bench_sidelobe_reports,1
 mauchline_rx-workload,bench_window_end_ns,2.66602e+06
@@ -9,15 +9,15 @@ mauchline_rx-workload,core_area_um2,3.45826e+06
 mauchline_rx-workload,die_area_um2,6.43534e+06
 mauchline_rx-workload,excepted_endpoints,31900
 mauchline_rx-workload,exceptions,20
-mauchline_rx-workload,hold_slack_ns,0.070814
+mauchline_rx-workload,hold_slack_ns,0.048432
 mauchline_rx-workload,max_delays_ns,8.333
 mauchline_rx-workload,period_ns,8.333
-mauchline_rx-workload,power_mw,55.863
-mauchline_rx-workload,setup_slack_ns,0.892584
+mauchline_rx-workload,power_mw,56.4325
+mauchline_rx-workload,setup_slack_ns,0.868543
 mauchline_rx-workload,synth_cells,38817
 mauchline_rx-workload,timed_endpoints,116199
 mauchline_rx-workload,wire_length_um,2.86674e+06
-mauchline_rx_eco-shift,power_mw,53.654
+mauchline_rx_eco-shift,power_mw,54.1122
 mauchline_rx_eco-workload,bench_filter_latency_samples,0
 mauchline_rx_eco-workload,bench_filter_places_max,8
 mauchline_rx_eco-workload,bench_hypothesis_cycles,256
@@ -30,11 +30,32 @@ mauchline_rx_eco-workload,core_area_um2,3.45826e+06
 mauchline_rx_eco-workload,die_area_um2,6.43534e+06
 mauchline_rx_eco-workload,excepted_endpoints,31972
 mauchline_rx_eco-workload,exceptions,20
-mauchline_rx_eco-workload,hold_slack_ns,0.072047
+mauchline_rx_eco-workload,hold_slack_ns,0.049664
 mauchline_rx_eco-workload,max_delays_ns,8.333
 mauchline_rx_eco-workload,period_ns,8.333
-mauchline_rx_eco-workload,power_mw,62.2523
-mauchline_rx_eco-workload,setup_slack_ns,0.892673
+mauchline_rx_eco-workload,power_mw,62.8632
+mauchline_rx_eco-workload,setup_slack_ns,0.662961
 mauchline_rx_eco-workload,synth_cells,44127
 mauchline_rx_eco-workload,timed_endpoints,122727
 mauchline_rx_eco-workload,wire_length_um,3.46472e+06
+mauchline_rx_eco2-shift,power_mw,54.0505
+mauchline_rx_eco2-workload,bench_filter_latency_samples,0
+mauchline_rx_eco2-workload,bench_filter_places_max,8
+mauchline_rx_eco2-workload,bench_hypothesis_cycles,256
+mauchline_rx_eco2-workload,bench_near_sidelobe_reports,2
+mauchline_rx_eco2-workload,bench_sidelobe_reports,0
+mauchline_rx_eco2-workload,bench_window_end_ns,2.67732e+06
+mauchline_rx_eco2-workload,bench_window_start_ns,839519
+mauchline_rx_eco2-workload,cell_area_um2,1.1389e+06
+mauchline_rx_eco2-workload,core_area_um2,3.45826e+06
+mauchline_rx_eco2-workload,die_area_um2,6.43534e+06
+mauchline_rx_eco2-workload,excepted_endpoints,31972
+mauchline_rx_eco2-workload,exceptions,20
+mauchline_rx_eco2-workload,hold_slack_ns,0.044052
+mauchline_rx_eco2-workload,max_delays_ns,8.333
+mauchline_rx_eco2-workload,period_ns,8.333
+mauchline_rx_eco2-workload,power_mw,57.4338
+mauchline_rx_eco2-workload,setup_slack_ns,0.702894
+mauchline_rx_eco2-workload,synth_cells,42450
+mauchline_rx_eco2-workload,timed_endpoints,122759
+mauchline_rx_eco2-workload,wire_length_um,3.38849e+06
