@@ -70,6 +70,8 @@ h02     2026-12-24 c67b8a4  release 1.0: SIGNOFF PARTIAL, 8 passed; release 1.1:
                             SIGNOFF PARTIAL, 8 passed; both --only timing
 f09     2026-12-24 82fe5e4  release 1.0: SIGNOFF PASS, 29 passed; 1.1: SIGNOFF
                             PASS, 30 passed; 1.2: SIGNOFF PASS, 30 passed
+rel4    2026-12-24 82fe5e4  1.0: SIGNOFF PASS, 30; 1.1: SIGNOFF PASS, 31; 1.2:
+                            SIGNOFF PASS, 31; all --release
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to
