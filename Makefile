@@ -6,8 +6,9 @@ BUILD ?= build
 FLOW_THREADS := 8
 
 # release 1.0 is built from the tree, release 1.1 (RELEASE=1.1) from a copy of the tree with the
-# first five patches of eco/, as an ECO on the routed layout of 1.0, and release 1.2 (RELEASE=1.2) with
-# the sixth too, as an ECO on the routed layout of 1.1 (mk/eco.mk)
+# first five patches of eco/, as an ECO on the routed layout of 1.0, release 1.2 (RELEASE=1.2) with
+# the sixth too, as an ECO on the routed layout of 1.1, and release 1.3 (RELEASE=1.3) with the seventh,
+# as an ECO on the routed layout of 1.2 (mk/eco.mk)
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 RELEASE_BUILD := $(BUILD)
@@ -21,8 +22,12 @@ else ifeq ($(RELEASE),1.2)
 RELEASE_BUILD := $(BUILD)/eco2
 SOURCE_PREFIX := $(RELEASE_BUILD)/src/
 SIGNOFF_NAME := $(TOP)_eco2
+else ifeq ($(RELEASE),1.3)
+RELEASE_BUILD := $(BUILD)/eco3
+SOURCE_PREFIX := $(RELEASE_BUILD)/src/
+SIGNOFF_NAME := $(TOP)_eco3
 else
-$(error RELEASE is 1.0, 1.1 or 1.2)
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
 endif
 SYNTH_DIR := $(RELEASE_BUILD)/synth
 LAYOUT_DIR := $(RELEASE_BUILD)/layout
@@ -236,10 +241,15 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/8_7_eco_final.odb
 	cp $(LAYOUT_DIR)/8_7_eco_final.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/8_7_eco_final.v $(LAYOUT_DIR)/final.v
 	cp $< $@
-else
+else ifeq ($(RELEASE),1.2)
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/9_7_gate_final.odb
 	cp $(LAYOUT_DIR)/9_7_gate_final.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/9_7_gate_final.v $(LAYOUT_DIR)/final.v
+	cp $< $@
+else
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/10_7_bank_final.odb
+	cp $(LAYOUT_DIR)/10_7_bank_final.def $(LAYOUT_DIR)/final.def
+	cp $(LAYOUT_DIR)/10_7_bank_final.v $(LAYOUT_DIR)/final.v
 	cp $< $@
 endif
 
@@ -252,9 +262,9 @@ GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg
   $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 GDS_FILL_MARGIN ?= 70.0
 
-GDS_REFILL = $(if $(filter 1.1 1.2,$(RELEASE)),-rd refill="$$(cat $(LAYOUT_DIR)/eco_region.txt)")
+GDS_REFILL = $(if $(filter 1.1 1.2 1.3,$(RELEASE)),-rd refill="$$(cat $(LAYOUT_DIR)/eco_region.txt)")
 
-$(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(if $(filter 1.1 1.2,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png)
+$(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(if $(filter 1.1 1.2 1.3,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png)
 	$(KLAYOUT) flow/gds.py -rd def=$(LAYOUT_DIR)/final.def -rd output=$(LAYOUT_DIR)/merged.gds $(GDS_REFILL) \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  -rd margin=$(GDS_FILL_MARGIN) 2>&1 | tee $(LAYOUT_DIR)/gds.log
@@ -272,7 +282,7 @@ endif
 finish: $(LAYOUT_DIR)/6_final.odb
 eco: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/$(TOP).gds
-layout: gds $(LAYOUT_DIR)/$(TOP)_final.png $(if $(filter 1.1 1.2,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png) $(if $(filter 1.2,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_gates.png)
+layout: gds $(LAYOUT_DIR)/$(TOP)_final.png $(if $(filter 1.1 1.2 1.3,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png) $(if $(filter 1.2,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_gates.png)
 
 # hand-off views, one session a corner, from the final database
 .PHONY: handoff-views handoff-timing handoff-ir handoff-record check-pinout check-pinout-cases

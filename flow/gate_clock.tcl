@@ -10,6 +10,7 @@ setting GATE_BRANCH_BUFFER sg13g2_buf_8
 setting GATE_LEAF_BUFFER sg13g2_buf_4
 setting GATE_SOURCE_REACH 800.0
 setting GATE_LATENCY_ROUNDS 3
+setting GATE_BUFFER_PREFIX gate
 
 set db [ord::get_db]
 set touched {}
@@ -19,9 +20,9 @@ set reach [expr {round($::env(GATE_SOURCE_REACH) * $dbu)}]
 
 proc new_buffer {master parent x y} {
   global block db counter touched added
-  set name clkbuf_gate_[incr counter]
+  set name clkbuf_$::env(GATE_BUFFER_PREFIX)_[incr counter]
   set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
-  set net [odb::dbNet_create $block clknet_gate_$counter]
+  set net [odb::dbNet_create $block clknet_$::env(GATE_BUFFER_PREFIX)_$counter]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm X] connect $net
@@ -82,7 +83,12 @@ foreach gate $gates {
   set half [expr {([llength $leaves] + 1) / 2}]
   foreach part [list [lrange $leaves 0 [expr {$half - 1}]] [lrange $leaves $half end]] {
     set members [concat {*}$part]
-    set branch [new_buffer $::env(GATE_BRANCH_BUFFER) $gclk {*}[centre $members]]
+    # a gate with few leaves drives them itself
+    if {$::env(GATE_BRANCH_BUFFER) eq ""} {
+      set branch $gclk
+    } else {
+      set branch [new_buffer $::env(GATE_BRANCH_BUFFER) $gclk {*}[centre $members]]
+    }
     foreach leaf $part {
       set leaf_net [new_buffer $::env(GATE_LEAF_BUFFER) $branch {*}[centre $leaf]]
       foreach item $leaf {

@@ -63,6 +63,12 @@ proc mean {values} {
 # ungated clock
 proc new_gates {} {
   set gates {}
+  if {[info exists ::env(GATE_LIST)]} {
+    foreach name [read_list $::env(GATE_LIST)] {
+      lappend gates [find_inst $name]
+    }
+    return $gates
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $::env(GATE_CELL) && [string match *report_filter* [$inst getName]]} {
       lappend gates $inst

@@ -1,7 +1,13 @@
 # release 1.1: the tree with the first five patches of eco/, laid out as an ECO on the routed layout of 1.0;
-# release 1.2: with the sixth too, laid out as an ECO on the routed layout of 1.1
+# release 1.2: with the sixth too, laid out as an ECO on the routed layout of 1.1;
+# release 1.3: with the seventh too, laid out as an ECO on the routed layout of 1.2
 
-ifeq ($(RELEASE),1.2)
+ifeq ($(RELEASE),1.3)
+ECO_BUILD := $(BUILD)/eco3
+ECO_PATCHES := $(sort $(wildcard eco/[1-7]_*.patch))
+START_DIR := $(BUILD)/eco2/layout
+START_RELEASE := 1.2
+else ifeq ($(RELEASE),1.2)
 ECO_BUILD := $(BUILD)/eco2
 ECO_PATCHES := $(sort $(wildcard eco/[1-6]_*.patch))
 START_DIR := $(BUILD)/eco/layout
@@ -123,10 +129,14 @@ eco-netlist-case: $(ECO_DIR)/report_filter.v $(START_DIR)/final.v
 include mk/eco_layout.mk
 
 ECO_NETLIST_FILE := $(ECO_DIR)/eco.v
-else
+else ifeq ($(RELEASE),1.2)
 include mk/gate.mk
 
 ECO_NETLIST_FILE := $(LAYOUT_DIR)/9_1_gate_netlist.v
+else
+include mk/bank.mk
+
+ECO_NETLIST_FILE := $(LAYOUT_DIR)/10_1_bank_netlist.v
 endif
 
 # equivalence of the ECO netlist against the patched RTL, as make equiv does for the placed netlist
