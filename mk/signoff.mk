@@ -1,18 +1,22 @@
 # sign-off runs and the continuous-integration sequence
 
 # each release has a configuration of its own: signoff/mauchline_rx.toml for 1.0 from the tree,
-# signoff/mauchline_rx_eco.toml for the ECO of 1.1 and signoff/mauchline_rx_eco2.toml for the ECO of 1.2,
-# each from its patched copy
+# signoff/mauchline_rx_eco.toml for the ECO of 1.1, signoff/mauchline_rx_eco2.toml for the ECO of 1.2 and
+# signoff/mauchline_rx_eco3.toml for the ECO of 1.3, each from its patched copy
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= $(THREADS)
 # --record renews runs/signoff.csv from a closing run
 SIGNOFF_ARGS ?=
 
-# the three releases side by side share the cores
+# three releases side by side share the cores; a fourth waits for a free slot, since four whole
+# sign-offs at once would not fit the machine's memory (three peaked at 41.6 GB of 47)
 SIDE_CORES := 5
+SIDE_SLOTS := 3
+# the four function runs side by side
+FUNCTION_CORES := 4
 
-.PHONY: bench function function-all early ci ci-1.2 checks signoff-runs signoff release release-runs
+.PHONY: bench function function-all early ci checks signoff-runs signoff release release-runs
 
 # testbench and mutants on the RTL
 bench:
@@ -59,17 +63,16 @@ early: $(LAYOUT_DIR)/3_place.odb
 function-all:
 	@$(MAKE) --no-print-directory RELEASE=1.1 eco-source
 	@$(MAKE) --no-print-directory RELEASE=1.2 eco-source
-	@$(MAKE) --no-print-directory -j3 -Otarget function-1.0 function-1.1 function-1.2
+	@$(MAKE) --no-print-directory RELEASE=1.3 eco-source
+	@$(MAKE) --no-print-directory -j4 -Otarget function-1.0 function-1.1 function-1.2 function-1.3
 
-function-1.0 function-1.1 function-1.2: function-%:
-	@$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(SIDE_CORES) function
+function-1.0 function-1.1 function-1.2 function-1.3: function-%:
+	@$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(FUNCTION_CORES) function
 
-ci: function-all flow-ci check-pinout-cases target-cases equiv early equiv-eco eco-netlist-case eco-stage-cases \
-  eco-source-case ci-1.2
-
-# release 1.2's ECO netlist, its proof and the stops of its stages, on the layouts of 1.0 and 1.1
-ci-1.2:
-	@$(MAKE) --no-print-directory RELEASE=1.2 equiv-eco gate-stage-cases check-frozen-except
+# the specification's scope: every configuration's bench, mutants and coverage, and the tree's flow through
+# global placement with its own checks, the early sign-off and the placed netlist's proof; the routed layouts,
+# the ECOs built on them and their proofs and stage cases run in make signoff (RELEASE_CHECKS)
+ci: function-all flow-ci check-pinout-cases target-cases equiv early eco-source-case
 
 # the project's own checks of one release, with their bad cases
 RELEASE_CHECKS := bench-random-start bench-kit-models bench-kit-models-case synth layout handoff-views check-pinout-cases \
@@ -79,6 +82,9 @@ RELEASE_CHECKS += eco-netlist-case eco-stage-cases equiv-eco eco-source-case
 endif
 ifeq ($(RELEASE),1.2)
 RELEASE_CHECKS += equiv-eco gate-stage-cases check-frozen-except skew-goal
+endif
+ifeq ($(RELEASE),1.3)
+RELEASE_CHECKS += equiv-eco register-gates-cases check-frozen-except skew-goal latency-moves
 endif
 checks: $(RELEASE_CHECKS)
 
@@ -92,40 +98,43 @@ signoff-runs:
 
 # a release's checks and then its sign-off, which runs even where a check failed; the layouts
 # are built before, so that the two sides never run the same stage
-release-signoff-1.0 release-signoff-1.1 release-signoff-1.2: release-signoff-%:
+release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 release-signoff-1.3: release-signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; { \
 	$(MAKE) --no-print-directory RELEASE=$* THREADS=$(SIDE_CORES) START=built checks || status=1; \
 	$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(SIDE_CORES) signoff-runs || status=1; \
 	exit $$status; } 2>&1 | tee $(SIGNOFF_OUT)/release-$*.log
 
-# release 1.0 from the tree, the ECO of 1.1 on it and the ECO of 1.2 on that, the three sign-offs side by
-# side, then the hand-off reports of the delivered release 1.2
+# release 1.0 from the tree and the ECOs of 1.1, 1.2 and 1.3 each on the one before, the four sign-offs
+# three at a time, the newest first, then the hand-off reports of the delivered release 1.3
 signoff:
 	$(MAKE) --no-print-directory RELEASE=1.0 layout
 	$(MAKE) --no-print-directory RELEASE=1.1 layout
 	$(MAKE) --no-print-directory RELEASE=1.2 layout
+	$(MAKE) --no-print-directory RELEASE=1.3 layout
 	@status=0; \
-	$(MAKE) --no-print-directory -j3 -Otarget -k release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 || status=1; \
-	$(MAKE) --no-print-directory RELEASE=1.2 handoff-timing handoff-ir || status=1; \
+	$(MAKE) --no-print-directory -j$(SIDE_SLOTS) -Otarget -k release-signoff-1.3 release-signoff-1.2 release-signoff-1.1 \
+	  release-signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.3 handoff-timing handoff-ir || status=1; \
 	$(MAKE) --no-print-directory hashes || status=1; \
 	exit $$status
 
 # the final DEFs and GDS files that the runs judged, the GDS files also without their dates
 hashes:
 	@sha256sum $(BUILD)/layout/final.def $(BUILD)/layout/$(TOP).gds $(BUILD)/eco/layout/final.def $(BUILD)/eco/layout/$(TOP).gds \
-	  $(BUILD)/eco2/layout/final.def $(BUILD)/eco2/layout/$(TOP).gds
-	@python3 scripts/gds_hash.py $(BUILD)/layout/$(TOP).gds $(BUILD)/eco/layout/$(TOP).gds $(BUILD)/eco2/layout/$(TOP).gds
+	  $(BUILD)/eco2/layout/final.def $(BUILD)/eco2/layout/$(TOP).gds $(BUILD)/eco3/layout/final.def $(BUILD)/eco3/layout/$(TOP).gds
+	@python3 scripts/gds_hash.py $(BUILD)/layout/$(TOP).gds $(BUILD)/eco/layout/$(TOP).gds $(BUILD)/eco2/layout/$(TOP).gds \
+	  $(BUILD)/eco3/layout/$(TOP).gds
 
 # the release bars of every configuration, on the layouts that the last whole run judged
 release-runs:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-release
 
-release-1.0 release-1.1 release-1.2: release-%:
+release-1.0 release-1.1 release-1.2 release-1.3: release-%:
 	@$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(SIDE_CORES) release-runs
 
 release:
-	$(MAKE) --no-print-directory -j3 -Otarget -k release-1.0 release-1.1 release-1.2
+	$(MAKE) --no-print-directory -j$(SIDE_SLOTS) -Otarget -k release-1.3 release-1.2 release-1.1 release-1.0
 
 # the small picture that the README shows, made from the final layout's picture
 .PHONY: readme-picture
@@ -134,8 +143,9 @@ readme-picture: $(LAYOUT_DIR)/$(TOP)_final.png
 
 # signal wiring on Metal1 to Metal5, with only the bond pads above; it stands in for the
 # sign-off routing check's top-layer item, which counts the bond pads as signal metal
-.PHONY: check-signal-layers check-signal-layers-case function-1.0 function-1.1 function-1.2 release-signoff-1.0 \
-  release-signoff-1.1 release-signoff-1.2 release-1.0 release-1.1 release-1.2 hashes
+.PHONY: check-signal-layers check-signal-layers-case function-1.0 function-1.1 function-1.2 function-1.3 \
+  release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 release-signoff-1.3 release-1.0 release-1.1 release-1.2 \
+  release-1.3 hashes
 check-signal-layers: $(LAYOUT_DIR)/final.def
 	python3 scripts/check_signal_layers.py --def $<
 
