@@ -247,9 +247,9 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/9_7_gate_final.odb
 	cp $(LAYOUT_DIR)/9_7_gate_final.v $(LAYOUT_DIR)/final.v
 	cp $< $@
 else
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/10_7_bank_final.odb
-	cp $(LAYOUT_DIR)/10_7_bank_final.def $(LAYOUT_DIR)/final.def
-	cp $(LAYOUT_DIR)/10_7_bank_final.v $(LAYOUT_DIR)/final.v
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/10_8_bank_final.odb
+	cp $(LAYOUT_DIR)/10_8_bank_final.def $(LAYOUT_DIR)/final.def
+	cp $(LAYOUT_DIR)/10_8_bank_final.v $(LAYOUT_DIR)/final.v
 	cp $< $@
 endif
 

@@ -21,7 +21,8 @@ foreach inst [eco_cells] {
     }
   }
 }
-foreach name [concat [read_list $::env(LAYOUT_DIR)/eco_netlist_nets.txt] [read_list $::env(LAYOUT_DIR)/eco_clock_nets.txt]] {
+foreach name [concat [read_list $::env(LAYOUT_DIR)/eco_netlist_nets.txt] [read_list $::env(LAYOUT_DIR)/eco_clock_nets.txt] \
+    [read_list $::env(LAYOUT_DIR)/eco_repair_open_nets.txt]] {
   set net [$block findNet $name]
   if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
     dict set eco_nets [$net getName] 1

@@ -1,9 +1,11 @@
 # release 1.3 as a power ECO on the routed layout of release 1.2, each stage a database of its own
 
-.PHONY: bank-edits bank-netlist bank-clock bank-balance bank-repair bank-grt bank-route bank-layout eco-picture \
+.PHONY: bank-edits bank-netlist bank-clock bank-balance bank-restore bank-repair bank-grt bank-route bank-layout eco-picture \
   rerouted-nets frozen-except check-frozen-except skew-goal
 
 GATE_FLOW := $(FLOW_COMMON) flow/eco_common.tcl flow/gate_common.tcl
+LATENCY_DIR := $(RELEASE_BUILD)/latency
+LATENCY_CORNERS := slow fast
 BANK_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 # the clock stages of 1.2, given this release's new gates and buffer names; only the new gates' branches move
 BANK_GATES := GATE_LIST=$(abspath $(LAYOUT_DIR))/eco_gates.txt GATE_BALANCE_EARLIER=0 GATE_BUFFER_PREFIX=bank GATE_BRANCH_BUFFER= GATE_FEEDER_BUFFER=sg13g2_buf_4
@@ -39,42 +41,53 @@ $(LAYOUT_DIR)/10_3_bank_balance.odb: $(STAMP_DIR)/bank_balance.md5
 	$(BANK_GATES) FROM_DB=$(LAYOUT_DIR)/10_2_bank_clock.odb STAGE=$(LAYOUT_DIR)/10_3_bank_balance \
 	  $(LAYOUT) flow/gate_balance.tcl 2>&1 | tee $(LAYOUT_DIR)/10_3_bank_balance.log
 
-$(STAMP_DIR)/bank_repair.md5: $(LAYOUT_DIR)/10_3_bank_balance.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/10_3_bank_balance.def $(SCENES) flow/eco_common.tcl flow/gate_repair.tcl)
+# flops whose clock the ECO moved by more than 20 ps go to a neighbouring leaf that restores their 1.2
+# arrival, judged on trial routes (design review H1)
+$(STAMP_DIR)/bank_restore.md5: $(LAYOUT_DIR)/10_3_bank_balance.odb $(LATENCY_DIR)/start_slow.txt FORCE
+	$(call stamp,$(LAYOUT_DIR)/10_3_bank_balance.def $(LATENCY_DIR)/start_slow.txt $(GATE_FLOW) flow/bank_restore.tcl)
 
-$(LAYOUT_DIR)/10_4_bank_repair.odb: $(STAMP_DIR)/bank_repair.md5
-	FROM_DB=$(LAYOUT_DIR)/10_3_bank_balance.odb STAGE=$(LAYOUT_DIR)/10_4_bank_repair \
-	  $(LAYOUT) flow/gate_repair.tcl 2>&1 | tee $(LAYOUT_DIR)/10_4_bank_repair.log
+$(LAYOUT_DIR)/10_4_bank_restore.odb: $(STAMP_DIR)/bank_restore.md5
+	RESTORE_START=$(LATENCY_DIR)/start_slow.txt RESTORE_SPEF=$(LAYOUT_DIR)/10_3_bank_balance.spef \
+	  FROM_DB=$(LAYOUT_DIR)/10_3_bank_balance.odb STAGE=$(LAYOUT_DIR)/10_4_bank_restore \
+	  $(LAYOUT) flow/bank_restore.tcl 2>&1 | tee $(LAYOUT_DIR)/10_4_bank_restore.log
 
-$(STAMP_DIR)/bank_grt.md5: $(LAYOUT_DIR)/10_4_bank_repair.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/10_4_bank_repair.def $(SCENES) flow/eco_common.tcl flow/eco_route.tcl)
+$(STAMP_DIR)/bank_repair.md5: $(LAYOUT_DIR)/10_4_bank_restore.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/10_4_bank_restore.def $(SCENES) flow/eco_common.tcl flow/gate_repair.tcl)
 
-$(LAYOUT_DIR)/10_5_bank_grt.odb: $(STAMP_DIR)/bank_grt.md5
-	ROUTE_STEP=global FROM_DB=$(LAYOUT_DIR)/10_4_bank_repair.odb STAGE=$(LAYOUT_DIR)/10_5_bank_grt \
-	  $(LAYOUT) flow/eco_route.tcl 2>&1 | tee $(LAYOUT_DIR)/10_5_bank_grt.log
+$(LAYOUT_DIR)/10_5_bank_repair.odb: $(STAMP_DIR)/bank_repair.md5
+	FROM_DB=$(LAYOUT_DIR)/10_4_bank_restore.odb STAGE=$(LAYOUT_DIR)/10_5_bank_repair \
+	  $(LAYOUT) flow/gate_repair.tcl 2>&1 | tee $(LAYOUT_DIR)/10_5_bank_repair.log
 
-$(STAMP_DIR)/bank_route.md5: $(LAYOUT_DIR)/10_5_bank_grt.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/10_5_bank_grt.def $(SCENES) flow/eco_common.tcl flow/eco_route.tcl)
+$(STAMP_DIR)/bank_grt.md5: $(LAYOUT_DIR)/10_5_bank_repair.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/10_5_bank_repair.def $(SCENES) flow/eco_common.tcl flow/eco_route.tcl)
 
-$(LAYOUT_DIR)/10_6_bank_route.odb: $(STAMP_DIR)/bank_route.md5
-	ROUTE_STEP=detailed FROM_DB=$(LAYOUT_DIR)/10_5_bank_grt.odb STAGE=$(LAYOUT_DIR)/10_6_bank_route \
-	  $(LAYOUT) flow/eco_route.tcl 2>&1 | tee $(LAYOUT_DIR)/10_6_bank_route.log
+$(LAYOUT_DIR)/10_6_bank_grt.odb: $(STAMP_DIR)/bank_grt.md5
+	ROUTE_STEP=global FROM_DB=$(LAYOUT_DIR)/10_5_bank_repair.odb STAGE=$(LAYOUT_DIR)/10_6_bank_grt \
+	  $(LAYOUT) flow/eco_route.tcl 2>&1 | tee $(LAYOUT_DIR)/10_6_bank_grt.log
 
-$(STAMP_DIR)/bank_finish.md5: $(LAYOUT_DIR)/10_6_bank_route.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/10_6_bank_route.def $(START_DIR)/final.def $(SCENES) flow/eco_common.tcl flow/gate_finish.tcl)
+$(STAMP_DIR)/bank_route.md5: $(LAYOUT_DIR)/10_6_bank_grt.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/10_6_bank_grt.def $(SCENES) flow/eco_common.tcl flow/eco_route.tcl)
+
+$(LAYOUT_DIR)/10_7_bank_route.odb: $(STAMP_DIR)/bank_route.md5
+	ROUTE_STEP=detailed FROM_DB=$(LAYOUT_DIR)/10_6_bank_grt.odb STAGE=$(LAYOUT_DIR)/10_7_bank_route \
+	  $(LAYOUT) flow/eco_route.tcl 2>&1 | tee $(LAYOUT_DIR)/10_7_bank_route.log
+
+$(STAMP_DIR)/bank_finish.md5: $(LAYOUT_DIR)/10_7_bank_route.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/10_7_bank_route.def $(START_DIR)/final.def $(SCENES) flow/eco_common.tcl flow/gate_finish.tcl)
 
 # the final database keeps the names that sign-off and the target checks read
-$(LAYOUT_DIR)/10_7_bank_final.odb: $(STAMP_DIR)/bank_finish.md5
-	FROM_DB=$(LAYOUT_DIR)/10_6_bank_route.odb STAGE=$(LAYOUT_DIR)/10_7_bank_final ECO_START_DIR=$(START_DIR) \
-	  $(LAYOUT) flow/gate_finish.tcl 2>&1 | tee $(LAYOUT_DIR)/10_7_bank_final.log
+$(LAYOUT_DIR)/10_8_bank_final.odb: $(STAMP_DIR)/bank_finish.md5
+	FROM_DB=$(LAYOUT_DIR)/10_7_bank_route.odb STAGE=$(LAYOUT_DIR)/10_8_bank_final ECO_START_DIR=$(START_DIR) \
+	  $(LAYOUT) flow/gate_finish.tcl 2>&1 | tee $(LAYOUT_DIR)/10_8_bank_final.log
 
 bank-netlist: $(LAYOUT_DIR)/10_1_bank_netlist.odb
 bank-clock: $(LAYOUT_DIR)/10_2_bank_clock.odb
 bank-balance: $(LAYOUT_DIR)/10_3_bank_balance.odb
-bank-repair: $(LAYOUT_DIR)/10_4_bank_repair.odb
-bank-grt: $(LAYOUT_DIR)/10_5_bank_grt.odb
-bank-route: $(LAYOUT_DIR)/10_6_bank_route.odb
-bank-layout: $(LAYOUT_DIR)/10_7_bank_final.odb
+bank-restore: $(LAYOUT_DIR)/10_4_bank_restore.odb
+bank-repair: $(LAYOUT_DIR)/10_5_bank_repair.odb
+bank-grt: $(LAYOUT_DIR)/10_6_bank_grt.odb
+bank-route: $(LAYOUT_DIR)/10_7_bank_route.odb
+bank-layout: $(LAYOUT_DIR)/10_8_bank_final.odb
 
 # the ECO's new cells in red over the start layout
 $(LAYOUT_DIR)/$(TOP)_eco.png: $(LAYOUT_DIR)/final.odb scripts/eco_picture.py
@@ -91,8 +104,8 @@ frozen-except: $(LAYOUT_DIR)/10_1_bank_netlist.odb
 check-frozen-except: $(LAYOUT_DIR)/10_1_bank_netlist.odb
 	python3 scripts/frozen_except.py --release 1.3 --removed $(LAYOUT_DIR)/eco_removed_cells.txt --check $(FROZEN_EXCEPT)
 
-BANK_STAGE_DEFS = $(foreach stage,10_1_bank_netlist 10_2_bank_clock 10_3_bank_balance 10_4_bank_repair 10_5_bank_grt \
-  10_6_bank_route 10_7_bank_final,$(LAYOUT_DIR)/$(stage).def)
+BANK_STAGE_DEFS = $(foreach stage,10_1_bank_netlist 10_2_bank_clock 10_3_bank_balance 10_4_bank_restore 10_5_bank_repair \
+  10_6_bank_grt 10_7_bank_route 10_8_bank_final,$(LAYOUT_DIR)/$(stage).def)
 rerouted-nets: $(LAYOUT_DIR)/final.odb
 	python3 scripts/rerouted_nets.py --start $(START_DIR)/final.def --final $(LAYOUT_DIR)/final.def \
 	  --stages $(BANK_STAGE_DEFS) --listed $(LAYOUT_DIR)/eco_rerouted_nets.txt
@@ -103,8 +116,6 @@ skew-goal: $(LAYOUT_DIR)/final.odb
 
 # clock arrivals of every core flop at the slow and fast corners, start layout against final, one corner a
 # session; a flop that the ECO never edits moved by more than 20 ps is counted (design review H1)
-LATENCY_DIR := $(RELEASE_BUILD)/latency
-LATENCY_CORNERS := slow fast
 .PHONY: latency-moves
 $(LATENCY_DIR)/start_%.txt: $(START_DIR)/final.odb flow/bank_latency.tcl
 	@mkdir -p $(LATENCY_DIR)
@@ -113,7 +124,7 @@ $(LATENCY_DIR)/start_%.txt: $(START_DIR)/final.odb flow/bank_latency.tcl
 
 $(LATENCY_DIR)/final_%.txt: $(LAYOUT_DIR)/final.odb flow/bank_latency.tcl
 	@mkdir -p $(LATENCY_DIR)
-	TIMING_MODES=func TIMING_CORNERS=$* SPEF_$*=$(LAYOUT_DIR)/10_7_bank_final.spef LATENCY_FILE=$@ \
+	TIMING_MODES=func TIMING_CORNERS=$* SPEF_$*=$(LAYOUT_DIR)/10_8_bank_final.spef LATENCY_FILE=$@ \
 	  FROM_DB=$< $(LAYOUT) flow/bank_latency.tcl > $(LATENCY_DIR)/final_$*.log 2>&1
 
 latency-moves: $(foreach corner,$(LATENCY_CORNERS),$(LATENCY_DIR)/start_$(corner).txt $(LATENCY_DIR)/final_$(corner).txt)
@@ -140,7 +151,7 @@ EQUIV_CASE_DIR = $(realpath $(ECO_BUILD))/equiv_case
 # the bad netlist's proof ends at its first difference, so a short budget serves
 EQUIV_CASE_BUDGET := 240
 .PHONY: register-gates-cases
-register-gates-cases: $(LAYOUT_DIR)/10_6_bank_route.odb
+register-gates-cases: $(LAYOUT_DIR)/10_7_bank_route.odb
 	@rm -rf $(BANK_CASES) && mkdir -p $(BANK_CASES)/unread $(BANK_CASES)/unloaded
 	@case=tests/cases/bank_unread_line.txt; log=$(BANK_CASES)/unread.log; \
 	if BANK_EDITS=$$case LAYOUT_DIR=$(BANK_CASES)/unread FROM_DB=$(START_DIR)/final.odb \
@@ -154,11 +165,11 @@ register-gates-cases: $(LAYOUT_DIR)/10_6_bank_route.odb
 	@case=tests/cases/bank_unloaded_cell.txt; dir=$(BANK_CASES)/unloaded; log=$(BANK_CASES)/unloaded.log; \
 	cp $(LAYOUT_DIR)/eco_start_places.txt $(LAYOUT_DIR)/eco_removed_cells.txt $(LAYOUT_DIR)/eco_rerouted_nets.txt \
 	  $(LAYOUT_DIR)/eco_leaf_buffers.txt $(LAYOUT_DIR)/eco_hold_buffers.txt $$dir/; \
-	CASE=$$case FROM_DB=$(LAYOUT_DIR)/10_6_bank_route.odb STAGE=$$dir/10_6_case \
+	CASE=$$case FROM_DB=$(LAYOUT_DIR)/10_7_bank_route.odb STAGE=$$dir/10_6_case \
 	  $(LAYOUT) tests/cut_load.tcl > $$dir/cut_load.log 2>&1 || { echo "$$case: the cut failed"; tail $$dir/cut_load.log; exit 1; }; \
 	cell=$$(sed -n 's/^cut .* leaves \(.*\) without a load$$/\1/p' $$dir/cut_load.log); \
 	test -n "$$cell" || { echo "$$case: the cut named no cell"; cat $$dir/cut_load.log | tail -3; exit 1; }; \
-	if LAYOUT_DIR=$$dir ECO_START_DIR=$(START_DIR) FROM_DB=$$dir/10_6_case.odb STAGE=$$dir/10_7_bank_final \
+	if LAYOUT_DIR=$$dir ECO_START_DIR=$(START_DIR) FROM_DB=$$dir/10_6_case.odb STAGE=$$dir/10_8_bank_final \
 	    $(LAYOUT) flow/gate_finish.tcl > $$log 2>&1; then \
 	  echo "$$case: passed, but should stop on $$cell"; exit 1; \
 	elif grep -qF "cells without a load 1, such as $$cell" $$log; then \
