@@ -223,9 +223,6 @@ dict for {name item} $flops {
 puts "flops moved by more than the limit after the rounds: [llength $left] (before $before)"
 write_list $::env(LAYOUT_DIR)/eco_restore_moves.txt $moves
 write_list $::env(LAYOUT_DIR)/eco_restore_left.txt $left
-# the route stages reroute the balance stage's nets, and these with them
 write_list $::env(LAYOUT_DIR)/eco_restore_nets.txt [lsort -unique $rerouted]
-write_list $::env(LAYOUT_DIR)/eco_balance_nets.txt \
-  [lsort -unique [concat [read_list $::env(LAYOUT_DIR)/eco_balance_nets.txt] $rerouted]]
 write_list $::env(LAYOUT_DIR)/eco_repair_open_nets.txt [dict keys $open]
 write_stage

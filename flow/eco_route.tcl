@@ -26,7 +26,7 @@ proc append_report {line} {
 if {$::env(ROUTE_STEP) eq "global"} {
   # every net whose pins an ECO stage changed, and every net of an ECO cell
   set touched {}
-  foreach stage {netlist place clock balance repair} {
+  foreach stage {netlist place clock balance restore repair} {
     foreach name [read_list $::env(LAYOUT_DIR)/eco_${stage}_nets.txt] {
       set net [$block findNet $name]
       if {$net ne "NULL"} {
