@@ -141,7 +141,7 @@ $(LAYOUT_DIR)/$(TOP)_final.png: $(LAYOUT_DIR)/final.odb flow/bank_picture.tcl
 
 .PHONY: readme-bank-picture
 readme-bank-picture: $(LAYOUT_DIR)/$(TOP)_final.png
-	convert $< -resize 900x900 -strip -colors 128 doc/images/$(TOP)_gates.png
+	convert $< -resize 900x900 -strip -colors 128 doc/images/$(TOP)_release13.png
 
 # the stops of this release's own steps, each on a bad input: the netlist stage on an edit list with a line it
 # cannot read, the final stage on the routed database with one flop's data input taken off, and the proof on

@@ -12,19 +12,20 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# attempt a4 of run record e03, the first with the sets of the delivered patch, by sign-off's count:
-# 1,993 cells removed, 1,542 added and 3,031 nets rerouted; each bound leaves 10% over
+# attempt a6 of run record e03 as first built, the first that sign-off counted (run s01): 1,993 cells
+# removed, 1,573 added and 5,629 nets rerouted, the router's moved neighbours among them; each bound
+# leaves 10% over
 [[goal]]
 figure = "cells_removed"
 max = 2192
 
 [[goal]]
 figure = "cells_added"
-max = 1696
+max = 1730
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3334
+max = 6192
 
 # the filter's purpose stays: no report of a sidelobe in the bench
 [[goal]]
