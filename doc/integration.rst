@@ -105,20 +105,27 @@ hold VDD at the pads within the range above.
 ================== ========== ========== ============== ============== =====
 workload           power      clock      VDD drop       VSS drop       run
 ================== ========== ========== ============== ============== =====
-functional peak    62.25 mW   15.53 mW   0.55%, 6.57 mV 0.54%, 6.50 mV f08
-shift              53.65 mW   8.63 mW    0.43%, 5.20 mV 0.38%, 4.51 mV f08
+functional peak    57.43 mW   13.94 mW   0.51%, 6.10 mV 0.51%, 6.17 mV f09
+shift              54.05 mW   8.92 mW    0.44%, 5.24 mV 0.38%, 4.56 mV f09
 ================== ========== ========== ============== ============== =====
 
 Power is taken at the typical corner with the testbench's activity of each
 workload, and the SRAMs' power comes from their typical Liberty, so these
-figures are estimates. Release 1.0 drew 55.86 mW and 50.49 mW with at
-most 0.50% and 0.40% of drop (f04); the report filter's 807 flops and
-their clock add the difference. Capture and MBIST have no IR figure. The
-specification names two workloads for the drop, and only those two were
-simulated for power. Capture pulses every group once in a pattern of more
-than a thousand shift frames, so over a pattern its average current is
-that of shift, while its peak, with all four groups on one edge, is a
-dynamic drop that a static analysis does not show. MBIST enables every
+figures are estimates. In the same run release 1.0 drew 56.43 mW and
+50.90 mW with at most 0.51% and 0.40% of drop, and release 1.1 drew
+62.86 mW and 54.11 mW with at most 0.55% and 0.44% (f09). The report
+filter's 807 flops and their clock add the difference to 1.0, and the
+clock gates of release 1.2 take 5.43 mW of it back in the functional
+workload. The sign-off's power analysis counts each flop's clock-pin
+energy about 1.7 times (run record h02), so every figure here is
+pessimistic by about the clock pins' share.
+
+Capture and MBIST have no IR figure. The specification names two
+workloads for the drop, and only those two were simulated for power.
+Capture pulses every group once in a pattern of more than a thousand shift
+frames, so over a pattern its average current is that of shift, while its
+peak, with all four groups on one edge, is a dynamic drop that a static
+analysis does not show. MBIST enables every
 macro on every core cycle of the test while the search is stopped, and
 its power has not been measured.
 
@@ -146,11 +153,16 @@ clock          frequency source                        pad   port timing against
                                                              the next one
 ============== ========= ============================= ===== ======================================
 
-The clock trees reach their registers at most 2.775 ns after the clock pad
-with a skew of at most 0.560 ns (f08; 2.460 ns and 0.265 ns in 1.0, f04).
-The report filter's flops hang from the nearest leaf buffers of the 1.0
-trees, which is what widened the skew. The host samples the ring outputs
-on the rising edge of ``clk_ring`` after the one that launched them.
+The clock trees reach their registers at most 2.620 ns after the clock pad
+with a skew of at most 0.365 ns within each domain and shift group (f09).
+Release 1.0 reads 2.460 ns and 0.265 ns (f04 and f09). Release 1.1 hung
+the report filter's flops from the nearest leaf buffers of the 1.0 trees,
+which widened its skew to 0.560 ns. In release 1.2 the filter's eight
+clock gates and the rest of the 1.1 branch take their clock through
+feeder buffers beside the group trees, and a balance stage on a trial
+route moves them between tree nets to hold the skew under the release's
+own bound of 0.40 ns. The host samples the ring outputs on the rising
+edge of ``clk_ring`` after the one that launched them.
 
 Reset
 -----
@@ -168,26 +180,26 @@ Board load and port timing
 
 Every output is timed into 10 pF, and every input is timed as driven by a
 buffer of the strength of sg13g2_buf_8. An sg13g2_IOPadOut16mA output takes
-4.72 ns into 10 pF at the slow corner (f04, ``ring_tx_data``; the pads
-are those of 1.0). Its Liberty
+4.72 ns into 10 pF at the slow corner (f09, ``ring_tx_data``, as on f04,
+since the pads are those of 1.0). Its Liberty
 limit of 2.1 pF lies below the board load, while its delay tables reach
 15 pF, so the output pads are held to the tables' range. Budgets are
 measured at the pins against the rising edge of the named clock at its
 pin. The slack is the worst over each group of ports in the hand-off
-timing reports of f08, at the slow corner for setup and at the fast corner
+timing reports of f09, at the slow corner for setup and at the fast corner
 for hold.
 
 ==================================== ============== =============== ================================== ================ ================
-ports                                clock          modes           budget                             slack (f08)      slack (f04)
+ports                                clock          modes           budget                             slack (f09)      slack (f04)
 ==================================== ============== =============== ================================== ================ ================
-``smp_frame``, ``smp_data``          ``clk_sample`` func, mbist     input, 22 ns max, 2 ns min         16.52, 3.58 ns   16.57, 3.57 ns
-``ring_rx_frame``, ``ring_rx_data``  ``clk_ring``   func, mbist     input, 40 ns max, 0 ns min         46.41, 1.72 ns   46.46, 1.72 ns
-``ring_tx_frame``, ``ring_tx_data``, ``clk_ring``   func, mbist     output, 45 ns max, 0 ns min        46.77, 2.33 ns   46.86, 2.29 ns
+``smp_frame``, ``smp_data``          ``clk_sample`` func, mbist     input, 22 ns max, 2 ns min         16.53, 3.57 ns   16.57, 3.57 ns
+``ring_rx_frame``, ``ring_rx_data``  ``clk_ring``   func, mbist     input, 40 ns max, 0 ns min         46.42, 1.72 ns   46.46, 1.72 ns
+``ring_tx_frame``, ``ring_tx_data``, ``clk_ring``   func, mbist     output, 45 ns max, 0 ns min        46.80, 2.32 ns   46.86, 2.29 ns
 ``irq``
 ``scan_out[1:0]``                    ``clk_ring``   mbist           output, 45 ns max, 0 ns min        46.31, 2.54 ns   46.32, 2.53 ns
-``scan_in``, sample bus, ring        group clock    shift, capture  input, 13 ns max of 33.333 ns      6.50, 0.12 ns    6.55, 0.11 ns
+``scan_in``, sample bus, ring        group clock    shift, capture  input, 13 ns max of 33.333 ns      6.55, 0.11 ns    6.55, 0.11 ns
 inputs
-``scan_out``, ring outputs, ``irq``  group clock    shift, capture  output, 15 ns max of 33.333 ns     7.13, 2.25 ns    7.13, 2.21 ns
+``scan_out``, ring outputs, ``irq``  group clock    shift, capture  output, 15 ns max of 33.333 ns     7.06, 2.25 ns    7.13, 2.21 ns
 ==================================== ============== =============== ================================== ================ ================
 
 The scan budgets count from the ``clk_core`` edge at its pin, and the
@@ -199,35 +211,39 @@ Hand-off views
 --------------
 
 Every view is built by the Makefile from a final database and written
-beside it. The delivered release 1.1 is built with ``RELEASE=1.1``, from
-``build/eco/layout/final.odb`` into ``build/eco/handoff``. Without it the
-same targets build release 1.0's views from ``build/layout/final.odb``
-into ``build/handoff``. None of them is kept in the repository. ``make
-RELEASE=1.1 handoff`` builds both layouts to GDS and then runs
+beside it. The delivered release 1.2 is built with ``RELEASE=1.2``, from
+``build/eco2/layout/final.odb`` into ``build/eco2/handoff``. With
+``RELEASE=1.1`` the same targets build release 1.1's views into
+``build/eco/handoff``, and without ``RELEASE`` release 1.0's into
+``build/handoff``. None of them is kept in the repository. ``make
+RELEASE=1.2 handoff`` brings the 1.0 and 1.1 layouts that it starts from
+up to date, builds release 1.2's layout to GDS and then runs
 ``handoff-views`` and ``handoff-timing``. The timing and IR reports read
-the sign-off runs of the same final layout, so ``handoff-timing``,
-``handoff-ir`` and ``handoff-record RUN=NAME`` are run again after ``make
-signoff``, which runs them for release 1.1. The record target writes
-short excerpts of the reports to ``runs/NAME_timing.txt`` and
-``runs/NAME_ir.txt``. The views below were written by these targets on
-release 1.1's layout in run f08.
+the sign-off runs of the same final layout, so ``make RELEASE=1.2
+handoff-timing handoff-ir`` is run after ``make signoff``, as run f09 did
+within it, and then ``make RELEASE=1.2 handoff-record RUN=NAME``. The
+record target writes short excerpts of the reports to
+``runs/NAME_timing.txt`` and ``runs/NAME_ir.txt``. The views below were
+written by these targets on release 1.2's layout in run f09. The LEF and
+the pad-order file of f09 are byte for byte the same for the three
+releases.
 
 ================= ===================================== ========================= =====
 view              file                                  make target               run
 ================= ===================================== ========================= =====
-GDS               ``mauchline_rx.gds``, with seal ring  ``gds``, copied by        f08
+GDS               ``mauchline_rx.gds``, with seal ring  ``gds``, copied by        f09
                   and fill                              ``handoff-views``
-LEF               ``mauchline_rx.lef``, abstract of     ``handoff-views``         f08
+LEF               ``mauchline_rx.lef``, abstract of     ``handoff-views``         f09
                   the die with the bond pads as pins
-netlist           ``mauchline_rx.v``, final Verilog     ``handoff-views``         f08
-SPEF              ``mauchline_rx_CORNER.spef``          ``handoff-views``         f08
-Liberty           ``mauchline_rx_CORNER.lib``, func     ``handoff-views``         f08
+netlist           ``mauchline_rx.v``, final Verilog     ``handoff-views``         f09
+SPEF              ``mauchline_rx_CORNER.spef``          ``handoff-views``         f09
+Liberty           ``mauchline_rx_CORNER.lib``, func     ``handoff-views``         f09
                   mode, one session a corner
-SDC               ``mauchline_rx_MODE.sdc``             ``handoff-views``         f08
-pad order         ``mauchline_rx_pinout.csv``           ``handoff-views``,        f08
+SDC               ``mauchline_rx_MODE.sdc``             ``handoff-views``         f09
+pad order         ``mauchline_rx_pinout.csv``           ``handoff-views``,        f09
                                                         ``check-pinout``
-timing reports    ``reports/timing_*``                  ``handoff-timing``        f08
-IR reports        ``reports/ir_functional.rpt``,        ``handoff-ir``            f08
+timing reports    ``reports/timing_*``                  ``handoff-timing``        f09
+IR reports        ``reports/ir_functional.rpt``,        ``handoff-ir``            f09
                   ``reports/ir_shift.rpt``
 ================= ===================================== ========================= =====
 
@@ -244,28 +260,29 @@ driver. The written SDC files keep the driver, since it is the board's.
 The extraction rules hold one model. The typical SPEF is that extraction,
 and the slow and fast files scale its capacitance by 1.12 and 0.88, the
 max and min RC corners at which sign-off times the die. The router's
-extraction reads more wire capacitance than the sign-off's (597 pF
-against 522 pF at nominal, summed over the nets of the two typical SPEF
-files of f08; 479 pF against 404 pF on f04), so the hand-off SPEF is
-pessimistic. With the hand-off SPEF the timing reports give +0.562 ns of
-functional setup slack at the slow corner, where the sign-off run's own
-parasitics give +0.662 ns (on f04 +0.805 ns against +0.866 ns). The
-reports read the sign-off run's parasitics wherever that run judged the
-same final DEF.
+extraction reads more wire capacitance than the sign-off's (577 pF
+against 502 pF at nominal, summed over the nets of the two typical SPEF
+files of f09; 479 pF against 404 pF for release 1.0, on f04 and f09), so
+the hand-off SPEF is pessimistic. On release 1.1 the timing reports gave
++0.562 ns of functional setup slack at the slow corner with the hand-off
+SPEF, where the sign-off run's own parasitics gave +0.662 ns (f07, on
+f06's identical layout; on f04 +0.805 ns against +0.866 ns). This
+comparison was not repeated on release 1.2. The reports read the sign-off
+run's parasitics wherever that run judged the same final DEF.
 
 The timing reports time all four modes in one session a corner, at the
-slow and fast corners, with the kit's Liberty files as synthesis and the
-layout read them. Sign-off times the same layout with its platform's
-copies of the standard cells, an earlier revision (0.1.3 against the
-kit's 0.1.4) that collapses each input capacitance range onto its nominal
-value, so it loads late paths less and early paths more than the kit's
-files do (run record h01). The timing reports are therefore the figures
-for chip integration: +0.662 ns of functional setup at the slow corner,
-on the refinement's loop filter (``position[1]`` to ``position[25]``),
-and +0.050 ns of hold at the fast corner, where sign-off reads +0.893 ns
-and +0.072 ns. Both sets pass. In release 1.0 the same library gap stood
-on the loop filter's path, which was not yet the worst, so the reports and
-sign-off differed by only 0.027 ns on the raw-buffer macro path.
+slow and fast corners, with the kit's standard-cell Liberty files
+(revision 0.1.4) as synthesis and the layout read them. Sign-off reads
+the same files for every corner of every release (run records h02 and
+f09), so the reports and sign-off agree. In the reports release 1.2 has
++0.702 ns of functional setup at the slow corner, on the report filter's
+``seen_start[0]`` to ``gen_place[2].holding``, and +0.044 ns of hold at
+the fast corner in every mode, from ``u_mbist.bist_addr[1]`` to the first
+replica SRAM's ``A_BIST_ADDR[1]``. Sign-off reads +0.703 ns and
++0.044 ns (f09). Up to f08, sign-off timed the standard cells with its
+platform's copies (revision 0.1.3), which collapse each input capacitance
+range onto its nominal value, and read 0.230 ns more setup slack on
+release 1.1 than the kit's files (run records h01 and h02).
 
 ============================================= ===========================================
 report                                        content
@@ -304,25 +321,70 @@ package drawn for 1.0 takes 1.1 unchanged. What the host sees changes:
   at ``CONTROL.fraction`` = 1 and passes many at 3. The host should set
   f = 1 (Mauchline-RX design review, V8).
 
+Release 1.2
+-----------
+
+Release 1.2 puts each of the report filter's eight places behind a clock
+gate of its own, enabled when the place stores a report, with ``scan_en``
+as test enable like every other gated bank. The filter behaves as in 1.1
+cycle for cycle (Mauchline-RX specification, section Report filter), so
+what the host sees is that of 1.1 and the notes above hold unchanged.
+
+Release 1.2 was laid out as an ECO on the routed release 1.1 layout. Its
+RTL change touches only the filter and its wiring in ``rx_core``, so the
+ports are those of 1.0 and 1.1. Die, pads, pin shapes, pad order and
+outline are unchanged too. The sign-off's frozen check holds them and the
+placement to the 1.1 final DEF, with the 2,089 cells that the ECO removes
+listed, and found no change in f09. A board or package drawn for 1.0 or
+1.1 therefore takes 1.2 unchanged. The gates lower the clock power and
+the skew, as the sign-off figures of the two releases in f09 show:
+
+======================================= ================ ================
+figure (f09)                            release 1.1      release 1.2
+======================================= ================ ================
+power, functional peak                  62.86 mW         57.43 mW
+clock network, functional peak          15.81 mW         13.94 mW
+power, shift                            54.11 mW         54.05 mW
+static IR drop, functional peak         0.55%, 6.63 mV   0.51%, 6.17 mV
+static IR drop, shift                   0.44%, 5.25 mV   0.44%, 5.24 mV
+skew, worst domain or group             0.560 ns         0.365 ns
+insertion delay from the clock pad      2.775 ns         2.620 ns
+setup, worst (func, slow)               +0.663 ns        +0.703 ns
+hold, worst (fast)                      +0.050 ns        +0.044 ns
+======================================= ================ ================
+
+Release 1.3 (``make RELEASE=1.3``), which puts further enable-loaded
+registers behind clock gates of their own, is in preparation and is not
+signed off.
+
 Status
 ------
 
-Release 1.1 is signed off. Run f08 built it from a clean checkout of
-commit f1b1e38 with ``make signoff``: it built release 1.0 from the tree,
-ran the ECO on that layout to GDS and gave SIGNOFF PASS for the ECO's own
-configuration, the frozen check and the ECO's goals among it, and every
-one of the project's own scripts passed on it in the same command. The
-shift workload's power and IR run passed both of its checks. The views
-above are those of f08. The release runs rel3 then applied the release
-bars to both layouts and passed (run record rel3).
+Release 1.2 is signed off and is the delivered release. Run f09 built it
+from a clean checkout of commit 82fe5e4 with ``make signoff``, after
+release 1.0 from the tree and release 1.1 as an ECO on it, and gave
+SIGNOFF PASS for each release's own configuration with the standard cells
+timed on the kit's Liberty. For 1.2 the frozen check and the ECO's goals
+passed among them, and every one of the project's own scripts passed on
+1.1 and 1.2 in the same command. Each release's shift power and IR run
+passed both of its checks. The views above are those of f09. The release
+runs rel4 then applied the release bars to the three layouts and passed
+(run record f09).
+
+Release 1.1 was signed off by run f08 from commit f1b1e38 and by the
+release runs rel3 (run records f08 and rel3), and its configuration
+passed again in f09 on the kit's Liberty with a final DEF equal to f08's.
 
 Release 1.0 was signed off by run f04 from commit 2465df2, where its RTL
 was frozen at 12 dilations, and by the release run rel1 on that layout
-(run records f04 and rel1). In f08 its configuration passed again on the
+(run records f04 and rel1). In f09 its configuration passed again on the
 layout that the tree builds, whose final DEF is f04's, while the bench
 check with the kit's SRAM models, written after the freeze, failed on its
-``silence`` run in four states (run record f08). It differs from the earlier freeze (commit
-3b7dc2c) in the accuracy of the refinement loop, in fixes for the
-testbench's findings and in its assertions. Release 1.1 changes the RTL
-after that freeze, for design review V1, by the report filter, the peak
-detector outputs that feed it and the wiring between them in ``rx_core``.
+``silence`` run in four states (design review V9, run record f09), which
+is the only reason that make ended with an error. It differs from the
+earlier freeze (commit 3b7dc2c) in the accuracy of the refinement loop, in
+fixes for the testbench's findings and in its assertions. Release 1.1
+changes the RTL after that freeze, for design review V1, by the report
+filter, the peak detector outputs that feed it and the wiring between
+them in ``rx_core``. Release 1.2 adds the sixth patch of ``eco/``, the
+places' clock gates.
