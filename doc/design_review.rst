@@ -399,6 +399,62 @@ power estimate and the skew margin, and found them sound.
      - Sign-off's hold slack at the fast corner in every mode and the
        project's hold-buffer check, in run f09.
 
+The plan for release 1.3, the remaining enable-loaded core registers
+behind clock gates as an ECO on the routed 1.2 layout, was reviewed by one
+reviewer with only the requirements and the plan. Two serious findings and
+one minor one were fixed in the plan before the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - A 1.0 leaf that loses gated flops drives its other flops earlier,
+       and a tap that gains a gate clocks its other flops later, so skew
+       can pass 0.40 ns on flops that the ECO never edits and hold at the
+       fast corner (+0.044 ns in 1.2) can fail, scan-in pins included.
+     - A balance stage on a routed trial at both corners compares every
+       flop with its 1.2 latency and restores flops moved by more than
+       20 ps; hold is repaired at the fast corner in every mode on every
+       endpoint whose clock changed.
+     - Open. Run record e03: skew 0.396 ns by the project's script; 16
+       flops (fast corner) and 840 (slow) moved by more than 20 ps, the
+       16 up to 35 ps earlier at the fast corner; moving flops to other
+       leaves made it worse in trial runs. The moved flops' data nets are
+       open to hold repair, and sign-off's hold at the fast corner in
+       every mode is +0.050 ns in s01 (run record s01).
+   * - H2
+     - serious
+     - ``if (load) r <= v; else if (clear) r <= 0;`` folded as
+       D = load ? v : (Q & ~clear); with the hold mux gone and D = v, a
+       cycle with the clear alone loads v where the RTL gives 0.
+     - D keeps the RTL's next value on every cycle with the enable true;
+       the enable is its own net; the netlist is proved equal to the
+       patched RTL before any layout stage.
+     - Closed. Every next value is a net proved equal to synthesis's by
+       the solver, or a copy of its cone (``scripts/register_gates.py``);
+       ``make RELEASE=1.3 equiv-eco`` EQUIVALENT; the proof of the
+       netlist with one accumulator's clear tied off
+       (``tests/cases/bank_clear_dropped.txt``) fails on that cell (run
+       record e03); the locked bench on the 1.3 netlists in sign-off's
+       gatesim check (s01).
+   * - H3
+     - minor
+     - The rule "bits × (1 − duty) ≥ 8" took a gate as 2.7 flop pins,
+       though the estimate's 0.5 mW for 30 gates is about 4.1; and the
+       despreaders' saving was taken in full.
+     - A gate costs about four flop pins, the threshold is 12 effective
+       bits, and each set's saving is its pin power times (1 − duty).
+     - Run record h03 (33 sets, every one at 16 effective bits or more,
+       estimated 2.85 mW); sign-off's power of 1.3, 53.93 mW against
+       57.43 mW for 1.2 (s01).
+
 Verification findings
 ---------------------
 

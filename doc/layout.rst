@@ -465,6 +465,76 @@ selects place 3 without a load. ``make RELEASE=1.2 skew-goal`` holds the
 skew of every domain and group to 0.40 ns, and ``make RELEASE=1.2
 gate-picture`` draws the gates and their branches over the layout.
 
+Release 1.3 ECO
+===============
+
+Release 1.3 puts 33 sets of enable-loaded core registers (709 flops)
+behind clock gates of their own, as an ECO on the routed layout of release
+1.2. Its RTL change is the seventh patch in ``eco/``, applied after the
+other six under ``build/eco3/src``. ``make RELEASE=1.3 layout`` builds the
+1.2 layout first if it is missing or out of date, synthesizes the patched
+RTL and runs eight stages on 1.2's final database under
+``build/eco3/layout``. The configuration is
+``signoff/mauchline_rx_eco3.toml``, with its goals in
+``signoff/mauchline_rx_eco3.limits.toml`` and the removed cells in
+``signoff/mauchline_rx_eco3.removed.toml`` (``make RELEASE=1.3
+frozen-except``). The clock, balance, repair, route and final stages are
+those of release 1.2, given the new gates' list, ``clkbuf_bank_*`` names
+for their leaf buffers, no branch buffers (each gate drives its leaves)
+and ``sg13g2_buf_4`` feeders.
+
+================ ======================= =================================
+stage            script                  work
+================ ======================= =================================
+edit list        ``register_gates.py``   each new gate's enable and each
+                                         flop's next value as a proved
+                                         net of the 1.2 netlist, or as a
+                                         copy of synthesis's cone
+netlist          ``bank_netlist.tcl``    gates, inverters and copies
+                                         added, D and clock pins moved,
+                                         every cell without a load
+                                         removed in rounds, start cells
+                                         locked
+clock            ``gate_clock.tcl``      leaves of at most eight flops a
+                                         gate, each gate fed through a
+                                         feeder at its group's mean
+                                         latency
+balance          ``gate_balance.tcl``    trial route, moves of gates kept
+                                         where the routed spread falls
+restore          ``bank_restore.tcl``    every core flop's arrival against
+                                         1.2's, and the data nets of each
+                                         flop whose clock moved opened to
+                                         hold repair
+repair           ``gate_repair.tcl``     setup and hold repair of the new
+                                         cells and the opened nets
+global route,    ``eco_route.tcl``       as in release 1.2
+detailed route
+final            ``gate_finish.tcl``     as in release 1.2
+================ ======================= =================================
+
+The edit list comes from synthesis of the patched RTL. For each gate that
+it adds, ``scripts/register_gates.py`` looks for a net of the 1.2 netlist
+equal to the gate's enable, and for each flop a net equal to its next
+value, first in the flop's own hold logic and then in the logic ahead of
+it. Z3 proves every candidate equal on every input before it is taken,
+because the equivalence proof compares D pins on every cycle. A next value
+that no net carries is copied cell for cell from synthesis (208 flops,
+1,143 cells in run record e03). ``make RELEASE=1.3 equiv-eco`` then proves
+the netlist equal to the patched RTL.
+
+The restore stage was meant to move each flop whose clock the ECO shifted
+by more than 20 ps to a neighbouring leaf (design review H1). In trial
+runs the moves shifted the leaves that the flops left and joined and made
+more flops miss the limit (run record e03), so it measures only, unless
+``RESTORE_ROUNDS`` is set. ``make RELEASE=1.3 latency-moves`` counts such
+flops at the slow and fast corners, each in a session of its own.
+
+``make RELEASE=1.3 register-gates-cases`` shows three stops firing: the
+netlist stage on an edit list with a line that it cannot read, the final
+stage on the routed database with one copied cell left without a load
+(``tests/cases/bank_unloaded_cell.txt``), and the proof on the netlist
+with one accumulator's clear tied off (``tests/cases/bank_clear_dropped.txt``).
+
 Target checks
 =============
 

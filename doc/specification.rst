@@ -617,6 +617,215 @@ through a ``reset_mux`` after its ``reset_sync``, which also masks the
 soft-reset bits, so no scanned flop can reset a domain while the chains
 move. The stagger sequencer is reset from the pad alone and is not scanned.
 
+Clock gating of registers
+=========================
+
+Banks of flops that load on an enable have a clock gate of their own
+(``clock_gate``, ``sg13g2_slgcp_1``) on their group clock, with the bank's
+load enable on the gate and ``scan_en`` on its test enable. A bank's
+flops then take their next value on every gated edge, with no hold
+multiplexer. From release 1.3 the rule is: registers on the core clock with
+one load enable in one shift group form a set, where the load enable is
+the condition under which the register can take a new value, every
+synchronous clear included, and a set is gated when its bits times
+(1 − duty) is at least 12, the duty being the fraction of core cycles on
+which its enable is true in the functional workload. A gate with its clock
+pin, latch and wire costs about as much as four flops' clock pins, so a
+gated set saves at least three times its gate's cost. Each gated register
+keeps its asynchronous reset, and each unit behaves as in release 1.2
+cycle for cycle in every mode.
+
+Release 1.3 gates these sets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 6 6 30
+
+   * - gate
+     - registers
+     - bits
+     - group
+     - load enable
+   * - ``u_capture.u_set_count_gate``
+     - ``set_count``
+     - 32
+     - 0
+     - ``set_valid``
+   * - ``u_control.u_core_registers.u_cycle_count_high_gate``
+     - ``u_core_registers.cycle_count[31:16]``
+     - 16
+     - 1
+     - ``cycle_low_full``
+   * - ``u_control.u_core_registers.u_hypothesis_count_high_gate``
+     - ``u_core_registers.hypothesis_count[31:16]``
+     - 16
+     - 1
+     - ``hypothesis_counted && hypothesis_low_full``
+   * - ``u_control.u_core_registers.u_hypothesis_count_low_gate``
+     - ``u_core_registers.hypothesis_count[15:0], u_core_registers.hypothesis_low_full``
+     - 17
+     - 1
+     - ``hypothesis_counted``
+   * - ``u_correlator.gen_next_start[0].u_next_start_high_gate``
+     - ``next_start[0][31:16]``
+     - 16
+     - 0
+     - ``search_rise || (!advance && advance_high && raw_rd_channel == 2'd0)``
+   * - ``u_correlator.gen_next_start[0].u_next_start_low_gate``
+     - ``next_start[0][15:0]``
+     - 16
+     - 0
+     - ``search_rise || (advance && raw_rd_channel == 2'd0)``
+   * - ``u_correlator.gen_next_start[1].u_next_start_high_gate``
+     - ``next_start[1][31:16]``
+     - 16
+     - 0
+     - ``search_rise || (!advance && advance_high && raw_rd_channel == 2'd1)``
+   * - ``u_correlator.gen_next_start[1].u_next_start_low_gate``
+     - ``next_start[1][15:0]``
+     - 16
+     - 0
+     - ``search_rise || (advance && raw_rd_channel == 2'd1)``
+   * - ``u_correlator.gen_next_start[2].u_next_start_high_gate``
+     - ``next_start[2][31:16]``
+     - 16
+     - 0
+     - ``search_rise || (!advance && advance_high && raw_rd_channel == 2'd2)``
+   * - ``u_correlator.gen_next_start[2].u_next_start_low_gate``
+     - ``next_start[2][15:0]``
+     - 16
+     - 0
+     - ``search_rise || (advance && raw_rd_channel == 2'd2)``
+   * - ``u_correlator.gen_next_start[3].u_next_start_high_gate``
+     - ``next_start[3][31:16]``
+     - 16
+     - 0
+     - ``search_rise || (!advance && advance_high && raw_rd_channel == 2'd3)``
+   * - ``u_correlator.gen_next_start[3].u_next_start_low_gate``
+     - ``next_start[3][15:0]``
+     - 16
+     - 0
+     - ``search_rise || (advance && raw_rd_channel == 2'd3)``
+   * - ``u_correlator.u_current_start_gate``
+     - ``current_start, raw_rd_channel, last_served``
+     - 36
+     - 0
+     - ``search_en && start``
+   * - ``u_correlator.u_res_start_gate``
+     - ``res_start, res_channel``
+     - 34
+     - 0
+     - ``issue_last``
+   * - ``u_peak_detector.gen_code[0].u_code_magnitude_gate``
+     - ``code_magnitude[0], code_magnitude[2], code_dilation[0], code_dilation[2]``
+     - 46
+     - 3
+     - ``best_done && !best_upper``
+   * - ``u_peak_detector.gen_code[1].u_code_magnitude_gate``
+     - ``code_magnitude[1], code_magnitude[3], code_dilation[1], code_dilation[3]``
+     - 46
+     - 3
+     - ``best_done && best_upper``
+   * - ``u_peak_detector.gen_peak[0].u_peak_gate``
+     - ``peak[0]``
+     - 18
+     - 3
+     - ``step == STEP_PEAK && any_taken && (taken_peak >= channel_peak || channel_peak_age >= PEAK_AGE_STALE) && hypothesis_channel == 2'd0``
+   * - ``u_peak_detector.gen_peak[1].u_peak_gate``
+     - ``peak[1]``
+     - 18
+     - 3
+     - ``step == STEP_PEAK && any_taken && (taken_peak >= channel_peak || channel_peak_age >= PEAK_AGE_STALE) && hypothesis_channel == 2'd1``
+   * - ``u_peak_detector.gen_peak[2].u_peak_gate``
+     - ``peak[2]``
+     - 18
+     - 3
+     - ``step == STEP_PEAK && any_taken && (taken_peak >= channel_peak || channel_peak_age >= PEAK_AGE_STALE) && hypothesis_channel == 2'd2``
+   * - ``u_peak_detector.gen_peak[3].u_peak_gate``
+     - ``peak[3]``
+     - 18
+     - 3
+     - ``step == STEP_PEAK && any_taken && (taken_peak >= channel_peak || channel_peak_age >= PEAK_AGE_STALE) && hypothesis_channel == 2'd3``
+   * - ``u_peak_detector.u_best_a_magnitude_gate``
+     - ``best_a_magnitude, best_a_dilation, best_a_found``
+     - 24
+     - 3
+     - ``magnitude_valid && (dilation == '0 || (lane_enabled && (!best_a_found || magnitude_a > best_a_magnitude)))``
+   * - ``u_peak_detector.u_best_b_magnitude_gate``
+     - ``best_b_magnitude, best_b_dilation, best_b_found``
+     - 24
+     - 3
+     - ``magnitude_valid && (dilation == '0 || (lane_enabled && (!best_b_found || magnitude_b > best_b_magnitude)))``
+   * - ``u_peak_detector.u_hypothesis_start_gate``
+     - ``hypothesis_start, hypothesis_channel``
+     - 34
+     - 3
+     - ``res_valid && res_first``
+   * - ``u_peak_detector.u_limit_gate``
+     - ``limit``
+     - 18
+     - 3
+     - ``step == STEP_LIMIT``
+   * - ``u_peak_detector.u_taken_peak_gate``
+     - ``taken_peak``
+     - 18
+     - 3
+     - ``step == STEP_TAKE_FIRST || (take_active && take_hit && take_magnitude > taken_peak)``
+   * - ``u_refinement.u_despreader.u_early_i_gate``
+     - ``u_despreader.early_i``
+     - 17
+     - 2
+     - ``clear || (early_load && !quadrature)``
+   * - ``u_refinement.u_despreader.u_early_q_gate``
+     - ``u_despreader.early_q``
+     - 17
+     - 2
+     - ``clear || (early_load && quadrature)``
+   * - ``u_refinement.u_despreader.u_late_i_gate``
+     - ``u_despreader.late_i``
+     - 17
+     - 2
+     - ``clear || (late_load && !quadrature)``
+   * - ``u_refinement.u_despreader.u_late_q_gate``
+     - ``u_despreader.late_q``
+     - 17
+     - 2
+     - ``clear || (late_load && quadrature)``
+   * - ``u_refinement.u_despreader.u_prompt_i_gate``
+     - ``u_despreader.prompt_i``
+     - 18
+     - 2
+     - ``clear || (prompt_load && !quadrature)``
+   * - ``u_refinement.u_despreader.u_prompt_q_gate``
+     - ``u_despreader.prompt_q``
+     - 18
+     - 2
+     - ``clear || (prompt_load && quadrature)``
+   * - ``u_refinement.u_discriminator.u_difference_gate``
+     - ``u_discriminator.difference``
+     - 18
+     - 2
+     - ``early_load || late_load``
+   * - ``u_refinement.u_point_gate``
+     - ``point``
+     - 26
+     - 2
+     - ``(running && step == 5'd0) || (running && step < 5'd8 && quadrature)``
+
+The loop filter's ``position`` and ``rate_fine`` pass the rule but stay
+ungated, because their next values exist in the netlist only inside the
+hold logic on the loop filter's critical path, and the ECO's copies of
+them missed setup. The other core-clock registers with an enable stay
+ungated because no set reaches 12 bits: the correlator's address and row
+counters (``raw_rd_index``, ``issue_row``, ``rep_rd_row``, which also load
+on most cycles while searching) and ``result_count``, the memory test's
+registers, the report FIFO's write pointers, the peak detector's
+``age[*]`` (sixteen 7-bit registers with a slot enable each),
+``peak_age[*]``, ``held``, ``any_taken`` and its queue and sequence
+registers, and the refinement unit's ``low``, ``fetched``, ``chip``,
+``step``, ``state``, ``gain``, ``magnitude_source``, ``stale_hit`` and
+``ref_req``. Registers on the ring and sample clocks are left out.
+
 Test modes
 ==========
 

@@ -103,6 +103,16 @@ theirs. A place's data flops therefore capture only in patterns that set
 those flops so, and an ATPG tool must model the gate as the kit's
 integrated clock gate with its scan enable.
 
+Release 1.3 adds 33 gates of the same cell for enable-loaded registers of
+the capture unit, the core registers, the correlator, the peak detector
+and the refinement unit (709 flops, listed in the Mauchline-RX
+specification, section Clock gating of registers). Their test enable is
+``scan_en`` too, and the chains, their order and their lengths are those
+of release 1.2. In shift the gates are open, so these flops shift on their
+group's slot. In capture each gate follows its register's load enable, so
+such a flop captures only in patterns that make its enable true, and an
+ATPG tool must model each gate as above.
+
 Slots and frames
 ----------------
 

@@ -121,6 +121,14 @@ random start states (``make RELEASE=1.2 bench-kit-models`` and
 netlists, since the chains have no length on the RTL, by ``make
 RELEASE=1.2 scan-shift`` on the routed netlist.
 
+Release 1.3 changes only the clocking of 33 register sets, and keeps the
+same locked bench and model. The seventh patch touches ``rtl/`` alone, and
+its bench runs on the copy under ``build/eco3/src`` in the same checks.
+The bench passed every run on the patched copy in four states and from
+random start states 3 and 5 before layout. Mutants and coverage run on the
+1.3 configuration. Mutants of a new gate's enable that the bench does not
+catch are listed in ``signoff/pending`` and not mended in the locked bench.
+
 Reports are compared as a set keyed by their contents. The order of
 hypotheses across channels depends on timing, but the sequence of starts on
 each channel does not, so the bench waits until the chip has completed
