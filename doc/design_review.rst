@@ -428,7 +428,7 @@ one minor one were fixed in the plan before the ECO was built.
        16 up to 35 ps earlier at the fast corner; moving flops to other
        leaves made it worse in trial runs. The moved flops' data nets are
        open to hold repair, and sign-off's hold at the fast corner in
-       every mode is +0.050 ns in s01 (run record s01).
+       every mode is +0.037 ns in s02 (run record s01).
    * - H2
      - serious
      - ``if (load) r <= v; else if (clear) r <= 0;`` folded as
@@ -443,7 +443,7 @@ one minor one were fixed in the plan before the ECO was built.
        netlist with one accumulator's clear tied off
        (``tests/cases/bank_clear_dropped.txt``) fails on that cell (run
        record e03); the locked bench on the 1.3 netlists in sign-off's
-       gatesim check (s01).
+       gatesim check (s02, run record s01).
    * - H3
      - minor
      - The rule "bits × (1 − duty) ≥ 8" took a gate as 2.7 flop pins,
@@ -452,8 +452,8 @@ one minor one were fixed in the plan before the ECO was built.
      - A gate costs about four flop pins, the threshold is 12 effective
        bits, and each set's saving is its pin power times (1 − duty).
      - Run record h03 (33 sets, every one at 16 effective bits or more,
-       estimated 2.85 mW); sign-off's power of 1.3, 53.93 mW against
-       57.43 mW for 1.2 (s01).
+       estimated 2.85 mW); sign-off's power of 1.3, 53.94 mW against
+       57.43 mW for 1.2 (s02, run record s01).
 
 Verification findings
 ---------------------

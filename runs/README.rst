@@ -72,6 +72,10 @@ f09     2026-12-24 82fe5e4  release 1.0: SIGNOFF PASS, 29 passed; 1.1: SIGNOFF
                             PASS, 30 passed; 1.2: SIGNOFF PASS, 30 passed
 rel4    2026-12-24 82fe5e4  1.0: SIGNOFF PASS, 30; 1.1: SIGNOFF PASS, 31; 1.2:
                             SIGNOFF PASS, 31; all --release
+s01     2026-12-24 582a1da  release 1.3 alone: SIGNOFF FAIL, 29 passed; goals
+                            (nets rerouted) and record failed
+s02     2026-12-24 f501c82  release 1.3 alone: SIGNOFF PASS, 30 passed; shift
+                            power and ir passed
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to
@@ -96,4 +100,8 @@ corner, in place of the platform's copies. The worst setup slack became
 +0.869 ns in release 1.0 and +0.663 ns in release 1.1, and the worst hold
 slack +0.048 and +0.050 ns (run record h02). e02 is the
 ECO of release 1.2 on the 1.1 layout (run record e02), and f09 the closing
-run of the three releases on the kit's Liberty (run record f09).
+run of the three releases on the kit's Liberty (run record f09). h03 chose release 1.3's register sets on the 1.2 layout (run record
+h03), e03 is the ECO of release 1.3 on the 1.2 layout in attempts a1 to a6
+(run record e03), and s01 and s02 judged attempt a6 with release 1.3's own
+configuration alone (run record s01); no closing run of the four
+configurations has run yet.

@@ -59,3 +59,24 @@ mauchline_rx_eco2-workload,setup_slack_ns,0.702894
 mauchline_rx_eco2-workload,synth_cells,42450
 mauchline_rx_eco2-workload,timed_endpoints,122759
 mauchline_rx_eco2-workload,wire_length_um,3.38849e+06
+mauchline_rx_eco3-shift,power_mw,54.3369
+mauchline_rx_eco3-workload,bench_filter_latency_samples,0
+mauchline_rx_eco3-workload,bench_filter_places_max,8
+mauchline_rx_eco3-workload,bench_hypothesis_cycles,256
+mauchline_rx_eco3-workload,bench_near_sidelobe_reports,2
+mauchline_rx_eco3-workload,bench_sidelobe_reports,0
+mauchline_rx_eco3-workload,bench_window_end_ns,2.67732e+06
+mauchline_rx_eco3-workload,bench_window_start_ns,839519
+mauchline_rx_eco3-workload,cell_area_um2,1.13642e+06
+mauchline_rx_eco3-workload,core_area_um2,3.45826e+06
+mauchline_rx_eco3-workload,die_area_um2,6.43534e+06
+mauchline_rx_eco3-workload,excepted_endpoints,31972
+mauchline_rx_eco3-workload,exceptions,20
+mauchline_rx_eco3-workload,hold_slack_ns,0.036963
+mauchline_rx_eco3-workload,max_delays_ns,8.333
+mauchline_rx_eco3-workload,period_ns,8.333
+mauchline_rx_eco3-workload,power_mw,53.9367
+mauchline_rx_eco3-workload,setup_slack_ns,0.309939
+mauchline_rx_eco3-workload,synth_cells,40918
+mauchline_rx_eco3-workload,timed_endpoints,122891
+mauchline_rx_eco3-workload,wire_length_um,3.44562e+06
