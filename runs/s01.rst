@@ -130,7 +130,12 @@ Not run
 Only the sign-off command ran in s01 and s02. Of the project's own scripts
 on 1.3, the target script, the skew script, the latency comparison, the
 stage and proof cases, the equivalence proof and the removed-cell list
-ran on this layout (run record e03); the bench from random start states
-and with the kit's SRAM models, the shift and MBIST simulations of the
-netlists, the hand-off views and the release bars did not, and nor did a
-closing ``make signoff`` of the four configurations.
+ran on this layout (run record e03). After s02, ``make RELEASE=1.3
+bench-kit-models`` passed (exit 0): every run gave BENCH PASS with the
+bench's own SRAM models and with the kit's, with the same log, except that
+the kit's models cannot carry the ``mbist`` run's two planted faults,
+which the target does not judge. The bench from random start states ran
+on the patched copy before layout, not through this target. The shift and
+MBIST simulations of the netlists, the hand-off views and the release bars
+did not run, and nor did a closing ``make signoff`` of the four
+configurations.
