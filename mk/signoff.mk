@@ -141,6 +141,12 @@ release:
 readme-picture: $(LAYOUT_DIR)/$(TOP)_final.png
 	convert $< -resize 560x560 -strip -colors 64 doc/images/$(TOP)_final.png
 
+# release 1.3's gates and their branches at four times the scale, which the bank picture's step writes beside it
+.PHONY: readme-gates-picture
+readme-gates-picture: $(LAYOUT_DIR)/$(TOP)_final.png
+	test -f $(LAYOUT_DIR)/$(TOP)_final_gates.png
+	convert $(LAYOUT_DIR)/$(TOP)_final_gates.png -resize 900x900 -strip -colors 128 doc/images/$(TOP)_release13_gates.png
+
 # signal wiring on Metal1 to Metal5, with only the bond pads above; it stands in for the
 # sign-off routing check's top-layer item, which counts the bond pads as signal metal
 .PHONY: check-signal-layers check-signal-layers-case function-1.0 function-1.1 function-1.2 function-1.3 \
