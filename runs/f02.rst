@@ -46,5 +46,5 @@ bars follow wire edges that are not on the 5 nm grid; the fill step must
 snap each bar's origin. GFil.j comes from the poly fill, which needs its
 end caps over the active fill. The six spacing markers stand in one
 column east of the core and were not diagnosed yet. Neither fix was
-made in this session, and the DRC deck (48 minutes of the run) was not
+made before run f03, and the DRC deck (48 minutes of the run) was not
 rerun.
