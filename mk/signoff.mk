@@ -9,10 +9,14 @@ SIGNOFF_CORES ?= $(THREADS)
 # --record renews runs/signoff.csv from a closing run
 SIGNOFF_ARGS ?=
 
-# three releases side by side share the cores; a fourth waits for a free slot, since four whole
-# sign-offs at once would not fit the machine's memory (three peaked at 41.6 GB of 47)
+# three releases side by side share the cores, a fourth waiting for a free slot; of their whole sign-offs
+# no more than two run at once, each holding one of two lock files, since three peaked at 41.6 GB of the
+# machine's 47 GB with releases 1.0 to 1.2 and went over it with 1.3 (run f10), while the releases' own
+# checks need little memory
 SIDE_CORES := 5
 SIDE_SLOTS := 3
+SIGNOFF_SLOTS := 2
+IN_SIGNOFF_SLOT = scripts/in_slot.sh $(SIGNOFF_OUT)/slots $(SIGNOFF_SLOTS)
 # the four function runs side by side
 FUNCTION_CORES := 4
 
@@ -102,11 +106,12 @@ release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 release-signoff-1.3:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; { \
 	$(MAKE) --no-print-directory RELEASE=$* THREADS=$(SIDE_CORES) START=built checks || status=1; \
-	$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(SIDE_CORES) signoff-runs || status=1; \
+	$(IN_SIGNOFF_SLOT) $(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(SIDE_CORES) signoff-runs || status=1; \
 	exit $$status; } 2>&1 | tee $(SIGNOFF_OUT)/release-$*.log
 
-# release 1.0 from the tree and the ECOs of 1.1, 1.2 and 1.3 each on the one before, the four sign-offs
-# three at a time, the newest first, then the hand-off reports of the delivered release 1.3
+# release 1.0 from the tree and the ECOs of 1.1, 1.2 and 1.3 each on the one before, the four releases'
+# checks three at a time and their sign-offs two at a time, the newest first, then the hand-off reports of
+# the delivered release 1.3
 signoff:
 	$(MAKE) --no-print-directory RELEASE=1.0 layout
 	$(MAKE) --no-print-directory RELEASE=1.1 layout
@@ -131,7 +136,8 @@ release-runs:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-release
 
 release-1.0 release-1.1 release-1.2 release-1.3: release-%:
-	@$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(SIDE_CORES) release-runs
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(IN_SIGNOFF_SLOT) $(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(SIDE_CORES) release-runs
 
 release:
 	$(MAKE) --no-print-directory -j$(SIDE_SLOTS) -Otarget -k release-1.3 release-1.2 release-1.1 release-1.0
