@@ -11,6 +11,13 @@ setting RESTORE_TAKEN 2
 # miss the limit than it mended, so by default the stage only measures and opens the moved flops' data nets
 setting RESTORE_ROUNDS 0
 setting RESTORE_OPEN 0.005
+# flops that arrive earlier than release 1.2 by more than this at the slow corner go behind a clock buffer
+# of their own leaf, one for each leaf (0: none)
+setting RESTORE_BUFFER_LIMIT 0
+setting RESTORE_BUFFER_CELLS "sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8"
+# where a buffer may hang: on the flops' leaf, and also on the net above the leaf's buffer ("leaf parent");
+# a leaf whose flops all go to the buffer is then left without a load, which the final stage stops on
+setting RESTORE_BUFFER_TAPS leaf
 
 set reach [expr {round($::env(RESTORE_REACH) * $dbu)}]
 
@@ -78,6 +85,9 @@ proc leaves {} {
       set loads {}
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[string match restore_buffer_* [[$iterm getInst] getName]]} {
           continue
         }
         if {![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
@@ -199,6 +209,110 @@ for {set round 0} {$round < $::env(RESTORE_ROUNDS)} {incr round} {
   puts "round $round: $count flops on other leaves, moved by more than the limit now [moved_count $flops]"
 }
 
+# the flops left earlier than the buffer limit go behind one new clock buffer on their leaf, placed at their
+# centroid (design review H1: "behind a clock buffer", counted as added)
+set buffers {}
+if {$::env(RESTORE_BUFFER_LIMIT) > 0} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach cell $::env(RESTORE_BUFFER_CELLS) {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      error "restore: no cell $cell"
+    }
+    lappend masters $master
+  }
+  set by_leaf {}
+  dict for {name item} $flops {
+    if {![dict exists $start $name] || [dict exists $gated $name]} {
+      continue
+    }
+    if {[lindex $item 0] - [dict get $start $name] < -$::env(RESTORE_BUFFER_LIMIT)} {
+      dict lappend by_leaf [lindex $item 1] [lindex $item 2]
+    }
+  }
+  set names {}
+  set index 0
+  dict for {leaf_name iterms} $by_leaf {
+    set leaf_net [lindex [dict get $leaves $leaf_name] 1]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [center_of [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set buffer [odb::dbInst_create $block [lindex $masters 0] restore_buffer_$index]
+    set net [odb::dbNet_create $block restore_clock_$index]
+    $net setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $leaf_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    $buffer setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    $buffer setPlacementStatus PLACED
+
+    # the cell and the tap, the leaf or the net above its buffer, whose estimated delay brings the flops
+    # nearest to their 1.2 arrivals
+    set taps [list $leaf_net]
+    set leaf_driver [driver_of $leaf_net]
+    foreach iterm [[$leaf_driver getInst] getITerms] {
+      if {"parent" in $::env(RESTORE_BUFFER_TAPS) && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend taps [$iterm getNet]
+      }
+    }
+    set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set best ""
+    foreach tap $taps {
+      $input disconnect
+      $input connect $tap
+      foreach master $masters {
+        $buffer swapMaster $master
+        set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        set error 0.0
+        foreach iterm $iterms {
+          set name [string map {\\[ [ \\] ]} [[$iterm getInst] getName]]
+          set error [expr {$error + abs([arrival $iterm] - [dict get $start $name])}]
+        }
+        puts [format "restore: restore_buffer_%d as %s on %s, mean error %.4f ns" $index [$master getName] \
+          [$tap getName] [expr {$error / [llength $iterms]}]]
+        if {$best eq "" || $error < $best_error} {
+          set best [list $tap $master]
+          set best_error $error
+        }
+      }
+    }
+    lassign $best tap master
+    $input disconnect
+    $input connect $tap
+    $buffer swapMaster $master
+    set best $master
+    if {$tap ne $leaf_net} {
+      lappend names [$tap getName]
+    }
+    lappend buffers [$buffer getName]
+    lappend names $leaf_name [$net getName]
+    puts "restore: [$buffer getName] ([$best getName]) on [$tap getName] for [llength $iterms] flops of $leaf_name"
+    incr index
+  }
+  if {[llength $buffers]} {
+    global_connect
+    legalize_eco_cells
+    lappend rerouted {*}$names
+    trial_route $names
+    set leaves [leaves]
+    set flops [arrivals $leaves]
+    puts "buffers: [llength $buffers] clock buffers, moved by more than the limit now [moved_count $flops]"
+  }
+}
+
 # the data nets of every flop whose clock moved, as capture and as launch, are open to hold repair
 set open {}
 set left {}
@@ -222,6 +336,7 @@ dict for {name item} $flops {
 }
 puts "flops moved by more than the limit after the rounds: [llength $left] (before $before)"
 write_list $::env(LAYOUT_DIR)/eco_restore_moves.txt $moves
+write_list $::env(LAYOUT_DIR)/eco_restore_buffers.txt $buffers
 write_list $::env(LAYOUT_DIR)/eco_restore_left.txt $left
 write_list $::env(LAYOUT_DIR)/eco_restore_nets.txt [lsort -unique $rerouted]
 write_list $::env(LAYOUT_DIR)/eco_repair_open_nets.txt [dict keys $open]
