@@ -136,6 +136,59 @@ the final stage then stopped on as cells without a load. Their data nets
 are open to hold repair, and sign-off's hold slack stays positive, but the
 plan's 20 ps rule is not met, and the item stays open in the README.
 
+Clock buffers for the earlier flops
+-----------------------------------
+
+The plan's other remedy puts a flop that moved too far behind a clock
+buffer. Trials a7 to a7c tried it for the flops that the ECO left earlier
+than in 1.2 by more than the scaled limit (47 ps at the slow corner), on
+a6's balance stage. The restore stage hangs one new buffer on each such
+leaf, takes the leaf's early flops onto it, places it at their centroid,
+legalizes it and judges it on a trial route. The trials ran from a copy of
+the tree whose restore stage had the values below as its defaults. The
+committed stage (commit 0921f51) holds the same code with the buffer
+step off (``RESTORE_BUFFER_LIMIT`` 0), so that release 1.3 builds as in
+f10. With the committed stage, ``RESTORE_BUFFER_LIMIT=0.047`` in the
+environment gives a7b, adding ``RESTORE_BUFFER_CELLS=sg13g2_buf_1`` gives
+a7, and ``RESTORE_BUFFER_TAPS="leaf parent"`` gives a7c. The trials were
+not rerun that way.
+
+=== ================================ ========= ======= ======= ==========
+run change                           cells     setup   hold    flops over
+                                     added     slow    fast    20 ps,
+                                                               slow / fast
+=== ================================ ========= ======= ======= ==========
+a6  the delivered layout             1,573     +0.376  +0.066  840 / 16
+a7  a6, one ``sg13g2_buf_1`` on each 1,583     +0.379  +0.076  849 / 9
+    of six leaves, 16 flops
+a7b a7, the cell of each buffer      1,579     +0.369  +0.075  827 / 9
+    chosen from ``sg13g2_buf_1`` to
+    ``sg13g2_buf_8`` by the flops'
+    estimated arrival
+a7c a7b, the buffer may hang on the  n/a       n/a     n/a     n/a
+    net above the leaf's buffer
+=== ================================ ========= ======= ======= ==========
+
+In a7 the seven flops of the peak detector came within the limit at both
+corners, but the nine of the core registers (``cycle_count[10]``,
+``[12]`` to ``[15]``, ``cycle_low_full`` and ``detection_drop_count[0]``
+to ``[2]``) went from 20 to 35 ps earlier to 52 to 55 ps later at the
+fast corner. In a7b the stage chose ``sg13g2_buf_8`` for their two leaves,
+and they ended 22 to 24 ps later at the fast corner and 48 to 51 ps at the
+slow one, just over both limits. No other flop is more than 20 ps from
+its 1.2 arrival at the fast corner in a7b. The slow-corner count stays
+near 830, since it is made of the flops below the feeders' tap nets, which
+no buffer can make faster. The two leaves of the core registers clock only
+those nine flops once the gated flops have gone, so their buffers are
+lightly loaded and fast. In a7c the estimate put the new buffers on the
+net above those two leaves (mean error 8 ps), which left the two leaf
+buffers without a load, and the final stage stopped on them
+(``clkbuf_leaf_21__00541_`` and ``clkbuf_leaf_23__00541_``). Removing them
+would add two start cells to the removed list and to the configuration's
+``[frozen]`` exceptions. That step is not written, a7 to a7c were not
+signed off, and the delivered layout stays a6. Skew was not measured for
+the trials.
+
 Global route
 ------------
 
