@@ -148,8 +148,8 @@ readme-picture: $(LAYOUT_DIR)/$(TOP)_final.png
 	convert $< -resize 560x560 -strip -colors 64 doc/images/$(TOP)_final.png
 
 # release 1.3's gates and their branches at four times the scale, which the bank picture's step writes beside it
-.PHONY: readme-gates-picture
-readme-gates-picture: $(LAYOUT_DIR)/$(TOP)_final.png
+.PHONY: readme-bank-gates-picture
+readme-bank-gates-picture: $(LAYOUT_DIR)/$(TOP)_final.png
 	test -f $(LAYOUT_DIR)/$(TOP)_final_gates.png
 	convert $(LAYOUT_DIR)/$(TOP)_final_gates.png -resize 900x900 -strip -colors 128 doc/images/$(TOP)_release13_gates.png
 
