@@ -426,9 +426,11 @@ one minor one were fixed in the plan before the ECO was built.
      - Open. Run record e03: skew 0.396 ns by the project's script; 16
        flops (fast corner) and 840 (slow) moved by more than 20 ps, the
        16 up to 35 ps earlier at the fast corner; moving flops to other
-       leaves made it worse in trial runs. The moved flops' data nets are
-       open to hold repair, and sign-off's hold at the fast corner in
-       every mode is +0.037 ns in s02 (run record s01).
+       leaves made it worse in trial runs, and clock buffers on their
+       leaves (trials a7 to a7c) left nine 22 to 24 ps late. The moved
+       flops' data nets are open to hold repair, and sign-off's hold at
+       the fast corner in every mode is +0.037 ns in f10 (run record
+       f10, same figures as s02).
    * - H2
      - serious
      - ``if (load) r <= v; else if (clear) r <= 0;`` folded as
@@ -442,8 +444,9 @@ one minor one were fixed in the plan before the ECO was built.
        ``make RELEASE=1.3 equiv-eco`` EQUIVALENT; the proof of the
        netlist with one accumulator's clear tied off
        (``tests/cases/bank_clear_dropped.txt``) fails on that cell (run
-       record e03); the locked bench on the 1.3 netlists in sign-off's
-       gatesim check (s02, run record s01).
+       record e03); the proof and that case again in f10, and the
+       locked bench on the 1.3 netlists in sign-off's gatesim check (s02
+       and f10, run records s01 and f10).
    * - H3
      - minor
      - The rule "bits × (1 − duty) ≥ 8" took a gate as 2.7 flop pins,
@@ -453,7 +456,7 @@ one minor one were fixed in the plan before the ECO was built.
        bits, and each set's saving is its pin power times (1 − duty).
      - Run record h03 (33 sets, every one at 16 effective bits or more,
        estimated 2.85 mW); sign-off's power of 1.3, 53.94 mW against
-       57.43 mW for 1.2 (s02, run record s01).
+       57.43 mW for 1.2 (s02 and f10, run records s01 and f10).
 
 Verification findings
 ---------------------

@@ -526,8 +526,16 @@ The restore stage was meant to move each flop whose clock the ECO shifted
 by more than 20 ps to a neighbouring leaf (design review H1). In trial
 runs the moves shifted the leaves that the flops left and joined and made
 more flops miss the limit (run record e03), so it measures only, unless
-``RESTORE_ROUNDS`` is set. ``make RELEASE=1.3 latency-moves`` counts such
-flops at the slow and fast corners, each in a session of its own.
+``RESTORE_ROUNDS`` is set. With ``RESTORE_BUFFER_LIMIT`` above zero, the
+stage instead hangs one clock buffer on each leaf whose flops arrive
+earlier than in 1.2 by more than that limit at the slow corner, moves
+those flops onto it, and picks its cell from ``RESTORE_BUFFER_CELLS`` by
+the flops' estimated arrival. ``RESTORE_BUFFER_TAPS`` set to ``leaf
+parent`` also lets the buffer hang on the net above the leaf's buffer.
+The step is off in release 1.3, since in trials it left nine flops just
+over the limit, and its tap above the leaf left leaf buffers without a
+load (run record e03). ``make RELEASE=1.3 latency-moves`` counts the
+moved flops at the slow and fast corners, each in a session of its own.
 
 ``make RELEASE=1.3 register-gates-cases`` shows three stops firing: the
 netlist stage on an edit list with a line that it cannot read, the final
