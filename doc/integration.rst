@@ -5,15 +5,19 @@ Mauchline-RX is delivered as a complete padded die in IHP SG13G2, with a
 seal ring and fill. It has 55 pads and four corner cells, and no other
 connection. Its ports and registers are given in the Mauchline-RX
 interface, and its test access in the Mauchline-RX test-mode note. Every
-figure below names the layout run that it comes from. Run f09 is the
-closing run of the three releases, a clean build and whole sign-off of
-commit 82fe5e4 (run record f09, closing run), which built release 1.0
-from the tree, release 1.1 as an ECO on it and release 1.2 as an ECO on
-1.1, and ran the project's own checks on the three layouts. Its 1.0 and
-1.1 layouts are byte for byte those of f04 and f08, and of f07 and f08,
-so their figures hold too. Releases 1.1 and 1.2 keep 1.0's die, pads and
-placement, so figures of the outline and the pads hold for all three. The
-delivered release is 1.2, whose views are built with ``make RELEASE=1.2
+figure below names the layout run that it comes from. The delivered
+release is 1.3, laid out as an ECO on the routed release 1.2 layout. It
+puts 33 more sets of enable-loaded core registers, 709 flops, behind clock
+gates of their own, and keeps the die, pads, pin order, ports and modes
+of 1.2. Run f10 is the closing run of the four releases, a clean build
+and whole sign-off of commit 66c29fe, which built release 1.0 from the
+tree and releases 1.1, 1.2 and 1.3 each as an ECO on the one before, and
+ran the project's own checks on the four layouts. Its 1.0, 1.1 and 1.2
+layouts are byte for byte those of f09 (and of f04 and f08 for 1.0, f05
+to f08 for 1.1), and its 1.3 layout is that of run s02 (run record s01),
+so the figures of those runs hold too. Releases 1.1 to 1.3 keep 1.0's
+die, pads and placement, so figures of the outline and the pads hold for
+all four. The views of release 1.3 are built with ``make RELEASE=1.3
 handoff``.
 
 Die
@@ -32,7 +36,7 @@ core                           1,859.52 x 1,859.76 µm, lower left corner at
 pad cells                      80 µm wide, 180 µm deep, outside the core ring
 bond pads                      70 x 70 µm on TopMetal2, one outside each pad cell,
                                centred about 105 µm inside the die edge
-pad pitch (f04, f09)           west 132 µm, north 123 µm, east 180 µm, south 116 µm
+pad pitch (f04, f09, f10)      west 132 µm, north 123 µm, east 180 µm, south 116 µm
 keep-out                       (1,796.48, 1,799.96) to (2,196.48, 2,199.96) µm
 ============================== =====================================================
 
@@ -41,7 +45,7 @@ Coordinates count from the die's lower left corner. The keep-out is a
 process monitor of the next revision. It holds no row, no cell and no
 signal wire, and only the TopMetal1 and TopMetal2 straps of the power grid
 cross it. ``make handoff-views`` runs the floorplan check on the final DEF,
-which passed on f04, f08 and f09 with the keep-out empty.
+which passed on f04, f08, f09 and f10 with the keep-out empty.
 
 Pads
 ----
@@ -102,23 +106,26 @@ workload, which is the specification's 2% at 1.25 times that power. The
 drop is measured from the core supply pads, so the package and board must
 hold VDD at the pads within the range above.
 
-================== ========== ========== ============== ============== =====
-workload           power      clock      VDD drop       VSS drop       run
-================== ========== ========== ============== ============== =====
-functional peak    57.43 mW   13.94 mW   0.51%, 6.10 mV 0.51%, 6.17 mV f09
-shift              54.05 mW   8.92 mW    0.44%, 5.24 mV 0.38%, 4.56 mV f09
-================== ========== ========== ============== ============== =====
+================== ======= ========== ========== ============== ============== =====
+workload           release power      clock      VDD drop       VSS drop       run
+================== ======= ========== ========== ============== ============== =====
+functional peak    1.3     53.94 mW   13.64 mW   0.48%, 5.74 mV 0.49%, 5.92 mV f10
+shift              1.3     54.34 mW   9.23 mW    0.44%, 5.30 mV 0.38%, 4.58 mV f10
+functional peak    1.2     57.43 mW   13.94 mW   0.51%, 6.10 mV 0.51%, 6.17 mV f09
+shift              1.2     54.05 mW   8.92 mW    0.44%, 5.24 mV 0.38%, 4.56 mV f09
+================== ======= ========== ========== ============== ============== =====
 
 Power is taken at the typical corner with the testbench's activity of each
 workload, and the SRAMs' power comes from their typical Liberty, so these
-figures are estimates. In the same run release 1.0 drew 56.43 mW and
-50.90 mW with at most 0.51% and 0.40% of drop, and release 1.1 drew
-62.86 mW and 54.11 mW with at most 0.55% and 0.44% (f09). The report
-filter's 807 flops and their clock add the difference to 1.0, and the
+figures are estimates. Release 1.0 drew 56.43 mW and 50.90 mW with at
+most 0.51% and 0.40% of drop, and release 1.1 drew 62.86 mW and
+54.11 mW with at most 0.55% and 0.44% (f09, and the same in f10). The
+report filter's 807 flops and their clock add the difference to 1.0. The
 clock gates of release 1.2 take 5.43 mW of it back in the functional
-workload. The sign-off's power analysis counts each flop's clock-pin
-energy about 1.7 times (run record h02), so every figure here is
-pessimistic by about the clock pins' share.
+workload, and those of release 1.3 a further 3.50 mW. The sign-off's
+power analysis counts each flop's clock-pin energy about 1.7 times (run
+record h02), so every figure here is pessimistic by about the clock pins'
+share.
 
 Capture and MBIST have no IR figure. The specification names two
 workloads for the drop, and only those two were simulated for power.
@@ -153,16 +160,20 @@ clock          frequency source                        pad   port timing against
                                                              the next one
 ============== ========= ============================= ===== ======================================
 
-The clock trees reach their registers at most 2.620 ns after the clock pad
-with a skew of at most 0.365 ns within each domain and shift group (f09).
-Release 1.0 reads 2.460 ns and 0.265 ns (f04 and f09). Release 1.1 hung
-the report filter's flops from the nearest leaf buffers of the 1.0 trees,
-which widened its skew to 0.560 ns. In release 1.2 the filter's eight
-clock gates and the rest of the 1.1 branch take their clock through
-feeder buffers beside the group trees, and a balance stage on a trial
-route moves them between tree nets to hold the skew under the release's
-own bound of 0.40 ns. The host samples the ring outputs on the rising
-edge of ``clk_ring`` after the one that launched them.
+The clock trees reach their registers at most 2.641 ns after the clock pad
+with a skew of at most 0.396 ns within each domain and shift group, as
+the project's skew script reads the final latency report (f10). Sign-off's
+clock check reads 0.345 ns on the same layout (f10). Release 1.2 reads
+2.620 ns and 0.365 ns (f09), and release 1.0 2.460 ns and 0.265 ns (f04
+and f09). Release 1.1 hung the report filter's flops from the nearest
+leaf buffers of the 1.0 trees, which widened its skew to 0.560 ns. In
+release 1.2 the filter's eight clock gates and the rest of the 1.1 branch
+take their clock through feeder buffers beside the group trees, and a
+balance stage on a trial route moves them between tree nets to hold the
+skew under the release's own bound of 0.40 ns. Release 1.3 hangs its 33
+gates on the group trees in the same way, through feeders of
+``sg13g2_buf_4``, under the same bound. The host samples the ring outputs
+on the rising edge of ``clk_ring`` after the one that launched them.
 
 Reset
 -----
@@ -180,27 +191,27 @@ Board load and port timing
 
 Every output is timed into 10 pF, and every input is timed as driven by a
 buffer of the strength of sg13g2_buf_8. An sg13g2_IOPadOut16mA output takes
-4.72 ns into 10 pF at the slow corner (f09, ``ring_tx_data``, as on f04,
-since the pads are those of 1.0). Its Liberty
+4.72 ns into 10 pF at the slow corner (f10, ``ring_tx_data``, as on f04
+and f09, since the pads are those of 1.0). Its Liberty
 limit of 2.1 pF lies below the board load, while its delay tables reach
 15 pF, so the output pads are held to the tables' range. Budgets are
 measured at the pins against the rising edge of the named clock at its
 pin. The slack is the worst over each group of ports in the hand-off
-timing reports of f09, at the slow corner for setup and at the fast corner
-for hold.
+timing reports, setup at the slow corner and hold at the fast corner, for
+release 1.3 in f10, release 1.2 in f09 and release 1.0 in f04.
 
-==================================== ============== =============== ================================== ================ ================
-ports                                clock          modes           budget                             slack (f09)      slack (f04)
-==================================== ============== =============== ================================== ================ ================
-``smp_frame``, ``smp_data``          ``clk_sample`` func, mbist     input, 22 ns max, 2 ns min         16.53, 3.57 ns   16.57, 3.57 ns
-``ring_rx_frame``, ``ring_rx_data``  ``clk_ring``   func, mbist     input, 40 ns max, 0 ns min         46.42, 1.72 ns   46.46, 1.72 ns
-``ring_tx_frame``, ``ring_tx_data``, ``clk_ring``   func, mbist     output, 45 ns max, 0 ns min        46.80, 2.32 ns   46.86, 2.29 ns
+==================================== ============== =============== ================================== ================ ================ ================
+ports                                clock          modes           budget                             slack 1.3 (f10)  slack 1.2 (f09)  slack 1.0 (f04)
+==================================== ============== =============== ================================== ================ ================ ================
+``smp_frame``, ``smp_data``          ``clk_sample`` func, mbist     input, 22 ns max, 2 ns min         16.53, 3.57 ns   16.53, 3.57 ns   16.57, 3.57 ns
+``ring_rx_frame``, ``ring_rx_data``  ``clk_ring``   func, mbist     input, 40 ns max, 0 ns min         46.39, 1.72 ns   46.42, 1.72 ns   46.46, 1.72 ns
+``ring_tx_frame``, ``ring_tx_data``, ``clk_ring``   func, mbist     output, 45 ns max, 0 ns min        46.79, 2.32 ns   46.80, 2.32 ns   46.86, 2.29 ns
 ``irq``
-``scan_out[1:0]``                    ``clk_ring``   mbist           output, 45 ns max, 0 ns min        46.31, 2.54 ns   46.32, 2.53 ns
-``scan_in``, sample bus, ring        group clock    shift, capture  input, 13 ns max of 33.333 ns      6.55, 0.11 ns    6.55, 0.11 ns
+``scan_out[1:0]``                    ``clk_ring``   mbist           output, 45 ns max, 0 ns min        46.30, 2.54 ns   46.31, 2.54 ns   46.32, 2.53 ns
+``scan_in``, sample bus, ring        group clock    shift, capture  input, 13 ns max of 33.333 ns      6.51, 0.11 ns    6.55, 0.11 ns    6.55, 0.11 ns
 inputs
-``scan_out``, ring outputs, ``irq``  group clock    shift, capture  output, 15 ns max of 33.333 ns     7.06, 2.25 ns    7.13, 2.21 ns
-==================================== ============== =============== ================================== ================ ================
+``scan_out``, ring outputs, ``irq``  group clock    shift, capture  output, 15 ns max of 33.333 ns     7.06, 2.25 ns    7.06, 2.25 ns    7.13, 2.21 ns
+==================================== ============== =============== ================================== ================ ================ ================
 
 The scan budgets count from the ``clk_core`` edge at its pin, and the
 Mauchline-RX timing constraints, section Ports, explain the 1.5 ns that
@@ -211,39 +222,43 @@ Hand-off views
 --------------
 
 Every view is built by the Makefile from a final database and written
-beside it. The delivered release 1.2 is built with ``RELEASE=1.2``, from
-``build/eco2/layout/final.odb`` into ``build/eco2/handoff``. With
-``RELEASE=1.1`` the same targets build release 1.1's views into
-``build/eco/handoff``, and without ``RELEASE`` release 1.0's into
-``build/handoff``. None of them is kept in the repository. ``make
-RELEASE=1.2 handoff`` brings the 1.0 and 1.1 layouts that it starts from
-up to date, builds release 1.2's layout to GDS and then runs
-``handoff-views`` and ``handoff-timing``. The timing and IR reports read
-the sign-off runs of the same final layout, so ``make RELEASE=1.2
-handoff-timing handoff-ir`` is run after ``make signoff``, as run f09 did
-within it, and then ``make RELEASE=1.2 handoff-record RUN=NAME``. The
-record target writes short excerpts of the reports to
-``runs/NAME_timing.txt`` and ``runs/NAME_ir.txt``. The views below were
-written by these targets on release 1.2's layout in run f09. The LEF and
-the pad-order file of f09 are byte for byte the same for the three
-releases.
+beside it. The delivered release 1.3 is built with ``RELEASE=1.3``, from
+``build/eco3/layout/final.odb`` into ``build/eco3/handoff``. With
+``RELEASE=1.2`` and ``RELEASE=1.1`` the same targets build the views of
+those releases into ``build/eco2/handoff`` and ``build/eco/handoff``, and
+without ``RELEASE`` release 1.0's into ``build/handoff``. None of them is
+kept in the repository. ``make RELEASE=1.3 handoff`` brings the 1.0, 1.1
+and 1.2 layouts that it starts from up to date, builds release 1.3's
+layout to GDS and then runs ``handoff-views`` and ``handoff-timing``. The
+timing and IR reports read the sign-off runs of the same final layout, so
+``make RELEASE=1.3 handoff-timing handoff-ir`` is run after the sign-off.
+``make signoff`` runs it at its end, as it did in f10. ``make RELEASE=1.3
+handoff-record RUN=NAME`` then writes short excerpts of the reports to
+``runs/NAME_timing.txt`` and ``runs/NAME_ir.txt``.
+
+The views below were written on release 1.3's layout in run f10, by
+``handoff-views`` among the release's own checks and by ``handoff-timing``
+and ``handoff-ir`` at the end of ``make signoff``. Beside them each
+session leaves its log (``CORNER.log``, ``design.log`` and
+``reports/timing_CORNER.log``). The LEF and the pad-order file of f10 are
+byte for byte the same for the four releases and the same as f09's.
 
 ================= ===================================== ========================= =====
 view              file                                  make target               run
 ================= ===================================== ========================= =====
-GDS               ``mauchline_rx.gds``, with seal ring  ``gds``, copied by        f09
+GDS               ``mauchline_rx.gds``, with seal ring  ``gds``, copied by        f10
                   and fill                              ``handoff-views``
-LEF               ``mauchline_rx.lef``, abstract of     ``handoff-views``         f09
+LEF               ``mauchline_rx.lef``, abstract of     ``handoff-views``         f10
                   the die with the bond pads as pins
-netlist           ``mauchline_rx.v``, final Verilog     ``handoff-views``         f09
-SPEF              ``mauchline_rx_CORNER.spef``          ``handoff-views``         f09
-Liberty           ``mauchline_rx_CORNER.lib``, func     ``handoff-views``         f09
+netlist           ``mauchline_rx.v``, final Verilog     ``handoff-views``         f10
+SPEF              ``mauchline_rx_CORNER.spef``          ``handoff-views``         f10
+Liberty           ``mauchline_rx_CORNER.lib``, func     ``handoff-views``         f10
                   mode, one session a corner
-SDC               ``mauchline_rx_MODE.sdc``             ``handoff-views``         f09
-pad order         ``mauchline_rx_pinout.csv``           ``handoff-views``,        f09
+SDC               ``mauchline_rx_MODE.sdc``             ``handoff-views``         f10
+pad order         ``mauchline_rx_pinout.csv``           ``handoff-views``,        f10
                                                         ``check-pinout``
-timing reports    ``reports/timing_*``                  ``handoff-timing``        f09
-IR reports        ``reports/ir_functional.rpt``,        ``handoff-ir``            f09
+timing reports    ``reports/timing_*``                  ``handoff-timing``        f10
+IR reports        ``reports/ir_functional.rpt``,        ``handoff-ir``            f10
                   ``reports/ir_shift.rpt``
 ================= ===================================== ========================= =====
 
@@ -260,26 +275,30 @@ driver. The written SDC files keep the driver, since it is the board's.
 The extraction rules hold one model. The typical SPEF is that extraction,
 and the slow and fast files scale its capacitance by 1.12 and 0.88, the
 max and min RC corners at which sign-off times the die. The router's
-extraction reads more wire capacitance than the sign-off's (577 pF
-against 502 pF at nominal, summed over the nets of the two typical SPEF
-files of f09; 479 pF against 404 pF for release 1.0, on f04 and f09), so
-the hand-off SPEF is pessimistic. On release 1.1 the timing reports gave
+extraction reads more wire capacitance than the sign-off's (586 pF
+against 511 pF at nominal, summed over the nets of the two typical SPEF
+files of release 1.3 in f10; 577 pF against 502 pF for release 1.2 in
+f09, and 479 pF against 404 pF for release 1.0, on f04 and f09), so the
+hand-off SPEF is pessimistic. On release 1.1 the timing reports gave
 +0.562 ns of functional setup slack at the slow corner with the hand-off
 SPEF, where the sign-off run's own parasitics gave +0.662 ns (f07, on
 f06's identical layout; on f04 +0.805 ns against +0.866 ns). This
-comparison was not repeated on release 1.2. The reports read the sign-off
-run's parasitics wherever that run judged the same final DEF.
+comparison was not repeated on releases 1.2 and 1.3. The reports read
+the sign-off run's parasitics wherever that run judged the same final
+DEF.
 
 The timing reports time all four modes in one session a corner, at the
 slow and fast corners, with the kit's standard-cell Liberty files
 (revision 0.1.4) as synthesis and the layout read them. Sign-off reads
 the same files for every corner of every release (run records h02 and
-f09), so the reports and sign-off agree. In the reports release 1.2 has
-+0.702 ns of functional setup at the slow corner, on the report filter's
-``seen_start[0]`` to ``gen_place[2].holding``, and +0.044 ns of hold at
-the fast corner in every mode, from ``u_mbist.bist_addr[1]`` to the first
-replica SRAM's ``A_BIST_ADDR[1]``. Sign-off reads +0.703 ns and
-+0.044 ns (f09). Up to f08, sign-off timed the standard cells with its
+f09), so the reports and sign-off agree. In the reports release 1.3 has
++0.309 ns of functional setup at the slow corner, on the refinement
+unit's ``state[0]`` to ``point[24]``, and +0.037 ns of hold at the fast
+corner in func, capture and mbist (+0.057 ns in shift), from the
+correlator's ``res_start[3]`` to the report filter's ``search_start[3]``.
+Sign-off reads +0.310 ns and +0.037 ns (f10). Release 1.2 had +0.702 ns
+and +0.044 ns in the reports and +0.703 ns and +0.044 ns in sign-off
+(f09). Up to f08, sign-off timed the standard cells with its
 platform's copies (revision 0.1.3), which collapse each input capacitance
 range onto its nominal value, and read 0.230 ns more setup slack on
 release 1.1 than the kit's files (run records h01 and h02).
@@ -353,38 +372,96 @@ setup, worst (func, slow)               +0.663 ns        +0.703 ns
 hold, worst (fast)                      +0.050 ns        +0.044 ns
 ======================================= ================ ================
 
-Release 1.3 (``make RELEASE=1.3``), which puts further enable-loaded
-registers behind clock gates of their own, is in preparation and is not
-signed off.
+Release 1.3
+-----------
+
+Release 1.3 puts 33 more sets of enable-loaded registers, 709 flops of
+the capture unit, the core registers, the correlator, the peak detector
+and the refinement unit, behind clock gates of their own (Mauchline-RX
+specification, section Clock gating of registers). Each gate is enabled
+by its register's load enable and takes ``scan_en`` as test enable, like
+every other gated bank. Every unit behaves as in 1.2 cycle for cycle in
+every mode, so what the host sees is that of 1.1 and 1.2, and the notes
+above hold unchanged.
+
+Release 1.3 was laid out as an ECO on the routed release 1.2 layout, and
+nothing at the pins changes. Die, pads, pin shapes, pad order, outline,
+ports and modes are those of 1.2. The sign-off's frozen check holds them
+and the placement to the 1.2 final DEF, with the 1,993 cells that the ECO
+removes listed, and found no change in f10, where the ECO added 1,573
+cells and rerouted 5,577 nets. A board or package drawn for an earlier
+release therefore takes 1.3 unchanged. The gates lower the functional
+power by 3.50 mW, nearly all of it in the flops' clock pins and the clock
+network. Shift power rises by 0.29 mW, the new gates' own cost, since
+``scan_en`` holds every gate open.
+
+======================================= ================ ================
+figure                                  release 1.2      release 1.3
+                                        (f09)            (f10)
+======================================= ================ ================
+power, functional peak                  57.43 mW         53.94 mW
+clock network, functional peak          13.94 mW         13.64 mW
+power, shift                            54.05 mW         54.34 mW
+static IR drop, functional peak         0.51%, 6.17 mV   0.49%, 5.92 mV
+static IR drop, shift                   0.44%, 5.24 mV   0.44%, 5.30 mV
+skew, worst domain or group             0.365 ns         0.396 ns
+insertion delay from the clock pad      2.620 ns         2.641 ns
+hold buffers, of the cell area          3.20%            3.26%
+setup, worst (func, slow)               +0.703 ns        +0.310 ns
+hold, worst (fast)                      +0.044 ns        +0.037 ns
+======================================= ================ ================
+
+Setup falls because the worst path now ends at the refinement unit's
+``point[24]``, whose next value comes from a copy of the synthesized
+adder placed beside its gate (run record s01). The Mauchline-RX test-mode
+note, section Chains, covers the new gates for the tester. The chains,
+their order and their lengths are those of 1.2. In shift the gates are
+open, and in capture each gate follows its register's load enable, which
+an ATPG tool must model.
 
 Status
 ------
 
-Release 1.2 is signed off and is the delivered release. Run f09 built it
-from a clean checkout of commit 82fe5e4 with ``make signoff``, after
-release 1.0 from the tree and release 1.1 as an ECO on it, and gave
-SIGNOFF PASS for each release's own configuration with the standard cells
-timed on the kit's Liberty. For 1.2 the frozen check and the ECO's goals
-passed among them, and every one of the project's own scripts passed on
-1.1 and 1.2 in the same command. Each release's shift power and IR run
-passed both of its checks. The views above are those of f09. The release
-runs rel4 then applied the release bars to the three layouts and passed
-(run record f09).
+Release 1.3 is signed off and is the delivered release. Run f10 (run
+record f10) built it from a clean clone of commit 66c29fe with ``make
+signoff THREADS=8 SIGNOFF_ARGS=--record``, after release 1.0 from the
+tree and releases 1.1 and 1.2 each as an ECO on the one before. It gave SIGNOFF PASS for 1.3
+with 30 checks, for 1.1 with 30 and for 1.0 with 29, with the standard
+cells timed on the kit's Liberty. For 1.3 the frozen check and the ECO's
+goals passed among them, and every one of the project's own scripts
+passed on 1.1, 1.2 and 1.3, the netlists' shift and MBIST simulations of
+1.3 included. Each release's shift power and IR run passed both of its
+checks. The views above are those of f10. No release run has yet applied the
+release bars to release 1.3.
+
+Release 1.2's whole sign-off in f10 was stopped by the kernel for want of
+memory, and it is being run again in the same clone. Its final DEF in f10
+is f09's, so its figures here are those of f09. Release 1.2 was signed
+off by run f09 from commit 82fe5e4 and by the release runs rel4 (run
+record f09).
+
+In release 1.3, 16 flops that the ECO never edits arrive 20 to 35 ps
+earlier than in 1.2 at the fast corner, against the plan's limit of
+20 ps (design review H1, run record e03). Their data nets are open to
+hold repair, and the sign-off's hold slack stays positive.
 
 Release 1.1 was signed off by run f08 from commit f1b1e38 and by the
 release runs rel3 (run records f08 and rel3), and its configuration
-passed again in f09 on the kit's Liberty with a final DEF equal to f08's.
+passed again in f09 and f10 on the kit's Liberty with a final DEF equal
+to f08's.
 
 Release 1.0 was signed off by run f04 from commit 2465df2, where its RTL
 was frozen at 12 dilations, and by the release run rel1 on that layout
-(run records f04 and rel1). In f09 its configuration passed again on the
-layout that the tree builds, whose final DEF is f04's, while the bench
-check with the kit's SRAM models, written after the freeze, failed on its
-``silence`` run in four states (design review V9, run record f09), which
-is the only reason that make ended with an error. It differs from the
-earlier freeze (commit 3b7dc2c) in the accuracy of the refinement loop, in
-fixes for the testbench's findings and in its assertions. Release 1.1
+(run records f04 and rel1). In f09 and f10 its configuration passed again
+on the layout that the tree builds, whose final DEF is f04's, while the
+bench check with the kit's SRAM models, written after the freeze, failed
+on its ``silence`` run in four states (design review V9, run record f09).
+In f10 that failure and the stopped sign-off of release 1.2 are the only
+reasons that make ended with an error. Release 1.0's RTL differs from
+the earlier freeze (commit 3b7dc2c) in the accuracy of the refinement
+loop, in fixes for the testbench's findings and in its assertions. Release 1.1
 changes the RTL after that freeze, for design review V1, by the report
 filter, the peak detector outputs that feed it and the wiring between
 them in ``rx_core``. Release 1.2 adds the sixth patch of ``eco/``, the
-places' clock gates.
+places' clock gates, and release 1.3 the seventh, the gates of the 33
+register sets.
