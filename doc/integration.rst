@@ -435,8 +435,8 @@ checks. The views above are those of f10. No release run has yet applied the
 release bars to release 1.3.
 
 Release 1.2's whole sign-off in f10 was stopped by the kernel for want of
-memory, and it is being run again in the same clone. Its final DEF in f10
-is f09's, so its figures here are those of f09. Release 1.2 was signed
+memory, and passed with 30 checks when run again in the same clone on the
+same layout (run f10b, run record f10), with f09's figures. Release 1.2 was signed
 off by run f09 from commit 82fe5e4 and by the release runs rel4 (run
 record f09).
 

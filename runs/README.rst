@@ -76,6 +76,10 @@ s01     2026-12-24 582a1da  release 1.3 alone: SIGNOFF FAIL, 29 passed; goals
                             (nets rerouted) and record failed
 s02     2026-12-24 f501c82  release 1.3 alone: SIGNOFF PASS, 30 passed; shift
                             power and ir passed
+f10     2026-12-24 66c29fe  1.0: SIGNOFF PASS, 29 passed; 1.1: SIGNOFF PASS, 30;
+                            1.2: stopped by the kernel (memory); 1.3: SIGNOFF
+                            PASS, 30
+f10b    2026-12-25 66c29fe  1.2 again in f10's clone: SIGNOFF PASS, 30 passed
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to
@@ -103,5 +107,6 @@ ECO of release 1.2 on the 1.1 layout (run record e02), and f09 the closing
 run of the three releases on the kit's Liberty (run record f09). h03 chose release 1.3's register sets on the 1.2 layout (run record
 h03), e03 is the ECO of release 1.3 on the 1.2 layout in attempts a1 to a6
 (run record e03), and s01 and s02 judged attempt a6 with release 1.3's own
-configuration alone (run record s01); no closing run of the four
-configurations has run yet.
+configuration alone (run record s01). f10 is the closing run of the four
+releases, in which the kernel stopped release 1.2's sign-off for want of
+memory, and f10b that sign-off again in the same clone (run record f10).
