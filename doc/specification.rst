@@ -45,7 +45,7 @@ D may be 12 to 20 and was planned at 16. It was set once, after the first
 full synthesis, to the value whose cell count came nearest the estimate of
 about 32,000 cells, and is frozen from then on. That synthesis gave 37,030
 cells at D = 12, 39,423 at 14 and 41,994 at 16, counted without buffers,
-pads and macros (run record s01, dilations per code from the cell count).
+pads and macros (run record d01, dilations per code from the cell count).
 No allowed value reaches the estimate, so D is 12, and the die holds 16%
 more cells than first estimated. The estimate was not a target, and no
 function was cut or added to move the count. The frozen RTL of commit

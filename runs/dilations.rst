@@ -1,5 +1,5 @@
 ===========================================
-s01: dilations per code from the cell count
+d01: dilations per code from the cell count
 ===========================================
 
 The sizing rule fixes DILATIONS once, after the first synthesis of the
