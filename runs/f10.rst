@@ -143,4 +143,4 @@ Not run or not judged
 
 Release 1.0's, 1.1's and 1.2's hand-off reports were not written, since
 1.3 is delivered. The release runs rel5 applied the release bars to the
-four layouts in the same clone (run record rel5).
+layouts in the same clone (run record rel5).
