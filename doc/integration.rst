@@ -433,7 +433,7 @@ passed on 1.1, 1.2 and 1.3, the netlists' shift and MBIST simulations of
 1.3 included. Each release's shift power and IR run passed both of its
 checks. The views above are those of f10. The release run rel5 then gave
 SIGNOFF PASS with the release bars for release 1.3 (31 checks), as for
-1.2 and 1.0 (run record rel5).
+1.2, 1.1 and 1.0 (run record rel5).
 
 Release 1.2's whole sign-off in f10 was stopped by the kernel for want of
 memory, and passed with 30 checks when run again in the same clone on the

@@ -80,8 +80,9 @@ f10     2026-12-24 66c29fe  1.0: SIGNOFF PASS, 29 passed; 1.1: SIGNOFF PASS, 30;
                             1.2: stopped by the kernel (memory); 1.3: SIGNOFF
                             PASS, 30
 f10b    2026-12-25 66c29fe  1.2 again in f10's clone: SIGNOFF PASS, 30 passed
-rel5    2026-12-25 f1d1e25  1.0: SIGNOFF PASS, 30; 1.2: SIGNOFF PASS, 31; 1.3:
-                            SIGNOFF PASS, 31; all --release; 1.1 not ended
+rel5    2026-12-25 f1d1e25  1.0: SIGNOFF PASS, 30; 1.1: SIGNOFF PASS, 31 (run
+                            again alone); 1.2: SIGNOFF PASS, 31; 1.3: SIGNOFF
+                            PASS, 31; all --release
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to

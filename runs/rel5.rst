@@ -57,5 +57,28 @@ cycles, also in the Farrow resampler. Release 1.0's configuration has no
 ``[frozen]`` table, as in rel1, and the pending row of the project's own
 did not stop its run.
 
-Release 1.1's run started at 01:08, after release 1.2's, and had not
-ended when this record was written, so its verdict is not given here.
+Release 1.1's first release run started at 01:08, after release 1.2's,
+and was stopped with every other job on the machine at 02:09, in its
+power check, so it gave no verdict. It ran again alone in the same clone,
+on the same layout and with the same files, from 02:27 to 03:27 (60
+minutes), with::
+
+  make release-1.1
+
+::
+
+  SIGNOFF PASS mauchline_rx_eco-workload: 31 passed; not applicable: rebuilt, levels, faults
+
+Its report marks the run as a release, with no check left out, and its
+``record`` check found each figure within its bound of f10's rows for
+release 1.1 (22 of 22 items). The figures equal f10's for 1.1: power
+62.863 mW, setup slack +0.663 ns, hold slack +0.050 ns. Its rtl check
+left 42 of 35,253 compare points, all in the Farrow resampler, to 20,000
+random cycles, and its bench took 47 s, a note, not a failure. The
+next closing run was running in another clone at the same time, and its
+sign-offs of releases 1.1 and 1.2 started at 03:18, so that three whole
+sign-offs shared the machine for the last nine minutes of this run;
+memory in use, logged every 30 s, peaked at 28.8 GB of 47 GB.
+
+With this run, each of the four releases has SIGNOFF PASS with the
+release bars on f10's layouts: 1.3 (31), 1.2 (31), 1.1 (31) and 1.0 (30).
