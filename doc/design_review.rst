@@ -444,9 +444,9 @@ one minor one were fixed in the plan before the ECO was built.
        ``make RELEASE=1.3 equiv-eco`` EQUIVALENT; the proof of the
        netlist with one accumulator's clear tied off
        (``tests/cases/bank_clear_dropped.txt``) fails on that cell (run
-       record e03); the proof and that case again in f10, and the
-       locked bench on the 1.3 netlists in sign-off's gatesim check (s02
-       and f10, run records s01 and f10).
+       record e03); the proof and that case again in f10 and f11, and
+       the locked bench on the 1.3 netlists in sign-off's gatesim check
+       (s02, f10 and f11, run records s01, f10 and f11).
    * - H3
      - minor
      - The rule "bits × (1 − duty) ≥ 8" took a gate as 2.7 flop pins,

@@ -437,7 +437,12 @@ SIGNOFF PASS with the release bars for release 1.3 (31 checks), as for
 
 Release 1.2's whole sign-off in f10 was stopped by the kernel for want of
 memory, and passed with 30 checks when run again in the same clone on the
-same layout (run f10b, run record f10), with f09's figures. Release 1.2 was signed
+same layout (run f10b, run record f10), with f09's figures. The closing
+run f11, from a clean clone of commit 359fc00 with no more than two
+sign-offs at a time, gave SIGNOFF PASS for all four releases in one
+``make signoff`` (1.3, 1.2 and 1.1 with 30 checks, 1.0 with 29) and
+rebuilt f10's layouts byte for byte, with the same figures (run record
+f11). Release 1.2 was signed
 off by run f09 from commit 82fe5e4 and by the release runs rel4 (run
 record f09).
 

@@ -83,6 +83,8 @@ f10b    2026-12-25 66c29fe  1.2 again in f10's clone: SIGNOFF PASS, 30 passed
 rel5    2026-12-25 f1d1e25  1.0: SIGNOFF PASS, 30; 1.1: SIGNOFF PASS, 31 (run
                             again alone); 1.2: SIGNOFF PASS, 31; 1.3: SIGNOFF
                             PASS, 31; all --release
+f11     2026-12-25 359fc00  1.0: SIGNOFF PASS, 29 passed; 1.1: SIGNOFF PASS, 30;
+                            1.2: SIGNOFF PASS, 30; 1.3: SIGNOFF PASS, 30
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to
@@ -113,4 +115,7 @@ h03), e03 is the ECO of release 1.3 on the 1.2 layout in attempts a1 to a6
 configuration alone (run record s01). f10 is the closing run of the four
 releases, in which the kernel stopped release 1.2's sign-off for want of
 memory, and f10b that sign-off again in the same clone (run record f10).
-rel5 applied the release bars to f10's layouts (run record rel5).
+rel5 applied the release bars to f10's layouts (run record rel5). f11 is
+the closing run of the four releases with two sign-offs at a time, which
+signed off all four in one command and rebuilt f10's layouts byte for
+byte (run record f11).
