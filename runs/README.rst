@@ -85,6 +85,8 @@ rel5    2026-12-25 f1d1e25  1.0: SIGNOFF PASS, 30; 1.1: SIGNOFF PASS, 31 (run
                             PASS, 31; all --release
 f11     2026-12-25 359fc00  1.0: SIGNOFF PASS, 29 passed; 1.1: SIGNOFF PASS, 30;
                             1.2: SIGNOFF PASS, 30; 1.3: SIGNOFF PASS, 30
+rel6    2026-12-25 037985c  1.1: SIGNOFF PASS, 31; 1.3: SIGNOFF PASS, 31; both
+                            --release, on f11's layouts
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to
@@ -118,4 +120,5 @@ memory, and f10b that sign-off again in the same clone (run record f10).
 rel5 applied the release bars to f10's layouts (run record rel5). f11 is
 the closing run of the four releases with two sign-offs at a time, which
 signed off all four in one command and rebuilt f10's layouts byte for
-byte (run record f11).
+byte (run record f11). rel6 applied the release bars to f11's layouts of
+releases 1.3 and 1.1 (run record rel6).
