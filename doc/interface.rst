@@ -117,8 +117,10 @@ Status
 =========== ===================================================================
 status      meaning
 =========== ===================================================================
-ok          read or write done
-not ready   the packet addressed a core register (address 0x0010 and up)
+ok          read or write done, or a write header without data words, which
+            writes nothing and returns a count of 0 at any address, even
+            while the core domain is in reset
+not ready   the packet addressed 0x0010 or above, a known address or not,
             while the core domain was in reset; nothing was written
 refused     read of a write-only or unknown address, write of a read-only or
             unknown address, a memory load while the search runs, or a report
@@ -132,7 +134,9 @@ refused at a word, that word and the rest of the packet are not written,
 and the response counts the words written before it. A malformed write
 still writes its complete words, and the response gives their number.
 Every malformed packet increments the malformed packet count in
-``RING_STATUS``.
+``RING_STATUS``. A write that is both refused and malformed is answered
+malformed, with the number of words written before the refusal, and is
+counted as malformed.
 
 Registers
 ---------
@@ -190,6 +194,11 @@ bits   field           function
                        raise (6 after reset)
 ====== =============== =======================================================
 
+A new ``DIL_MASK`` or shift takes effect in the search as soon as it is
+written, so one hypothesis of a channel may use old and new values. A
+refinement takes the shift, ``kp`` and ``ki`` when it takes its detection
+from the queue and keeps them until it reports.
+
 Memories
 --------
 
@@ -229,6 +238,17 @@ refused, so a hypothesis never mixes two loads. Clearing ``search`` stops
 new hypotheses at once. A hypothesis in progress ends without a result, a
 refinement in progress completes and reports, and detections in the queue
 are kept and refined.
+
+A refinement reads each chip from the code memory as the memory stands
+when that chip is despread. A code load made while refinements remain
+gives reports of old detections despread with the new chips under the old
+code's number. The host therefore waits 250 us after the response to the
+write that clears ``search`` before it loads the code memory. The wait
+covers the refinement in progress and the eight that the detection queue
+can hold. A refinement takes at most 24 core cycles for each of its 127
+chips (3,048 cycles) and, with the search stopped, 30 cycles more to take
+its detection, get the channel, fill its sample window and form its
+report. Nine take at most 27,702 cycles, which is 231 us at 120 MHz.
 
 Reports
 -------
@@ -319,9 +339,12 @@ buffer's write position are core state and survive a sample reset.
 
 While a domain is in reset its ports accept nothing:
 
-* Ring: a packet whose frame rises fewer than three ``clk_ring`` cycles after
-  ``rst_n`` rises is ignored whole, without a response. The host must wait
-  three cycles.
+* Ring: rising edges of ``clk_ring`` are counted from the first one after
+  ``rst_n`` rises, which is edge 1. A packet whose first bit is sampled on
+  edge 3 or earlier is ignored whole, without a response, and one whose
+  first bit is sampled on edge 5 or later is answered. On edge 4 it may be
+  either, because ``rst_n`` is asynchronous to ``clk_ring``. The host
+  therefore waits for edge 4 and raises ``ring_rx_frame`` after it.
 * Core registers: a packet answered while the core is in reset returns not
   ready. The core is ready for any packet that starts after the response to
   the write that clears ``RESET`` bit 0, and in every case 8 ``clk_ring``
@@ -329,7 +352,14 @@ While a domain is in reset its ports accept nothing:
 * Sample bus: a set whose ``smp_frame`` comes while the sample domain is in
   reset, or fewer than three ``clk_sample`` cycles after its release, is
   ignored whole. A set in progress when a sample or core reset asserts is
-  dropped.
+  dropped. At a sample soft reset, a set whose byte 15 is sampled before
+  ``RESET`` bit 1 is set (on the ``clk_ring`` edge after the one that
+  samples the last bit of the write) is kept, and one whose byte 15 is
+  sampled more than one ``clk_ring`` cycle (two ``clk_sample`` cycles)
+  later is dropped. A set in between may be kept or dropped, and the host
+  can tell which only from ``SET_COUNT``. Sets that are dropped or ignored
+  get no set number, so after a sample reset the set numbers, the time
+  base of every report, lag real time by the sets lost.
 
 After a core reset the search is stopped, the threshold is at its maximum
 and the report queue is empty. The replica and code memories keep their

@@ -85,7 +85,7 @@ Detection
 For each hypothesis of channel ch at start s, for each code c, the best
 lane is the enabled dilation (``DIL_MASK``) with the largest magnitude, the
 lowest d winning a tie. It gives (m_c, d_c). With no dilation enabled, m_c
-is 0.
+is 0 and d_c is 0.
 
 Each channel and code holds at most one candidate (magnitude, dilation,
 start, age). Each channel has a peak p and a peak age. For every hypothesis
@@ -110,7 +110,9 @@ still pass if they are above the threshold and the fraction test. The raw
 buffer sets this limit (section Peak detector).
 
 After a core reset no candidate is held, every p is 0 and every peak age
-is 255.
+is 255. Clearing ``CONTROL.search`` keeps each channel's held candidates,
+peak and peak age, and the search goes on from them when ``search`` is set
+again.
 
 Refinement
 ----------

@@ -258,8 +258,12 @@ MBIST
 specification's output budget of 45 ns in the 100 ns ring period. On f08
 they settled at most 8.44 ns after the edge at the slow corner and held
 at least 2.59 ns after the next edge at the fast corner. ``scan_out[7:2]``
-are low. ``done`` and ``fail`` hold until the next core reset, so the test
-runs once for each ``rst_n`` pulse, and it stops if ``test_mode`` leaves
+are low. ``done`` and ``fail`` hold until the next core reset, and the test
+runs once after each core reset. A core soft reset (``RESET`` bit 0 set
+and then cleared over the ring) therefore restarts the test as ``rst_n``
+does. ``done`` and ``fail`` fall within three ``clk_ring`` cycles after
+bit 0 is set, the test starts again when the core reset ends, and
+``done`` stays low until it ends. The test stops if ``test_mode`` leaves
 10. The ring works in MBIST mode, so the host can also read the chip's
 registers. The test destroys the contents of every macro, so the replica
 memory must be loaded again before the search runs.
