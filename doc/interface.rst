@@ -194,10 +194,13 @@ bits   field           function
                        raise (6 after reset)
 ====== =============== =======================================================
 
-A new ``DIL_MASK`` or shift takes effect in the search as soon as it is
-written, so one hypothesis of a channel may use old and new values. A
-refinement takes the shift, ``kp`` and ``ki`` when it takes its detection
-from the queue and keeps them until it reports.
+A new ``THRESHOLD`` applies from the next code's candidate step, since the
+peak detector compares each code in turn, so the codes of one hypothesis
+may be compared against old and new values. A new fraction applies from the
+next release step. A new ``DIL_MASK`` or shift takes effect in the search
+as soon as it is written, so one hypothesis of a channel may use old and
+new values. A refinement takes the shift, ``kp`` and ``ki`` when it takes
+its detection from the queue and keeps them until it reports.
 
 Memories
 --------
@@ -249,6 +252,13 @@ can hold. A refinement takes at most 24 core cycles for each of its 127
 chips (3,048 cycles) and, with the search stopped, 30 cycles more to take
 its detection, get the channel, fill its sample window and form its
 report. Nine take at most 27,702 cycles, which is 231 us at 120 MHz.
+Candidates that the peak detector holds when ``search`` is cleared stay
+held (specification, section Detection) and are refined with the code
+memory as it stands when they are released after ``search`` is set again.
+A core reset clears them. A held candidate's start is at least 511 sets
+behind the set count at the clear, so a host that waits 470 sets (2.9 ms
+at 160 kS/s) before it sets ``search`` again has every such candidate
+dropped as stale when it is released.
 
 Reports
 -------

@@ -292,8 +292,9 @@ differs:
 * A refused, malformed or not-ready read returns data 0.
 * A malformed read has no side effect, so a long read of ``REPORT3`` removes
   no report.
-* A packet that is ignored because it started fewer than three ring cycles
-  after ``rst_n`` is not counted as malformed.
+* A packet that is ignored because its first bit was sampled on the third
+  ``clk_ring`` edge after ``rst_n`` rises, or earlier, is not counted as
+  malformed.
 * The response latency is counted from the ring edge after which
   ``ring_rx_frame`` falls to the edge after which ``ring_tx_frame`` rises,
   and must be at most 12 cycles.
