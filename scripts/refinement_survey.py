@@ -1,0 +1,338 @@
+#!/usr/bin/env python3
+"""Refinement accuracy over isolated bursts of every Gold code of the preferred pair.
+
+Bursts are drawn at random (start, scale, carrier phase, amplitude), detected with the search and
+peak detector arithmetic of the specification, and refined with the loop of release 1.4 and, for
+comparison, that of release 1.3. The arithmetic is that of the specification, section Signal
+processing. Prints the rms and worst errors and the bursts outside the limits.
+"""
+
+import argparse
+import multiprocessing
+import sys
+
+import numpy as np
+
+D = 12
+CHIPS = 127
+ROWS = 256
+RATE_MIN = 64880
+RATE_MAX = 66192
+ARRIVAL_LIMIT = 0.2
+SCALE_LIMIT = 0.0004
+LAG_ORDER = (0, -1, 1, -2, 2, -3, 3, -4, 4)
+RATE_RECIPROCAL = 27018220486662
+ARRIVAL_RECIPROCAL = 850967574383
+
+
+def m_sequence(taps):
+    bits = [1, 0, 0, 0, 0, 0, 0]
+    while len(bits) < CHIPS:
+        n = len(bits) - 7
+        bits.append(sum(bits[n + t] for t in taps) & 1)
+    return np.array(bits, dtype=np.int64)
+
+
+def gold_codes():
+    # x^7 + x^3 + 1 and x^7 + x^3 + x^2 + x + 1, and their sums at every shift
+    first = m_sequence([0, 3])
+    second = m_sequence([0, 1, 2, 3])
+    return [first, second] + [first ^ np.roll(second, -k) for k in range(CHIPS)]
+
+
+def code_from_words(words):
+    return np.array([(words[n // 32] >> (n % 32)) & 1 for n in range(CHIPS)], dtype=np.int64)
+
+
+def dilation_scale(d):
+    return 1.0 + (d - (D - 1) / 2.0) * 0.012 / (D - 1)
+
+
+def initial_rate(d):
+    numerator = (2 * d - (D - 1)) * 393216
+    denominator = 1000 * (D - 1)
+    step = (abs(numerator) + denominator // 2) // denominator
+    return 65536 + (step if numerator >= 0 else -step)
+
+
+def replicas(code):
+    table = np.zeros((ROWS, D), dtype=np.int64)
+    for d in range(D):
+        a = dilation_scale(d)
+        for k in range(ROWS):
+            chip = int(np.floor(k / (2.0 * a)))
+            table[k, d] = -1 if chip < CHIPS and code[chip] else 1
+    return table
+
+
+def burst(code, start, scale, amplitude, phase, sigma, length, rng):
+    # each sample is the mean of the signal over the sample period centred on it
+    sub = 16
+    t = np.arange(length, dtype=np.float64)[:, None] + (np.arange(sub) + 0.5) / sub - 0.5
+    chip = np.floor((t - start) / (4.0 * scale)).astype(np.int64)
+    inside = (chip >= 0) & (chip < CHIPS)
+    level = np.where(inside, 1 - 2 * code[np.clip(chip, 0, CHIPS - 1)], 0).mean(axis=1) * amplitude
+    re = level * np.cos(phase)
+    im = level * np.sin(phase)
+    if sigma > 0:
+        re = re + rng.normal(0.0, sigma, length)
+        im = im + rng.normal(0.0, sigma, length)
+    return (np.clip(np.round(re), -128, 127).astype(np.int64), np.clip(np.round(im), -128, 127).astype(np.int64))
+
+
+def bench_burst(code, start, scale, amplitude, phase, length):
+    # the testbench's scene: exact sample-period means, 16-bit samples, and the 8-bit sample at shift 0
+    re = np.zeros(length, dtype=np.int64)
+    im = np.zeros(length, dtype=np.int64)
+    sign_of = lambda c: 0.0 if c < 0 or c >= CHIPS else (-1.0 if code[c] else 1.0)
+    for n in range(length):
+        t = n - start
+        level = 0.0
+        if t + 0.5 > 0.0 and t - 0.5 < 4.0 * CHIPS * scale:
+            chip = int(np.floor((t + 0.5) / (4.0 * scale)))
+            boundary = chip * 4.0 * scale
+            level = sign_of(chip)
+            if boundary > t - 0.5:
+                level = (boundary - t + 0.5) * sign_of(chip - 1) + (t + 0.5 - boundary) * level
+        re[n] = int(np.floor(level * amplitude * 256.0 * np.cos(phase) + 0.5))
+        im[n] = int(np.floor(level * amplitude * 256.0 * np.sin(phase) + 0.5))
+    return np.clip(re >> 8, -128, 127), np.clip(im >> 8, -128, 127)
+
+
+def magnitude(re, im):
+    a = np.abs(re)
+    b = np.abs(im)
+    return np.maximum(a, b) + (np.minimum(a, b) >> 1)
+
+
+def detect(xi, xq, table, near, span=48):
+    # the first strict maximum in start order, the lowest dilation winning a tie
+    best = (-1, 0, 0)
+    for s in range(max(0, int(near) - span) & ~1, int(near) + span + 1, 2):
+        rows = s + 2 * np.arange(ROWS)
+        lanes = magnitude(table.T @ xi[rows], table.T @ xq[rows])
+        d = int(np.argmax(lanes))
+        if lanes[d] > best[0]:
+            best = (int(lanes[d]), d, s)
+    return best
+
+
+def bit_length(values):
+    return np.array([int(v).bit_length() for v in values], dtype=np.int64)
+
+
+def farrow(xi, xq, s, q):
+    i = q >> 16
+    u = (q >> 8) & 255
+    rows = np.arange(xi.shape[0])
+    out = []
+    for x in (xi, xq):
+        base = s + i
+        x_prev, x0, x1, x2 = (x[rows, base + j] for j in (-1, 0, 1, 2))
+        a3 = 3 * (x0 - x1) + x2 - x_prev
+        a2 = 2 * x_prev - 5 * x0 + 4 * x1 - x2
+        a1 = x1 - x_prev
+        t3 = (a3 * u) >> 8
+        t2 = ((t3 + a2) * u) >> 8
+        t1 = ((t2 + a1) * u) >> 8
+        out.append(t1 + 2 * x0)
+    return out
+
+
+def points(xi, xq, s, o, r):
+    return [farrow(xi, xq, s, o + m * r + (r >> 1)) for m in range(4)]
+
+
+def refine_13(xi, xq, s, d, codes, kp=2, ki=6):
+    count = xi.shape[0]
+    o = np.zeros(count, dtype=np.int64)
+    rate = np.array([initial_rate(int(x)) for x in d], dtype=np.int64) << 8
+    r = rate >> 8
+    early = np.zeros((2, count), dtype=np.int64)
+    late = np.zeros((2, count), dtype=np.int64)
+    prompt = np.zeros((2, count), dtype=np.int64)
+    gain = np.zeros(count, dtype=np.int64)
+    for n in range(CHIPS):
+        y = points(xi, xq, s, o, r)
+        b = 1 - 2 * codes[:, n]
+        for k in range(2):
+            early[k] += b * y[0][k] - (early[k] >> 1)
+            late[k] += b * y[3][k] - (late[k] >> 1)
+            prompt[k] += b * (y[0][k] + y[1][k] + y[2][k] + y[3][k]) - (prompt[k] >> 1)
+        g = bit_length(gain)
+        stage = 0 if n < 16 else 1 if n < 32 else 2 if n < 64 else 3
+        limit = 512 if stage == 0 else 128
+        difference = magnitude(early[0], early[1]) - magnitude(late[0], late[1])
+        v = np.where(g == 0, 0, np.clip((difference << 10) >> g, -limit, limit - 1))
+        o = o + 4 * r - ((v << 8) >> (kp + min(stage, 2)))
+        if stage > 0:
+            rate = np.clip(rate - ((v << 12) >> (ki + stage - 1)), RATE_MIN << 8, RATE_MAX << 8)
+        r = rate >> 8
+        gain = magnitude(prompt[0], prompt[1])
+    arrival = o - 508 * r
+    return arrival, r
+
+
+def track(xi, xq, s, codes, o, rate, kp, ki, first, second):
+    count = xi.shape[0]
+    r = rate >> 8
+    early = np.zeros((2, count), dtype=np.int64)
+    late = np.zeros((2, count), dtype=np.int64)
+    prompt = np.zeros((2, count), dtype=np.int64)
+    last = np.zeros((2, count), dtype=np.int64)
+    gain = np.zeros(count, dtype=np.int64)
+    edges = np.zeros(count, dtype=np.int64)
+    line_t = np.zeros(count, dtype=np.int64)
+    line_u = np.zeros(count, dtype=np.int64)
+    for n in range(first, CHIPS):
+        y = points(xi, xq, s, o, r)
+        b = 1 - 2 * codes[:, n]
+        edge = codes[:, n] != codes[:, n - 1] if n > 0 else np.zeros(count, dtype=bool)
+        edges = np.minimum(edges + edge, 63)
+        for k in range(2):
+            p = b * (y[0][k] + y[1][k] + y[2][k] + y[3][k])
+            if second:
+                t = np.where(edge, b * (y[0][k] + last[k]), 0)
+                early[k] += p + t - (early[k] >> 1)
+                late[k] += p - t - (late[k] >> 1)
+            else:
+                early[k] += b * y[0][k] - (early[k] >> 1)
+                late[k] += b * y[3][k] - (late[k] >> 1)
+            prompt[k] += p - (prompt[k] >> 1)
+            last[k] = y[3][k]
+        g = bit_length(gain)
+        if second:
+            sp = np.full(count, 3)
+            si = np.where(edges < 32, 2, 3)
+            limit = np.full(count, 256)
+        else:
+            sp = np.where(edges < 8, 0, np.where(edges < 24, 1, np.where(edges < 40, 2, 3)))
+            si = np.where(edges < 8, -1, np.where(edges < 24, 0, np.where(edges < 40, 1, 2)))
+            limit = np.where(edges < 8, 512, 128)
+        difference = magnitude(early[0], early[1]) - magnitude(late[0], late[1])
+        v = np.where(g == 0, 0, np.clip((difference << 10) >> g, -limit, limit - 1))
+        if second:
+            line_t = line_t + o - (v << 7)
+            line_u = line_u + line_t
+        o = o + 4 * r - ((v << 8) >> (kp + sp))
+        rate = np.where(si >= 0, np.clip(rate - ((v << 12) >> (ki + np.maximum(si, 0))), RATE_MIN << 8, RATE_MAX << 8), rate)
+        r = rate >> 8
+        gain = magnitude(prompt[0], prompt[1])
+    return o, rate, line_t, line_u
+
+
+def refine_14(xi, xq, s, d, codes, kp=2, ki=6):
+    count = xi.shape[0]
+    chip = lambda n: 1 - 2 * codes[:, n] if 0 <= n < CHIPS else np.zeros(count, dtype=np.int64)
+    rate = np.array([initial_rate(int(x)) for x in d], dtype=np.int64) << 8
+    r = rate >> 8
+    o = np.zeros(count, dtype=np.int64)
+
+    # acquisition
+    lag_sums = {j: [np.zeros(count, dtype=np.int64), np.zeros(count, dtype=np.int64)] for j in LAG_ORDER}
+    for n in range(16):
+        y = points(xi, xq, s, o, r)
+        for j in LAG_ORDER:
+            for k in range(2):
+                for m in range(4):
+                    lag_sums[j][k] = lag_sums[j][k] + chip(n + (2 * m + 1 - 2 * j) // 8) * y[m][k]
+        o = o + 4 * r
+    chosen = np.zeros(count, dtype=np.int64)
+    top = magnitude(*lag_sums[0])
+    for j in LAG_ORDER[1:]:
+        value = magnitude(*lag_sums[j])
+        chosen = np.where(value > top, j, chosen)
+        top = np.maximum(value, top)
+    o = o + (chosen << 16)
+
+    # two passes and the line
+    o, rate, _, _ = track(xi, xq, s, codes, o, rate, kp, ki, 16, False)
+    o = np.clip(o - 508 * (rate >> 8), -8 << 16, 8 << 16)
+    o, rate, line_t, line_u = track(xi, xq, s, codes, o, rate, kp, ki, 0, True)
+    slope = [64 * int(t) - int(u) for t, u in zip(line_t, line_u)]
+    offset = [8001 * int(u) - 341376 * int(t) for t, u in zip(line_t, line_u)]
+    r_fit = np.array([min(max((q * RATE_RECIPROCAL + (1 << 63)) >> 64, RATE_MIN), RATE_MAX) for q in slope], dtype=np.int64)
+    arrival = np.array([(a * ARRIVAL_RECIPROCAL + (1 << 63)) >> 64 for a in offset], dtype=np.int64)
+    return arrival, r_fit
+
+
+def make_bursts(job):
+    index, seed, per_code, snr_db, low, high = job
+    rng = np.random.default_rng([seed, index])
+    code = CODES[index]
+    table = replicas(code)
+    made = []
+    for _ in range(per_code):
+        start = 100.0 + rng.uniform(0.0, 8.0)
+        scale = rng.uniform(0.994, 1.006)
+        phase = rng.uniform(0.0, 2.0 * np.pi)
+        amplitude = rng.uniform(low, high)
+        sigma = amplitude / np.sqrt(2.0 * 10.0 ** (snr_db / 10.0)) if snr_db is not None else 0.0
+        xi, xq = burst(code, start, scale, amplitude, phase, sigma, 1400, rng)
+        _, d, s = detect(xi, xq, table, start)
+        made.append((xi, xq, s, d, code, start, scale))
+    return made
+
+
+def refine_chunk(job):
+    xi, xq, s, d, codes = job
+    old = refine_13(xi, xq, s, d, codes)
+    new = refine_14(xi, xq, s, d, codes)
+    return old, new
+
+
+def summary(name, arrival_error, scale_error):
+    misses = int(np.sum((np.abs(arrival_error) > ARRIVAL_LIMIT) | (np.abs(scale_error) > SCALE_LIMIT)))
+    print(f"{name:<12} {np.sqrt(np.mean(arrival_error ** 2)):8.3f} {np.max(np.abs(arrival_error)):8.3f} "
+          f"{100 * np.sqrt(np.mean(scale_error ** 2)):9.4f} {100 * np.max(np.abs(scale_error)):9.4f} "
+          f"{int(np.sum(np.abs(arrival_error) > ARRIVAL_LIMIT)):7d} {int(np.sum(np.abs(scale_error) > SCALE_LIMIT)):7d} {misses:7d}")
+
+
+CODES = gold_codes()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--per-code", type=int, default=32, help="bursts of each of the 129 codes")
+    parser.add_argument("--snr-db", type=float, default=None, help="A^2 / 2 sigma^2 at the 8-bit sample; no noise if left out")
+    parser.add_argument("--amplitude", type=float, nargs=2, default=(20.0, 100.0), help="amplitude range, 8-bit units")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--bench-case", action="store_true", help="the testbench's refine_isolated burst only")
+    args = parser.parse_args()
+
+    if args.bench_case:
+        code = code_from_words([0x08BB0055, 0xC6BECE4A, 0x64048DCB, 0x0C92CDE8])
+        xi, xq = bench_burst(code, 101.0, 0.994, 60.0, 3.902, 1400)
+        found, d, s = detect(xi, xq, replicas(code), 101.0)
+        print(f"detection: start {s}, dilation {d}, magnitude {found}")
+        for name, refine in (("release 1.3", refine_13), ("release 1.4", refine_14)):
+            arrival, rate = refine(xi[None], xq[None], np.array([s]), np.array([d]), code[None])
+            whole = s + (int(arrival[0]) >> 16)
+            print(f"{name}: arrival {whole}+{int(arrival[0]) & 65535}/65536 scale {int(rate[0])}, "
+                  f"errors {whole + (int(arrival[0]) & 65535) / 65536.0 - 101.0:+.3f} samples, {100 * (rate[0] / 65536.0 / 0.994 - 1):+.4f}%")
+        return 0
+
+    jobs = [(i, args.seed, args.per_code, args.snr_db, args.amplitude[0], args.amplitude[1]) for i in range(len(CODES))]
+    with multiprocessing.Pool(args.jobs) as pool:
+        made = [item for part in pool.map(make_bursts, jobs) for item in part]
+    xi, xq, s, d, codes, start, scale = (np.array([item[k] for item in made]) for k in range(7))
+    chunks = [(xi[i:i + 256], xq[i:i + 256], s[i:i + 256], d[i:i + 256], codes[i:i + 256]) for i in range(0, len(s), 256)]
+    with multiprocessing.Pool(args.jobs) as pool:
+        results = pool.map(refine_chunk, chunks)
+
+    handoff_start = s - start
+    handoff_scale = np.array([dilation_scale(int(x)) for x in d]) / scale - 1.0
+    noise = "no noise" if args.snr_db is None else f"{args.snr_db:g} dB"
+    print(f"{len(s)} bursts, {len(CODES)} codes, {noise}, amplitude {args.amplitude[0]:g} to {args.amplitude[1]:g}, seed {args.seed}")
+    print(f"hand-off: start error up to {np.max(np.abs(handoff_start)):.2f} samples, scale error up to {100 * np.max(np.abs(handoff_scale)):.3f}%")
+    print(f"{'loop':<12} {'arr rms':>8} {'arr max':>8} {'scale rms':>9} {'scale max':>9} {'arr out':>7} {'sc out':>7} {'misses':>7}")
+    for name, which in (("release 1.3", 0), ("release 1.4", 1)):
+        arrival = np.concatenate([part[which][0] for part in results])
+        rate = np.concatenate([part[which][1] for part in results])
+        summary(name, s + arrival / 65536.0 - start, rate / 65536.0 / scale - 1.0)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
