@@ -8,9 +8,14 @@ FLOW_THREADS := 8
 # release 1.0 is built from the tree, release 1.1 (RELEASE=1.1) from a copy of the tree with the
 # first five patches of eco/, as an ECO on the routed layout of 1.0, release 1.2 (RELEASE=1.2) with
 # the sixth too, as an ECO on the routed layout of 1.1, and release 1.3 (RELEASE=1.3) with the seventh,
-# as an ECO on the routed layout of 1.2 (mk/eco.mk)
+# as an ECO on the routed layout of 1.2 (mk/eco.mk). The candidate of release 1.4 (RELEASE=1.4) is a copy
+# with every patch, whose stages are those of 1.0 on its own floorplan until its ECO is written
 RELEASE ?= 1.0
-ifeq ($(RELEASE),1.0)
+ifeq ($(RELEASE),1.4)
+RELEASE_BUILD := $(BUILD)/r14
+SOURCE_PREFIX := $(RELEASE_BUILD)/src/
+SIGNOFF_NAME := $(TOP)_r14
+else ifeq ($(RELEASE),1.0)
 RELEASE_BUILD := $(BUILD)
 SOURCE_PREFIX :=
 SIGNOFF_NAME := $(TOP)
@@ -27,14 +32,14 @@ RELEASE_BUILD := $(BUILD)/eco3
 SOURCE_PREFIX := $(RELEASE_BUILD)/src/
 SIGNOFF_NAME := $(TOP)_eco3
 else
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
+$(error RELEASE is 1.4, 1.0, 1.1, 1.2 or 1.3)
 endif
 SYNTH_DIR := $(RELEASE_BUILD)/synth
 LAYOUT_DIR := $(RELEASE_BUILD)/layout
 STAMP_DIR := $(RELEASE_BUILD)/stamps
 
-# both releases have the floorplan of 1.0
-FLOORPLAN_DIR := $(BUILD)/layout
+# the ECO releases have the floorplan of 1.0, the release 1.4 candidate its own
+FLOORPLAN_DIR := $(if $(filter 1.4,$(RELEASE)),$(LAYOUT_DIR),$(BUILD)/layout)
 
 RTL_FILES := $(SOURCE_PREFIX)rtl/rx_pkg.sv $(filter-out $(SOURCE_PREFIX)rtl/rx_pkg.sv,$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
 SDC ?= constraints/func.sdc
@@ -218,8 +223,8 @@ $(LAYOUT_DIR)/6_final.odb: $(STAMP_DIR)/finish.md5
 
 # the ECO round reads sign-off's parasitics of the last final database where they are newer than it and
 # their folder is given (SIGNOFF_SPEF_DIR=build/signoff/mauchline_rx-workload/parasitics); release 1.0
-# was built without them, and a whole run then writes them while the other release reads its layout
-SIGNOFF_SPEF_DIR ?=
+# was built without them, and release 1.4 reads those of its own parasitics run (make parasitics-eco)
+SIGNOFF_SPEF_DIR ?= $(if $(filter 1.4,$(RELEASE)),$(BUILD)/signoff/$(SIGNOFF_NAME)-parasitics/parasitics)
 ECO_SPEF = $(shell for spef in $(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef $(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef; do \
   test $$spef -nt $(LAYOUT_DIR)/6_final.odb 2>/dev/null && echo $$spef; done)
 ECO_SPEF_ARGS = $(if $(word 2,$(ECO_SPEF)),SPEF_slow=$(word 1,$(ECO_SPEF)) SPEF_fast=$(word 2,$(ECO_SPEF)))
@@ -231,7 +236,7 @@ $(LAYOUT_DIR)/7_eco.odb: $(STAMP_DIR)/eco.md5
 	$(ECO_SPEF_ARGS) FROM_DB=$(LAYOUT_DIR)/6_final.odb STAGE=$(LAYOUT_DIR)/7_eco \
 	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco.log
 
-ifeq ($(RELEASE),1.0)
+ifneq ($(filter 1.0 1.4,$(RELEASE)),)
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/7_eco.odb
 	cp $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/7_eco.v $(LAYOUT_DIR)/final.v
@@ -274,7 +279,7 @@ $(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(if $(filter 1.1 
 	  -rd height=$$(awk '/^die_width_um/ {print $$2}' $(FLOORPLAN_DIR)/floorplan.txt) 2>&1 | tee -a $(LAYOUT_DIR)/gds.log
 	rm -f $(LAYOUT_DIR)/merged.gds
 
-ifeq ($(RELEASE),1.0)
+ifneq ($(filter 1.0 1.4,$(RELEASE)),)
 $(LAYOUT_DIR)/$(TOP)_final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ $(PICTURE) flow/picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1
 endif

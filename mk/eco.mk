@@ -2,7 +2,10 @@
 # release 1.2: with the sixth too, laid out as an ECO on the routed layout of 1.1;
 # release 1.3: with the seventh too, laid out as an ECO on the routed layout of 1.2
 
-ifeq ($(RELEASE),1.3)
+ifeq ($(RELEASE),1.4)
+ECO_BUILD := $(BUILD)/r14
+ECO_PATCHES := $(sort $(wildcard eco/[1-9]_*.patch))
+else ifeq ($(RELEASE),1.3)
 ECO_BUILD := $(BUILD)/eco3
 ECO_PATCHES := $(sort $(wildcard eco/[1-7]_*.patch))
 START_DIR := $(BUILD)/eco2/layout
@@ -71,6 +74,9 @@ $(ECO_BUILD)/source.mk: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv) 
 include $(ECO_BUILD)/source.mk
 
 eco-source: $(ECO_BUILD)/source.mk
+
+# release 1.4 is laid out afresh from its copy, with the stages of release 1.0
+ifneq ($(RELEASE),1.4)
 
 # the start layout: release 1.0 built from the tree, or release 1.1 for release 1.2
 START_FILES := $(START_DIR)/final.odb $(START_DIR)/final.def $(START_DIR)/final.v $(START_DIR)/scan_chains.rpt
@@ -153,4 +159,5 @@ equiv-eco: $(ECO_NETLIST_FILE)
 	  $(EQUIVALENCE_JOB) > $(EQUIV_ECO_DIR)/job.yml
 	cd $(EQUIV_ECO_DIR) && $(EQUIVALENCE) job.yml 2>&1 | tee equivalence.log
 
+endif
 endif

@@ -20,7 +20,7 @@ IN_SIGNOFF_SLOT = scripts/in_slot.sh $(SIGNOFF_OUT)/slots $(SIGNOFF_SLOTS)
 # the four function runs side by side
 FUNCTION_CORES := 4
 
-.PHONY: bench function function-all early ci checks signoff-runs signoff release release-runs
+.PHONY: bench function function-all early ci checks signoff-runs signoff release release-runs parasitics-eco
 
 # testbench and mutants on the RTL
 bench:
@@ -123,6 +123,16 @@ signoff:
 	$(MAKE) --no-print-directory RELEASE=1.3 handoff-timing handoff-ir || status=1; \
 	$(MAKE) --no-print-directory hashes || status=1; \
 	exit $$status
+
+# sign-off's own parasitics of a routed layout, which the ECO round then reads to mend the last misses
+# that sign-off's extraction sees and the router's does not (the release 1.4 candidate, run record e04)
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-parasitics
+parasitics-eco:
+	$(MAKE) --no-print-directory eco
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only parasitics --out $(SIGNOFF_PARASITICS)
+	@test -f $(SIGNOFF_PARASITICS)/parasitics/slow_1p08V_125C.spef || { echo "no parasitics in $(SIGNOFF_PARASITICS)"; exit 1; }
+	$(MAKE) --no-print-directory layout SIGNOFF_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics
+	@grep -q "parasitics from sign-off" $(LAYOUT_DIR)/7_eco.log || { echo "the ECO round did not read sign-off's parasitics"; exit 1; }
 
 # the final DEFs and GDS files that the runs judged, the GDS files also without their dates
 hashes:
