@@ -143,10 +143,9 @@ def points(xi, xq, s, o, r):
     return [farrow(xi, xq, s, o + m * r + (r >> 1)) for m in range(4)]
 
 
-def refine_13(xi, xq, s, d, codes, kp=2, ki=6):
+def loop_13(xi, xq, s, codes, o, rate, kp=2, ki=6):
+    # the loop of release 1.3 over the 127 chips from position o and rate R
     count = xi.shape[0]
-    o = np.zeros(count, dtype=np.int64)
-    rate = np.array([initial_rate(int(x)) for x in d], dtype=np.int64) << 8
     r = rate >> 8
     early = np.zeros((2, count), dtype=np.int64)
     late = np.zeros((2, count), dtype=np.int64)
@@ -169,8 +168,13 @@ def refine_13(xi, xq, s, d, codes, kp=2, ki=6):
             rate = np.clip(rate - ((v << 12) >> (ki + stage - 1)), RATE_MIN << 8, RATE_MAX << 8)
         r = rate >> 8
         gain = magnitude(prompt[0], prompt[1])
-    arrival = o - 508 * r
-    return arrival, r
+    return o, rate
+
+
+def refine_13(xi, xq, s, d, codes, kp=2, ki=6):
+    rate = np.array([initial_rate(int(x)) for x in d], dtype=np.int64) << 8
+    o, rate = loop_13(xi, xq, s, codes, np.zeros(xi.shape[0], dtype=np.int64), rate, kp, ki)
+    return o - 508 * (rate >> 8), rate >> 8
 
 
 def track(xi, xq, s, codes, o, rate, kp, ki, first, second):
@@ -201,14 +205,9 @@ def track(xi, xq, s, codes, o, rate, kp, ki, first, second):
             prompt[k] += p - (prompt[k] >> 1)
             last[k] = y[3][k]
         g = bit_length(gain)
-        if second:
-            sp = np.full(count, 3)
-            si = np.where(edges < 32, 2, 3)
-            limit = np.full(count, 256)
-        else:
-            sp = np.where(edges < 8, 0, np.where(edges < 24, 1, np.where(edges < 40, 2, 3)))
-            si = np.where(edges < 8, -1, np.where(edges < 24, 0, np.where(edges < 40, 1, 2)))
-            limit = np.where(edges < 8, 512, 128)
+        sp = np.full(count, 3)
+        si = np.where(edges < 32, 2, 3)
+        limit = np.full(count, 256)
         difference = magnitude(early[0], early[1]) - magnitude(late[0], late[1])
         v = np.where(g == 0, 0, np.clip((difference << 10) >> g, -limit, limit - 1))
         if second:
@@ -238,15 +237,16 @@ def refine_14(xi, xq, s, d, codes, kp=2, ki=6):
                     lag_sums[j][k] = lag_sums[j][k] + chip(n + (2 * m + 1 - 2 * j) // 8) * y[m][k]
         o = o + 4 * r
     chosen = np.zeros(count, dtype=np.int64)
-    top = magnitude(*lag_sums[0])
+    zero = magnitude(*lag_sums[0])
+    top = zero.copy()
     for j in LAG_ORDER[1:]:
         value = magnitude(*lag_sums[j])
         chosen = np.where(value > top, j, chosen)
         top = np.maximum(value, top)
-    o = o + (chosen << 16)
+    chosen = np.where(top > 2 * zero, chosen, 0)
 
-    # two passes and the line
-    o, rate, _, _ = track(xi, xq, s, codes, o, rate, kp, ki, 16, False)
+    # the first pass from chip 0 at the lag, the second from its arrival, and the line
+    o, rate = loop_13(xi, xq, s, codes, chosen << 16, rate, kp, ki)
     o = np.clip(o - 508 * (rate >> 8), -8 << 16, 8 << 16)
     o, rate, line_t, line_u = track(xi, xq, s, codes, o, rate, kp, ki, 0, True)
     slope = [64 * int(t) - int(u) for t, u in zip(line_t, line_u)]
