@@ -334,6 +334,24 @@ Design review
      - ``make RELEASE=1.1 rerouted-nets`` lists the 19 nets in 1.1 (run
        record f08). Release 1.2's final stage stops on any cell without a
        load, and passed in run f09.
+   * - D6
+     - serious
+     - The search trades start against dilation, so it can hand the
+       refinement a start three samples and a scale 0.66% from the burst.
+       The early and late points see a position error only when it is
+       under about a sample and only at chip edges, so a code whose first
+       chips alternate and then run gives the first stage nothing, and the
+       rate winds to its limit: the burst at 101.0 samples and scale 0.994
+       was reported 2.33 samples and 0.80% off. D1's fix held only for the
+       eight bursts of ``doppler``.
+     - Open. The release 1.4 candidate in ``eco/`` adds an acquisition
+       over nine lags, keeps release 1.3's loop as a first pass and adds a
+       second pass with an edge detector and a line fit (run record e04).
+       It misses 3 of 18,576 isolated bursts in the survey, worst 0.077%
+       in scale at 17 dB.
+     - Bench run ``refine_isolated`` of the candidate (that burst, within
+       0.2 samples and 0.04%); survey v01, where release 1.3's arithmetic
+       misses 89 of each set of 8,256 bursts.
 
 Release 1.2 plan review
 -----------------------
@@ -457,6 +475,127 @@ one minor one were fixed in the plan before the ECO was built.
      - Run record h03 (33 sets, every one at 16 effective bits or more,
        estimated 2.85 mW); sign-off's power of 1.3, 53.94 mW against
        57.43 mW for 1.2 (s02 and f10, run records s01 and f10).
+
+Release 1.4 plan review
+-----------------------
+
+The plan for release 1.4 replaces the refinement loop with an acquisition
+over the first 16 chips, a first pass whose stages follow the chip edges
+seen, and a second pass over the whole burst with an edge detector and a
+line fit (specification, section Refinement). It changes the architecture
+of the refinement unit, so it was reviewed by one reviewer with only the
+requirements and the plan, before the RTL changed. The review recomputed
+the refinement's duration, the search rate, the stale rule, the report
+filter's order and the queue, the line fit's formula, constants and
+widths, and the lag sums' chip assignment, and ran the plan's arithmetic
+over all 129 codes with start errors up to 3.6 samples and scale errors
+up to 0.68% without a miss. The cases below were fixed in the plan. The
+changes that the bench forced afterwards (V14, V15: the first pass and the
+lag rule of the candidate, and the filter's hold on the FIFO) have not
+been through that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - K1
+     - serious
+     - The plan did not give the width of the Farrow output y. Taking it
+       as 13 bits with three fraction bits, 64 points reach 163,840 and a
+       17-bit lag sum wraps: a full-scale burst on I three samples late
+       picks lag +4 and reports 8.04 samples and 0.41% off.
+     - The specification gives y as the doubled 8-bit interpolant, at
+       most 320 in magnitude over every extreme input, so the lag sums
+       stay under 21,120 and take 16 bits. The survey adds full-scale
+       bursts.
+     - Survey v01 at amplitude 100 to 127 and 17 dB (worst 0.070 samples
+       and 0.0197%); the RTL's lag sums at the specified width, compared
+       with the model in every bench run.
+   * - K2
+     - medium
+     - In the second pass E is complete only with the fourth point, as L
+       is, so with one magnitude unit ``|E|`` and ``|L|`` come two cycles later
+       and the chip takes 23 cycles, not 21.
+     - A second magnitude unit takes ``|E|`` beside ``|L|``.
+     - RTL assertion that every chip closes within 24 cycles, in every
+       bench run.
+   * - K3
+     - medium
+     - Measured from one position update to the next, the chip after the
+       acquisition's lag scan and window refill, and the second pass's
+       first chip, take about 59 cycles, so the assertion as planned fails.
+     - The bound runs from a chip's start, after any refill, to its
+       position update. The lag scan and the refills lie outside the
+       chips, and the specification says so.
+     - The same assertion, which holds only while a chip runs.
+   * - K4
+     - medium
+     - A 6-bit edge count wraps on the 8 to 12 codes with 64 edges or more
+       after chip 16, and on 60 to 65 codes in the second pass, sending
+       the last chips back to the first stage.
+     - The count saturates at 63.
+     - Bench runs with codes of more than 63 edges, compared with the
+       model.
+   * - K5
+     - medium
+     - The requirements ask for early, prompt and late despreaders that
+       drive a joint delay-scale loop correcting phase and rate once per
+       chip. The plan corrects nothing in the first 16 chips, changes the
+       early and late despreaders of the second pass, and reports a line
+       fit rather than the loop's state.
+     - The loop corrects phase and rate once a chip in both passes, from
+       the early, prompt and late sums, whose early and late despreaders
+       take the prompt plus and minus the edge term in the second pass.
+       The acquisition is a position search before the loop, and the fit
+       reads the loop's positions. The README lists this reading of the
+       requirement as open for the customer to confirm.
+     - README, open items.
+   * - K6
+     - minor
+     - A 60 kHz carrier at a scale of 1.006 leaves 360 Hz, which turns by
+       0.144 cycle over the 16 acquisition chips, not the 0.1 stated. The
+       coherent sums lose 0.3 dB, on every lag alike.
+     - The plan's figure is corrected; nothing else depends on it.
+     - Bench run ``doppler`` (60 kHz carrier, both scale extremes).
+   * - K7
+     - minor
+     - The second pass starts at the first pass's arrival, which the plan
+       did not bound: a first pass that winds the rate to its limit can
+       end 11 samples early and read below s - 6.
+     - The first pass's arrival offset is clamped to 8 samples either
+       side of s, so the lowest sample read is s - 9, overwritten at
+       N = s + 1015, and the second pass starts within 2,800 cycles of
+       the take, before 28 sets arrive even at the bus's maximum rate.
+     - The model's count of reads of samples that the bench never sent,
+       0 in every run.
+   * - K8
+     - minor
+     - Chip 0 needs b\_-1 = 0 for the lag sums, and the second pass's
+       first chip would take b\_126 and y\_3 of chip 126 from the first
+       pass as its previous chip.
+     - The chip outside the code is 0, and the previous chip's bit, y\_3,
+       E, L, P, the gain and the edge count are cleared at each pass.
+     - Bench run ``refine_isolated``, whose code has b\_0 = -1 and
+       b\_126 = +1, compared with the model.
+   * - K9
+     - minor
+     - The plan did not give the cell count or what it does to
+       utilization at the frozen outline.
+     - Run record e04 gives both: 42,927 cells without buffers and a
+       starting utilization of 57.27% at the frozen outline, against the
+       requirement's 53%, so release 1.4 has to be an ECO on the 1.3
+       layout.
+     - Run record e04.
+   * - K10
+     - minor
+     - The plan quoted the same failing burst with two results.
+     - Each figure names its conditions (with or without noise).
+     - Plan text.
 
 Verification findings
 ---------------------
@@ -600,4 +739,50 @@ Verification findings
      - Run records take this figure from each run's own report, and say
        that the points rest on random cycles.
      - The rtl check's note in each closing run.
-
+   * - V12
+     - serious
+     - The report filter took a report's start from word 0, the refined
+       arrival, which lies a few samples either side of the detection's
+       start, so a report 254 samples ahead of a stronger detection was
+       dropped, one 256 ahead was sent, and a hold could end a hypothesis
+       early.
+     - In the release 1.4 candidate the refinement unit passes the
+       detection's start (16 bits) with the report, and each place stores
+       it beside the report. Not yet laid out.
+     - Bench run ``filter_span`` of the candidate: both placements across
+       the span's edge and the end of the hold; release 1.3's RTL fails it
+       (run record e04).
+   * - V13
+     - minor
+     - The candidate's refinement takes about twice as long, so a
+       detection that waited nearly 215 sets in the queue can report after
+       a release 256 samples ahead of it when sets arrive between about
+       780,000 and 975,000 a second, and its sidelobe then passes the
+       filter.
+     - None yet. At the customer's 160,000 sets a second every release in
+       the span finds the report held.
+     - Not covered by a run (a derivation from the candidate's 5,839
+       cycles).
+   * - V14
+     - serious
+     - With the candidate's longer refinement, reports were still in flight
+       when the bench run ``bursts`` stopped the search, and the filter sent
+       its eight held reports at once into a FIFO that held two unread
+       ones: two were dropped. The same loss follows in release 1.3 if the
+       host stops the search with reports unread.
+     - In the candidate a report held while the search ran, or one that
+       arrives while such a report waits, leaves only as the FIFO has room.
+       Any other report that finds the FIFO full is dropped and counted.
+     - Bench runs ``bursts`` (no report lost) and ``errors`` (the ninth
+       report dropped with the host not reading) of the candidate.
+   * - V15
+     - serious
+     - A first form of the candidate moved to the largest of the nine lag
+       sums and ran a first pass staged by edges. With three bursts of
+       other codes 32 samples apart on a channel (bench run ``bursts``),
+       the 16-chip sums chose wrong lags and four reports lay 0.61% to
+       0.72% and up to 3.3 samples from their bursts, outside the bench's
+       sanity bounds, where release 1.3's loop stays inside them.
+     - The candidate moves only to a lag over twice lag 0 and keeps release
+       1.3's loop as its first pass; that costs isolated accuracy (D6 row).
+     - Bench run ``bursts`` of the candidate; survey v01.

@@ -87,6 +87,11 @@ f11     2026-12-25 359fc00  1.0: SIGNOFF PASS, 29 passed; 1.1: SIGNOFF PASS, 30;
                             1.2: SIGNOFF PASS, 30; 1.3: SIGNOFF PASS, 30
 rel6    2026-12-25 037985c  1.1: SIGNOFF PASS, 31; 1.3: SIGNOFF PASS, 31; both
                             --release, on f11's layouts
+e04     2026-12-25 e4e2a28  fresh layout of release 1.3's RTL (the seven patches
+                            applied to the tree), 1.0 configuration: SIGNOFF FAIL,
+                            25 passed; lock, slack, clocks, electrical and record
+                            failed; after the ECO round on its parasitics, slack
+                            and electrical passed (--only)
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to
@@ -121,4 +126,6 @@ rel5 applied the release bars to f10's layouts (run record rel5). f11 is
 the closing run of the four releases with two sign-offs at a time, which
 signed off all four in one command and rebuilt f10's layouts byte for
 byte (run record f11). rel6 applied the release bars to f11's layouts of
-releases 1.3 and 1.1 (run record rel6).
+releases 1.3 and 1.1 (run record rel6). e04 holds the release 1.4 candidate's bench
+forms, its synthesis and the trial layout of release 1.3's RTL at the
+frozen outline, and v01 the refinement survey (run records e04 and v01).
