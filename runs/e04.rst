@@ -79,9 +79,25 @@ counted as before, as the ``errors`` run requires (its ninth report, with
 the host not reading, is dropped). A first form that held every due
 report back failed ``errors``.
 
-Form c passes the twelve bench runs in the simulator and sign-off's bench
-check (``make RELEASE=1.4 function``: lock, design, bench with 17 of 17
-items, coverage; the twelve runs took 107 s). Its survey (run record v01)
+A trial in the survey script (not in the candidate) held the first pass's
+rate for 20 chips instead of 16, with the later stages moved on by four
+chips. It missed none of 4,128 bursts without noise and none of 4,128 at
+17 dB (worst 0.0387%), and kept the four reports of ``bursts`` that form a
+put outside the bench's bounds inside them (worst 2.86 samples, 0.26%),
+each with little margin. 24 and 32 chips gave more accuracy and put the
+first of those reports outside again (3.13 and 3.82 samples).
+
+Form c passes the twelve bench runs in the simulator and sign-off's
+function check (``make RELEASE=1.4 function`` at commit 4fbd330: lock,
+design, bench with 17 of 17 items, coverage, and mutants with 2 of 2
+items; the twelve runs took 107 s). Five sampled mutants survived, two of
+them in the candidate's new logic, which the bench has still to catch::
+
+  survivor 20 (all): lag_correlator.sv:59: u_core.u_refinement.previous_negative inverted in 'use_previous ? previous_negative : current_negative', in the logic of u_core.u_refinement.u_lags.g_lag[5]...
+  survivor 108 (control): report_filter.sv:158: u_core.u_report_filter.store[5] stuck at 1 as the condition of 'end else if (store[place]) begin', in the logic of ...gen_place[5].searching
+
+and three in release 1.3's logic (the correlator's ``lag_high`` reset and
+``search_rise``, a peak gate's enable). Its survey (run record v01)
 misses 3 of 18,576 isolated bursts in scale, worst 0.077% at 17 dB, and
 its worst scale error without noise is 0.0394%. Form a missed none. So the
 candidate does not yet meet the specification's accuracy for every
