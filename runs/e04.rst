@@ -81,11 +81,13 @@ report back failed ``errors``.
 
 A trial in the survey script (not in the candidate) held the first pass's
 rate for 20 chips instead of 16, with the later stages moved on by four
-chips. It missed none of 4,128 bursts without noise and none of 4,128 at
-17 dB (worst 0.0387%), and kept the four reports of ``bursts`` that form a
-put outside the bench's bounds inside them (worst 2.86 samples, 0.26%),
-each with little margin. 24 and 32 chips gave more accuracy and put the
-first of those reports outside again (3.13 and 3.82 samples).
+chips. It missed none of the survey's 18,576 bursts (worst 0.026% without
+noise and 0.0387% at 17 dB) and kept the four reports of ``bursts`` that
+form a put outside the bench's bounds inside them (worst 2.86 samples,
+0.26%). Built into the model and RTL, it failed ``bursts`` on two other
+reports (0.78% and 0.71% in scale), so it was not kept. 24 and 32 chips
+gave more accuracy and put the first of the four reports outside again
+(3.13 and 3.82 samples).
 
 Form c passes the twelve bench runs in the simulator and sign-off's
 function check (``make RELEASE=1.4 function`` at commit 4fbd330: lock,
