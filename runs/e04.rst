@@ -85,7 +85,7 @@ chips. It missed none of the survey's 18,576 bursts (worst 0.026% without
 noise and 0.0387% at 17 dB) and kept the four reports of ``bursts`` that
 form a put outside the bench's bounds inside them (worst 2.86 samples,
 0.26%). Built into the model and RTL, it failed ``bursts`` on two other
-reports (0.78% and 0.71% in scale), so it was not kept. 24 and 32 chips
+reports (0.78% in scale each), so it was not kept. 24 and 32 chips
 gave more accuracy and put the first of the four reports outside again
 (3.13 and 3.82 samples).
 
