@@ -242,7 +242,7 @@ index 0466a31..4402f30 100644
      endcase
      finish_run();
 diff --git a/tb/rx_model_pkg.sv b/tb/rx_model_pkg.sv
-index ff381b1..0f1102a 100644
+index ff381b1..e591457 100644
 --- a/tb/rx_model_pkg.sv
 +++ b/tb/rx_model_pkg.sv
 @@ -14,6 +14,11 @@ package rx_model_pkg;
@@ -257,16 +257,18 @@ index ff381b1..0f1102a 100644
    localparam real SAMPLE_RATE = 160000.0;
  
    // report filter: places, span ahead of a stronger release, end of the hold, k = RATIO_NUM / RATIO_DEN
-@@ -532,7 +537,7 @@ package rx_model_pkg;
+@@ -532,72 +537,180 @@ package rx_model_pkg;
        end
      endfunction
  
 -    // gain stage of chip n: 0 to 15, 16 to 31, 32 to 63, 64 on
-+    // gain stage of chip n in the first pass: 0 to 15, 16 to 31, 32 to 63, 64 on
++    // gain stage of chip n in the first pass: 0 to 15, 16 to 47, 48 to 95, 96 on
      function int gain_stage(int n);
-       if (n >= 64) return 3;
-       if (n >= 32) return 2;
-@@ -540,64 +545,172 @@ package rx_model_pkg;
+-      if (n >= 64) return 3;
+-      if (n >= 32) return 2;
++      if (n >= 96) return 3;
++      if (n >= 48) return 2;
+       if (n >= 16) return 1;
        return 0;
      endfunction
  

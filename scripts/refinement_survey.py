@@ -21,6 +21,8 @@ RATE_MAX = 66192
 ARRIVAL_LIMIT = 0.2
 SCALE_LIMIT = 0.0004
 LAG_ORDER = (0, -1, 1, -2, 2, -3, 3, -4, 4)
+RELEASE_13_STAGES = (16, 32, 64)
+FIRST_PASS_STAGES = (16, 48, 96)
 RATE_RECIPROCAL = 27018220486662
 ARRIVAL_RECIPROCAL = 850967574383
 
@@ -143,8 +145,9 @@ def points(xi, xq, s, o, r):
     return [farrow(xi, xq, s, o + m * r + (r >> 1)) for m in range(4)]
 
 
-def loop_13(xi, xq, s, codes, o, rate, kp=2, ki=6):
-    # the loop of release 1.3 over the 127 chips from position o and rate R
+def loop_13(xi, xq, s, codes, o, rate, kp=2, ki=6, stages=RELEASE_13_STAGES):
+    # the loop of release 1.3 over the 127 chips from position o and rate R, stages 1 to 3 from the
+    # chips in stages
     count = xi.shape[0]
     r = rate >> 8
     early = np.zeros((2, count), dtype=np.int64)
@@ -159,7 +162,7 @@ def loop_13(xi, xq, s, codes, o, rate, kp=2, ki=6):
             late[k] += b * y[3][k] - (late[k] >> 1)
             prompt[k] += b * (y[0][k] + y[1][k] + y[2][k] + y[3][k]) - (prompt[k] >> 1)
         g = bit_length(gain)
-        stage = 0 if n < 16 else 1 if n < 32 else 2 if n < 64 else 3
+        stage = sum(n >= first for first in stages)
         limit = 512 if stage == 0 else 128
         difference = magnitude(early[0], early[1]) - magnitude(late[0], late[1])
         v = np.where(g == 0, 0, np.clip((difference << 10) >> g, -limit, limit - 1))
@@ -246,7 +249,7 @@ def refine_14(xi, xq, s, d, codes, kp=2, ki=6):
     chosen = np.where(top > 2 * zero, chosen, 0)
 
     # the first pass from chip 0 at the lag, the second from its arrival, and the line
-    o, rate = loop_13(xi, xq, s, codes, chosen << 16, rate, kp, ki)
+    o, rate = loop_13(xi, xq, s, codes, chosen << 16, rate, kp, ki, FIRST_PASS_STAGES)
     o = np.clip(o - 508 * (rate >> 8), -8 << 16, 8 << 16)
     o, rate, line_t, line_u = track(xi, xq, s, codes, o, rate, kp, ki, 0, True)
     slope = [64 * int(t) - int(u) for t, u in zip(line_t, line_u)]
@@ -299,6 +302,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--bench-case", action="store_true", help="the testbench's refine_isolated burst only")
+    parser.add_argument("--show-misses", action="store_true", help="list the bursts outside the limits")
     args = parser.parse_args()
 
     if args.bench_case:
@@ -327,10 +331,18 @@ def main():
     print(f"{len(s)} bursts, {len(CODES)} codes, {noise}, amplitude {args.amplitude[0]:g} to {args.amplitude[1]:g}, seed {args.seed}")
     print(f"hand-off: start error up to {np.max(np.abs(handoff_start)):.2f} samples, scale error up to {100 * np.max(np.abs(handoff_scale)):.3f}%")
     print(f"{'loop':<12} {'arr rms':>8} {'arr max':>8} {'scale rms':>9} {'scale max':>9} {'arr out':>7} {'sc out':>7} {'misses':>7}")
+    errors = {}
     for name, which in (("release 1.3", 0), ("release 1.4", 1)):
         arrival = np.concatenate([part[which][0] for part in results])
         rate = np.concatenate([part[which][1] for part in results])
-        summary(name, s + arrival / 65536.0 - start, rate / 65536.0 / scale - 1.0)
+        errors[name] = (s + arrival / 65536.0 - start, rate / 65536.0 / scale - 1.0)
+        summary(name, *errors[name])
+
+    if args.show_misses:
+        arrival_error, scale_error = errors["release 1.4"]
+        for i in np.nonzero((np.abs(arrival_error) > ARRIVAL_LIMIT) | (np.abs(scale_error) > SCALE_LIMIT))[0]:
+            print(f"miss: burst {i}, code {i // args.per_code}, start {start[i]:.3f}, scale {scale[i]:.5f}, "
+                  f"detection {s[i]} at dilation {d[i]}, errors {arrival_error[i]:+.3f} samples, {100 * scale_error[i]:+.4f}%")
     return 0
 
 
