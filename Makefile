@@ -8,8 +8,8 @@ FLOW_THREADS := 8
 # release 1.0 is built from the tree, release 1.1 (RELEASE=1.1) from a copy of the tree with the
 # first five patches of eco/, as an ECO on the routed layout of 1.0, release 1.2 (RELEASE=1.2) with
 # the sixth too, as an ECO on the routed layout of 1.1, and release 1.3 (RELEASE=1.3) with the seventh,
-# as an ECO on the routed layout of 1.2 (mk/eco.mk). The candidate of release 1.4 (RELEASE=1.4) is a copy
-# with every patch, whose stages are those of 1.0 on its own floorplan until its ECO is written
+# as an ECO on the routed layout of 1.2, and release 1.4 (RELEASE=1.4) with the eighth and ninth, as an ECO on
+# the routed layout of 1.3 (mk/eco.mk)
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.4)
 RELEASE_BUILD := $(BUILD)/r14
@@ -38,8 +38,8 @@ SYNTH_DIR := $(RELEASE_BUILD)/synth
 LAYOUT_DIR := $(RELEASE_BUILD)/layout
 STAMP_DIR := $(RELEASE_BUILD)/stamps
 
-# the ECO releases have the floorplan of 1.0, the release 1.4 candidate its own
-FLOORPLAN_DIR := $(if $(filter 1.4,$(RELEASE)),$(LAYOUT_DIR),$(BUILD)/layout)
+# the ECO releases have the floorplan of 1.0
+FLOORPLAN_DIR := $(BUILD)/layout
 
 RTL_FILES := $(SOURCE_PREFIX)rtl/rx_pkg.sv $(filter-out $(SOURCE_PREFIX)rtl/rx_pkg.sv,$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
 SDC ?= constraints/func.sdc
@@ -223,8 +223,8 @@ $(LAYOUT_DIR)/6_final.odb: $(STAMP_DIR)/finish.md5
 
 # the ECO round reads sign-off's parasitics of the last final database where they are newer than it and
 # their folder is given (SIGNOFF_SPEF_DIR=build/signoff/mauchline_rx-workload/parasitics); release 1.0
-# was built without them, and release 1.4 reads those of its own parasitics run (make parasitics-eco)
-SIGNOFF_SPEF_DIR ?= $(if $(filter 1.4,$(RELEASE)),$(BUILD)/signoff/$(SIGNOFF_NAME)-parasitics/parasitics)
+# was built without them
+SIGNOFF_SPEF_DIR ?=
 ECO_SPEF = $(shell for spef in $(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef $(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef; do \
   test $$spef -nt $(LAYOUT_DIR)/6_final.odb 2>/dev/null && echo $$spef; done)
 ECO_SPEF_ARGS = $(if $(word 2,$(ECO_SPEF)),SPEF_slow=$(word 1,$(ECO_SPEF)) SPEF_fast=$(word 2,$(ECO_SPEF)))
@@ -236,7 +236,7 @@ $(LAYOUT_DIR)/7_eco.odb: $(STAMP_DIR)/eco.md5
 	$(ECO_SPEF_ARGS) FROM_DB=$(LAYOUT_DIR)/6_final.odb STAGE=$(LAYOUT_DIR)/7_eco \
 	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/7_eco.log
 
-ifneq ($(filter 1.0 1.4,$(RELEASE)),)
+ifeq ($(RELEASE),1.0)
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/7_eco.odb
 	cp $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/7_eco.v $(LAYOUT_DIR)/final.v
@@ -251,10 +251,15 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/9_7_gate_final.odb
 	cp $(LAYOUT_DIR)/9_7_gate_final.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/9_7_gate_final.v $(LAYOUT_DIR)/final.v
 	cp $< $@
-else
+else ifeq ($(RELEASE),1.3)
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/10_8_bank_final.odb
 	cp $(LAYOUT_DIR)/10_8_bank_final.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_DIR)/10_8_bank_final.v $(LAYOUT_DIR)/final.v
+	cp $< $@
+else
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/11_8_swap_final.odb
+	cp $(LAYOUT_DIR)/11_8_swap_final.def $(LAYOUT_DIR)/final.def
+	cp $(LAYOUT_DIR)/11_8_swap_final.v $(LAYOUT_DIR)/final.v
 	cp $< $@
 endif
 
@@ -267,9 +272,9 @@ GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg
   $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 GDS_FILL_MARGIN ?= 70.0
 
-GDS_REFILL = $(if $(filter 1.1 1.2 1.3,$(RELEASE)),-rd refill="$$(cat $(LAYOUT_DIR)/eco_region.txt)")
+GDS_REFILL = $(if $(filter 1.1 1.2 1.3 1.4,$(RELEASE)),-rd refill="$$(cat $(LAYOUT_DIR)/eco_region.txt)")
 
-$(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(if $(filter 1.1 1.2 1.3,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png)
+$(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(if $(filter 1.1 1.2 1.3 1.4,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png)
 	$(KLAYOUT) flow/gds.py -rd def=$(LAYOUT_DIR)/final.def -rd output=$(LAYOUT_DIR)/merged.gds $(GDS_REFILL) \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  -rd margin=$(GDS_FILL_MARGIN) 2>&1 | tee $(LAYOUT_DIR)/gds.log
@@ -279,7 +284,7 @@ $(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(if $(filter 1.1 
 	  -rd height=$$(awk '/^die_width_um/ {print $$2}' $(FLOORPLAN_DIR)/floorplan.txt) 2>&1 | tee -a $(LAYOUT_DIR)/gds.log
 	rm -f $(LAYOUT_DIR)/merged.gds
 
-ifneq ($(filter 1.0 1.4,$(RELEASE)),)
+ifeq ($(RELEASE),1.0)
 $(LAYOUT_DIR)/$(TOP)_final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ $(PICTURE) flow/picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1
 endif
@@ -287,7 +292,7 @@ endif
 finish: $(LAYOUT_DIR)/6_final.odb
 eco: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/$(TOP).gds
-layout: gds $(LAYOUT_DIR)/$(TOP)_final.png $(if $(filter 1.1 1.2 1.3,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png) $(if $(filter 1.2,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_gates.png)
+layout: gds $(LAYOUT_DIR)/$(TOP)_final.png $(if $(filter 1.1 1.2 1.3 1.4,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png) $(if $(filter 1.2,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_gates.png)
 
 # hand-off views, one session a corner, from the final database
 .PHONY: handoff-views handoff-timing handoff-ir handoff-record check-pinout check-pinout-cases

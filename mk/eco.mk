@@ -1,10 +1,13 @@
 # release 1.1: the tree with the first five patches of eco/, laid out as an ECO on the routed layout of 1.0;
 # release 1.2: with the sixth too, laid out as an ECO on the routed layout of 1.1;
-# release 1.3: with the seventh too, laid out as an ECO on the routed layout of 1.2
+# release 1.3: with the seventh too, laid out as an ECO on the routed layout of 1.2;
+# release 1.4: with the eighth and ninth too, laid out as an ECO on the routed layout of 1.3
 
 ifeq ($(RELEASE),1.4)
 ECO_BUILD := $(BUILD)/r14
 ECO_PATCHES := $(sort $(wildcard eco/[1-9]_*.patch))
+START_DIR := $(BUILD)/eco3/layout
+START_RELEASE := 1.3
 else ifeq ($(RELEASE),1.3)
 ECO_BUILD := $(BUILD)/eco3
 ECO_PATCHES := $(sort $(wildcard eco/[1-7]_*.patch))
@@ -75,9 +78,6 @@ include $(ECO_BUILD)/source.mk
 
 eco-source: $(ECO_BUILD)/source.mk
 
-# release 1.4 is laid out afresh from its copy, with the stages of release 1.0
-ifneq ($(RELEASE),1.4)
-
 # the start layout: release 1.0 built from the tree, or release 1.1 for release 1.2
 START_FILES := $(START_DIR)/final.odb $(START_DIR)/final.def $(START_DIR)/final.v $(START_DIR)/scan_chains.rpt
 ifeq ($(RELEASE),1.1)
@@ -139,10 +139,14 @@ else ifeq ($(RELEASE),1.2)
 include mk/gate.mk
 
 ECO_NETLIST_FILE := $(LAYOUT_DIR)/9_1_gate_netlist.v
-else
+else ifeq ($(RELEASE),1.3)
 include mk/bank.mk
 
 ECO_NETLIST_FILE := $(LAYOUT_DIR)/10_1_bank_netlist.v
+else
+include mk/swap.mk
+
+ECO_NETLIST_FILE := $(LAYOUT_DIR)/11_1_swap_netlist.v
 endif
 
 # equivalence of the ECO netlist against the patched RTL, as make equiv does for the placed netlist
@@ -159,5 +163,4 @@ equiv-eco: $(ECO_NETLIST_FILE)
 	  $(EQUIVALENCE_JOB) > $(EQUIV_ECO_DIR)/job.yml
 	cd $(EQUIV_ECO_DIR) && $(EQUIVALENCE) job.yml 2>&1 | tee equivalence.log
 
-endif
 endif
