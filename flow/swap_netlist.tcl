@@ -92,7 +92,7 @@ foreach line [lsearch -all -inline -index 0 $changes move] {
   incr moved
 }
 
-# nets left without a driver lose their diodes and themselves; any cell still without a load is an error
+# nets left without a driver lose their diodes and themselves; any other cell still without a load is an error
 set nets_removed 0
 foreach name [dict keys $touched] {
   set net [dict get $touched $name]
@@ -120,9 +120,10 @@ foreach name [dict keys $touched] {
   odb::dbNet_destroy $net
   incr nets_removed
 }
+# clock buffers may wait idle for the new flops until the idle stage
 set unloaded {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
+  if {[[$inst getMaster] getType] ne "CORE" || [string match clkbuf_* [$inst getName]]} {
     continue
   }
   set outputs 0

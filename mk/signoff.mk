@@ -1,8 +1,9 @@
 # sign-off runs and the continuous-integration sequence
 
 # each release has a configuration of its own: signoff/mauchline_rx.toml for 1.0 from the tree,
-# signoff/mauchline_rx_eco.toml for the ECO of 1.1, signoff/mauchline_rx_eco2.toml for the ECO of 1.2 and
-# signoff/mauchline_rx_eco3.toml for the ECO of 1.3, each from its patched copy
+# signoff/mauchline_rx_eco.toml for the ECO of 1.1, signoff/mauchline_rx_eco2.toml for the ECO of 1.2,
+# signoff/mauchline_rx_eco3.toml for the ECO of 1.3 and signoff/mauchline_rx_r14.toml for the ECO of 1.4,
+# each from its patched copy
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= $(THREADS)
@@ -20,7 +21,7 @@ IN_SIGNOFF_SLOT = scripts/in_slot.sh $(SIGNOFF_OUT)/slots $(SIGNOFF_SLOTS)
 # the four function runs side by side
 FUNCTION_CORES := 4
 
-.PHONY: bench function function-all early ci checks signoff-runs signoff release release-runs parasitics-eco
+.PHONY: bench function function-all early ci checks signoff-runs signoff release release-runs
 
 # testbench and mutants on the RTL
 bench:
@@ -90,6 +91,9 @@ endif
 ifeq ($(RELEASE),1.3)
 RELEASE_CHECKS += equiv-eco register-gates-cases check-frozen-except skew-goal latency-moves
 endif
+ifeq ($(RELEASE),1.4)
+RELEASE_CHECKS += equiv-eco swap-edits-case check-frozen-except
+endif
 checks: $(RELEASE_CHECKS)
 
 # one configuration's whole sign-off, for both power workloads
@@ -102,55 +106,54 @@ signoff-runs:
 
 # a release's checks and then its sign-off, which runs even where a check failed; the layouts
 # are built before, so that the two sides never run the same stage
-release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 release-signoff-1.3: release-signoff-%:
+release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 release-signoff-1.3 release-signoff-1.4: release-signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; { \
 	$(MAKE) --no-print-directory RELEASE=$* THREADS=$(SIDE_CORES) START=built checks || status=1; \
 	$(IN_SIGNOFF_SLOT) $(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(SIDE_CORES) signoff-runs || status=1; \
 	exit $$status; } 2>&1 | tee $(SIGNOFF_OUT)/release-$*.log
 
-# release 1.0 from the tree and the ECOs of 1.1, 1.2 and 1.3 each on the one before, the four releases'
-# checks three at a time and their sign-offs two at a time, the newest first, then the hand-off reports of
-# the delivered release 1.3
+# the delivered release 1.4: release 1.0 from the tree and the ECOs of 1.1 to 1.4 each on the one before,
+# then release 1.4's checks and sign-off, its hand-off reports and the hashes; the sign-offs of releases
+# 1.0 to 1.3 run with signoff-earlier
 signoff:
+	$(MAKE) --no-print-directory RELEASE=1.0 eco
+	$(MAKE) --no-print-directory RELEASE=1.1 eco
+	$(MAKE) --no-print-directory RELEASE=1.2 eco
+	$(MAKE) --no-print-directory RELEASE=1.3 eco
+	$(MAKE) --no-print-directory RELEASE=1.4 layout
+	@status=0; \
+	$(MAKE) --no-print-directory THREADS=$(FLOW_THREADS) SIDE_CORES=$(FLOW_THREADS) release-signoff-1.4 || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.4 handoff-timing handoff-ir || status=1; \
+	$(MAKE) --no-print-directory hashes || status=1; \
+	exit $$status
+
+# releases 1.0 to 1.3, each built and signed off as the closing run f11 did
+.PHONY: signoff-earlier
+signoff-earlier:
 	$(MAKE) --no-print-directory RELEASE=1.0 layout
 	$(MAKE) --no-print-directory RELEASE=1.1 layout
 	$(MAKE) --no-print-directory RELEASE=1.2 layout
 	$(MAKE) --no-print-directory RELEASE=1.3 layout
-	@status=0; \
 	$(MAKE) --no-print-directory -j$(SIDE_SLOTS) -Otarget -k release-signoff-1.3 release-signoff-1.2 release-signoff-1.1 \
-	  release-signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory RELEASE=1.3 handoff-timing handoff-ir || status=1; \
-	$(MAKE) --no-print-directory hashes || status=1; \
-	exit $$status
-
-# sign-off's own parasitics of a routed layout, which the ECO round then reads to mend the last misses
-# that sign-off's extraction sees and the router's does not (the release 1.4 candidate, run record e04)
-SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-parasitics
-parasitics-eco:
-	$(MAKE) --no-print-directory eco
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only parasitics --out $(SIGNOFF_PARASITICS)
-	@test -f $(SIGNOFF_PARASITICS)/parasitics/slow_1p08V_125C.spef || { echo "no parasitics in $(SIGNOFF_PARASITICS)"; exit 1; }
-	$(MAKE) --no-print-directory layout SIGNOFF_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics
-	@grep -q "parasitics from sign-off" $(LAYOUT_DIR)/7_eco.log || { echo "the ECO round did not read sign-off's parasitics"; exit 1; }
+	  release-signoff-1.0
 
 # the final DEFs and GDS files that the runs judged, the GDS files also without their dates
 hashes:
-	@sha256sum $(BUILD)/layout/final.def $(BUILD)/layout/$(TOP).gds $(BUILD)/eco/layout/final.def $(BUILD)/eco/layout/$(TOP).gds \
-	  $(BUILD)/eco2/layout/final.def $(BUILD)/eco2/layout/$(TOP).gds $(BUILD)/eco3/layout/final.def $(BUILD)/eco3/layout/$(TOP).gds
-	@python3 scripts/gds_hash.py $(BUILD)/layout/$(TOP).gds $(BUILD)/eco/layout/$(TOP).gds $(BUILD)/eco2/layout/$(TOP).gds \
-	  $(BUILD)/eco3/layout/$(TOP).gds
+	@sha256sum $(BUILD)/layout/final.def $(BUILD)/eco/layout/final.def $(BUILD)/eco2/layout/final.def \
+	  $(BUILD)/eco3/layout/final.def $(BUILD)/r14/layout/final.def $(BUILD)/r14/layout/$(TOP).gds
+	@python3 scripts/gds_hash.py $(BUILD)/r14/layout/$(TOP).gds
 
 # the release bars of every configuration, on the layouts that the last whole run judged
 release-runs:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-release
 
-release-1.0 release-1.1 release-1.2 release-1.3: release-%:
+release-1.0 release-1.1 release-1.2 release-1.3 release-1.4: release-%:
 	@mkdir -p $(SIGNOFF_OUT)
 	@$(IN_SIGNOFF_SLOT) $(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(SIDE_CORES) release-runs
 
 release:
-	$(MAKE) --no-print-directory -j$(SIDE_SLOTS) -Otarget -k release-1.3 release-1.2 release-1.1 release-1.0
+	$(MAKE) --no-print-directory THREADS=$(FLOW_THREADS) SIDE_CORES=$(FLOW_THREADS) release-1.4
 
 # the small picture that the README shows, made from the final layout's picture
 .PHONY: readme-picture
@@ -166,8 +169,8 @@ readme-bank-gates-picture: $(LAYOUT_DIR)/$(TOP)_final.png
 # signal wiring on Metal1 to Metal5, with only the bond pads above; it stands in for the
 # sign-off routing check's top-layer item, which counts the bond pads as signal metal
 .PHONY: check-signal-layers check-signal-layers-case function-1.0 function-1.1 function-1.2 function-1.3 \
-  release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 release-signoff-1.3 release-1.0 release-1.1 release-1.2 \
-  release-1.3 hashes
+  release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 release-signoff-1.3 release-signoff-1.4 release-1.0 \
+  release-1.1 release-1.2 release-1.3 release-1.4 hashes
 check-signal-layers: $(LAYOUT_DIR)/final.def
 	python3 scripts/check_signal_layers.py --def $<
 

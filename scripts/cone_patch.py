@@ -563,7 +563,8 @@ def run(args):
         load_count[net] -= 1
         if load_count[net] == 0 and net in base.driver:
             driver = base.driver[net][0]
-            if driver and driver not in removed and not base.is_cut(driver):
+            # clock buffers stay for the new flops to use, and the clock stage removes those left idle
+            if driver and driver not in removed and not base.is_cut(driver) and not driver.startswith('clkbuf_'):
                 instance = base.instances[driver]
                 outputs = [n for p, n in instance['pins'].items() if liberty.is_output(instance['master'], p)]
                 if all(load_count[n] <= 0 for n in outputs):
@@ -586,13 +587,23 @@ def run(args):
                 continue
             release(net)
 
-    # cells without outputs (antenna diodes) on nets that lost their driver
+    # cells without outputs (antenna diodes) on nets that lost their driver, and the clock buffers below
+    # a removed gate
     dead_nets = set()
     for name in removed:
         instance = base.instances[name]
         for pin, net in instance['pins'].items():
             if liberty.is_output(instance['master'], pin):
                 dead_nets.add(net)
+    below = list(dead_nets)
+    while below:
+        net = below.pop()
+        for name, pin in base.loads.get(net, []):
+            if name.startswith('clkbuf_') and name not in removed and REPEATER.match(base.instances[name]['master']):
+                removed.add(name)
+                output = base.instances[name]['pins']['X']
+                dead_nets.add(output)
+                below.append(output)
     for name, instance in base.instances.items():
         if name in removed or liberty.outputs[instance['master']]:
             continue

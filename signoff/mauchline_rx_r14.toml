@@ -1,7 +1,7 @@
-include = ["signoff/mauchline_rx.limits.toml", "signoff/mauchline_rx_r14.limits.toml"]
+include = ["signoff/mauchline_rx.limits.toml", "signoff/mauchline_rx_r14.limits.toml", "signoff/mauchline_rx_r14.removed.toml"]
 name = "mauchline_rx_r14-$variant"
 
-# the release 1.4 candidate: the tree with every patch of eco/, as make copies it
+# the tree with the nine patches of eco/, as make copies it
 design = "build/r14/src/design.json"
 
 # the functional peak, or -D variant=shift -D power_mode=shift for the shift workload
@@ -149,3 +149,10 @@ reason = "core answer held until the next request"
 scheme = "qualified"
 from = ["u_core.u_control.u_report_fifo.gen_entry*"]
 reason = "report FIFO words, read only below the synchronized write pointer"
+
+# the routed layout of release 1.3 that the tree and its first seven patches build; the cells that the
+# ECO removes are listed in signoff/mauchline_rx_r14.removed.toml
+[frozen]
+start = "build/eco3/layout/final.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+reason = "the refinement unit and report filter of release 1.3, the cells that only they loaded and the clock buffers they left idle"
