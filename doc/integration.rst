@@ -419,6 +419,31 @@ their order and their lengths are those of 1.2. In shift the gates are
 open, and in capture each gate follows its register's load enable, which
 an ATPG tool must model.
 
+Release 1.4
+-----------
+
+Release 1.4 changes the refinement unit and the report filter, and moves
+correlator lanes between the shift groups (Mauchline-RX specification,
+sections Refinement unit, Report filter and Groups and chains). Its ports,
+registers and report format are those of 1.3, and it is laid out as an
+ECO on the routed release 1.3 layout. What the host sees changes:
+
+* A refinement takes at most 5,846 core cycles (48.7 µs) with the search
+  stopped, and its report is within the accuracy limits for every
+  isolated burst of the refinement survey (run record v02).
+* After clearing ``CONTROL.search`` the host waits 450 us before it loads
+  the code memory (Mauchline-RX interface, section Loads during the
+  search).
+* The report filter counts its span and the end of its hold from the
+  detection's start, which can differ from the arrival in word 0 by a few
+  samples.
+* A report that the filter held while the search ran, or one that arrives
+  while such a report waits, waits until the report queue has room. Any
+  other report that finds the queue full is dropped and counted.
+
+The layout figures of release 1.4 are not yet measured, and the figures
+above are those of release 1.3.
+
 Status
 ------
 

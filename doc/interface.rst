@@ -188,10 +188,12 @@ bits   field           function
 6:4    ``fraction``    release fraction f: a held detection is queued only if
                        its magnitude times 2^f is at least the channel's peak
                        (2 after reset)
-11:8   ``kp``          loop phase gain shift of the first chips, which later
-                       stages raise (2 after reset)
-15:12  ``ki``          loop rate gain shift from chip 16, which later stages
-                       raise (6 after reset)
+11:8   ``kp``          loop phase gain shift of the first 16 chips of the
+                       first pass, which later stages and the second pass
+                       raise (2 after reset)
+15:12  ``ki``          loop rate gain shift from chip 16 of the first pass,
+                       which later stages and the second pass raise (6 after
+                       reset)
 ====== =============== =======================================================
 
 A new ``THRESHOLD`` applies from the next code's candidate step, since the
@@ -243,15 +245,17 @@ refinement in progress completes and reports, and detections in the queue
 are kept and refined.
 
 A refinement reads each chip from the code memory as the memory stands
-when that chip is despread. A code load made while refinements remain
-gives reports of old detections despread with the new chips under the old
-code's number. The host therefore waits 250 us after the response to the
-write that clears ``search`` before it loads the code memory. The wait
-covers the refinement in progress and the eight that the detection queue
-can hold. A refinement takes at most 24 core cycles for each of its 127
-chips (3,048 cycles) and, with the search stopped, 30 cycles more to take
-its detection, get the channel, fill its sample window and form its
-report. Nine take at most 27,702 cycles, which is 231 us at 120 MHz.
+when that chip is despread, once in the acquisition and once in each of
+its two passes. A code load made while refinements remain gives reports
+of old detections despread with the new chips under the old code's
+number. The host therefore waits 450 us after the response to the write
+that clears ``search`` before it loads the code memory. The wait covers
+the refinement in progress and the eight that the detection queue can
+hold. With the search stopped a refinement takes at most 5,846 core
+cycles: 270 chips of 21 cycles (16 in the acquisition and 127 in each
+pass), three fills of its sample window, the choice of lag, the line fit
+and the report (Mauchline-RX specification, section Refinement loop).
+Nine take at most 52,614 cycles, which is 438.5 us at 120 MHz.
 Candidates that the peak detector holds when ``search`` is cleared stay
 held (specification, section Detection) and are refined with the code
 memory as it stands when they are released after ``search`` is set again.
@@ -271,8 +275,8 @@ word   bits     content
 0      31:0     arrival, whole sample sets (set number of chip 0's start)
 1      31:16    arrival, fraction of a set (unsigned, 2^-16)
 1      15:0     0
-2      31:0     Doppler scale: loop rate, raw samples per resampled sample,
-                unsigned, 16 fraction bits
+2      31:0     Doppler scale: slope of the line fit, raw samples per
+                resampled sample, unsigned, 16 fraction bits
 3      31:30    channel
 3      29:28    code
 3      27:23    dilation of the detection
@@ -282,19 +286,25 @@ word   bits     content
 
 Reports wait in a queue of eight. ``irq`` is high while at least one report
 waits and ``IRQ_ENABLE`` bit 0 is 1. Reading ``REPORT3`` removes the oldest
-report. Reading any report word while none waits is refused. A report that
-finds the queue full is dropped and counted in ``COUNTERS`` 23:16, so the
-receiver never waits for the host.
+report. Reading any report word while none waits is refused.
 
-From release 1.1 a report reaches the queue only after the search of its
-channel has passed 766 raw samples beyond its start, which is about 3.2 ms
-later than in release 1.0 at the customer's rate. A report whose detection
-has a released detection of the same channel at least twice as strong 256
-to 510 samples (128 to 255 hypotheses) after its start is taken for a
-correlation sidelobe and never reaches the queue, and it is not counted.
-Reports of different channels can therefore reach the queue out of arrival
-order. The rule and its limits are in the Mauchline-RX specification,
-section Report filter.
+A report reaches the queue only after the search of its channel has
+passed 766 raw samples beyond its detection's start, about 3.2 ms at the
+customer's rate. The detection's start, not the arrival in word 0, which
+can differ from it by a few samples, is the reference for this rule and
+the next. A report whose detection has a released detection of the same
+channel at least twice as strong 256 to 510 samples (128 to 255
+hypotheses) after its start is taken for a correlation sidelobe and never
+reaches the queue, and it is not counted. Reports of different channels
+can therefore reach the queue out of arrival order.
+
+A report that was held while the search ran waits until the queue has
+room, and so does one that arrives while such a report waits. No report
+is then lost when the search stops and the held reports fall due
+together. Any other report that finds the queue full is dropped and
+counted in ``COUNTERS`` 23:16. The receiver never waits for the host. The
+rules and their limits are in the Mauchline-RX specification, section
+Report filter.
 
 Contention
 ----------
@@ -310,7 +320,10 @@ channel                          reading, then hands the channel over; it takes
                                  no new hypothesis of that channel until the
                                  refinement ends
 memory load while searching      refused (above)
-report queue full                report dropped and counted
+report queue full                a report held while the search ran,
+                                 or arriving while such a report
+                                 waits, waits for room. Any other is
+                                 dropped and counted
 detection queue full             detection dropped and counted
 report read while none waits     refused, data 0
 two reads of ``REPORT3``         each removes one report, oldest first

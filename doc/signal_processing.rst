@@ -120,108 +120,209 @@ Refinement
 The refinement takes the oldest detection from the queue. If N - s > 980
 at that moment, part of its burst may already be overwritten, so it is
 dropped and counted as stale. Otherwise the correlator hands over the
-channel and the refinement runs 127 chips. Its state is a position o
-(signed, 16 fraction bits, in raw samples from s) and a rate R (unsigned,
-24 fraction bits, raw samples per resampled sample). The positions and the
-report use the rate r = R >>> 8, with 16 fraction bits:
+channel and the refinement reads the burst in three phases: an acquisition
+over chips 0 to 15, a first pass over chips 0 to 126 with the early-late
+loop, and a second pass over chips 0 to 126 with an edge detector. A
+least-squares line through the second pass's positions gives the report.
+
+The state is a position o (signed, 28 bits with 16 fraction bits, in raw
+samples from s) and a rate R (unsigned, 25 bits with 24 fraction bits, raw
+samples per resampled sample). The sample points use the rate
+r = R >>> 8, 17 bits with 16 fraction bits. At the start
 
 ::
 
-    o_0 = 0
-    R_0 = 256 round(65536 a_d), rounded half away from zero
+    o = 0
+    R = 256 round(65536 a_d), rounded half away from zero
 
-The code's chips are b_n, +1 for bit 0 and -1 for bit 1. Accumulators E, L
-and P (complex) start at 0, and ``|P|`` before chip 0 is 0.
+The code's chips are b_n, +1 for bit 0 and -1 for bit 1, and b_n is 0 for
+n outside 0 to 126.
 
-For each chip n = 0 to 126, with r_n = R_n >>> 8:
+Sample points
+~~~~~~~~~~~~~
 
-1. For m = 0 to 3, the position is q = o_n + m r_n + (r_n >>> 1), with
-   integer part i = q >>> 16 and fraction u = (q >>> 8) mod 256. The four
-   8-bit samples x_j of raw sample s + i + j, j = -1 to 2, give for I and Q
-   separately::
+In every phase, chip n is read at four points m = 0 to 3, with
+r_n = R_n >>> 8. The position of point m is q = o_n + m r_n + (r_n >>> 1),
+with integer part i = q >>> 16 and fraction u = (q >>> 8) mod 256. The
+four 8-bit samples x_j of raw sample s + i + j, j = -1 to 2, give for I and
+Q separately
 
-       a3 = 3 (x_0 - x_1) + x_2 - x_-1
-       a2 = 2 x_-1 - 5 x_0 + 4 x_1 - x_2
-       a1 = x_1 - x_-1
-       a0 = 2 x_0
-       t3 = (a3 u) >>> 8
-       t2 = ((t3 + a2) u) >>> 8
-       t1 = ((t2 + a1) u) >>> 8
-       y_m = t1 + a0
+::
 
-   This is the cubic Catmull-Rom (Farrow) interpolant at fraction u / 256,
-   scaled by two.
+    a3 = 3 (x_0 - x_1) + x_2 - x_-1
+    a2 = 2 x_-1 - 5 x_0 + 4 x_1 - x_2
+    a1 = x_1 - x_-1
+    a0 = 2 x_0
+    t3 = (a3 u) >>> 8
+    t2 = ((t3 + a2) u) >>> 8
+    t1 = ((t2 + a1) u) >>> 8
+    y_m = t1 + a0
 
-2. Despread: e = b_n y_0, l = b_n y_3, p = b_n (y_0 + y_1 + y_2 + y_3).
-   Early and late take the first and the last point of the chip, half a
-   sample inside its edges, and prompt takes all four.
+This is the cubic Catmull-Rom (Farrow) interpolant at fraction u / 256,
+scaled by two, held in 13 bits. Points 0 and 3 lie half a sample inside
+the chip's edges.
 
-3. Accumulate, for each component::
+Acquisition
+~~~~~~~~~~~
+
+Chips 0 to 15 are read at the detected rate, with o_n+1 = o_n + 4 r_n and R
+unchanged. Nine lag sums C_j, j = -4 to 4 (complex, 16 bits signed in each
+component, 0 at the start), take every point despread with the chip that
+would cover it if the burst started j raw samples later than o says:
+
+::
+
+    C_j = C_j + b_k y_m,    k = n + floor((2m + 1 - 2j) / 8),    m = 0 to 3
+
+After chip 15 the lags are judged in the order 0, -1, 1, -2, 2, -3, 3,
+-4, 4, and a later lag replaces the largest so far only when its
+``|C_j|`` is strictly larger. The position moves to the largest lag j only
+when ``|C_j|`` exceeds twice ``|C_0|``, and otherwise stays at lag 0. The
+first pass then starts again at chip 0 with o = j 2^16 and R as at the
+start. The test against lag 0 keeps a burst of another code on the same
+channel from pulling the start away from the detection.
+
+First pass
+~~~~~~~~~~
+
+Accumulators E, L (17 bits) and P (18 bits), complex, start at 0, and
+``|P|`` before chip 0 is 0. For each chip n = 0 to 126:
+
+1. Despread: e = b_n y_0, l = b_n y_3, p = b_n (y_0 + y_1 + y_2 + y_3).
+   Early and late take the first and the last point of the chip, and
+   prompt takes all four.
+
+2. Accumulate, for each component::
 
        E = E - (E >>> 1) + e
        L = L - (L >>> 1) + l
        P = P - (P >>> 1) + p
 
-4. Discriminator: g is the bit length of ``|P|`` as it was after the previous
-   chip (0 for 0, else floor(log2) + 1). The limit V is 512 in stage 0 of
-   the table below and 128 after it::
+3. Discriminator: g is the bit length of ``|P|`` as it was after the
+   previous chip of the pass (0 for 0, else floor(log2) + 1), and V is
+   the limit of the chip's stage. The output v has 10 bits::
 
        v = 0                                              if g = 0
        v = clamp(((|E| - |L|) << 10) >>> g, -V, V - 1)    otherwise
 
-5. Loop filter, with kp and ki from ``CONTROL`` and the shifts sp and si of
-   the chip's stage::
+4. Loop filter, with kp and ki from ``CONTROL`` and the shifts sp and si of
+   the stage::
 
        o_n+1 = o_n + 4 r_n - ((v << 8) >>> sp)
        R_n+1 = R_n                                                    in stage 0
        R_n+1 = clamp(R_n - ((v << 12) >>> si), 16609280, 16945152)    otherwise
 
-===== ========== ================= ================
-stage chips      phase shift sp    rate shift si
-===== ========== ================= ================
-0     0 to 15    kp                rate held
-1     16 to 31   kp + 1            ki
-2     32 to 63   kp + 2            ki + 1
-3     64 to 126  kp + 2            ki + 2
-===== ========== ================= ================
+===== ========== ============== ============= =====
+stage chips      phase shift sp rate shift si V
+===== ========== ============== ============= =====
+0     0 to 15    kp             rate held     512
+1     16 to 47   kp + 1         ki            128
+2     48 to 95   kp + 2         ki + 1        128
+3     96 to 126  kp + 2         ki + 2        128
+===== ========== ============== ============= =====
 
 A positive v means that the start of the chip is stronger than its end, so
 the positions are late and o moves back. The rate limits are 256 times
-64880 and 66192, which hold r within ±1% of nominal.
+64880 and 66192, which hold r within ±1% of nominal. Stage 0 pulls the
+position in while the rate stays at the detected dilation. Stage 1 lets the
+rate follow at its highest gain for 32 chips, so that the rate has settled
+before the gains fall. The tighter limit after stage 0 keeps a single noisy
+chip from pushing the rate away.
 
-Stage 0 pulls the position in from the half-chip grid of the search while
-the rate stays at the detected dilation. From chip 16 the rate follows as
-well, and the gains fall as the burst goes on, so the last chips refine
-both estimates with little noise. The tighter limit after stage 0 keeps a
-single noisy chip, or a burst of another code on the same channel, from
-pushing the rate away.
+After chip 126 the first pass's arrival offset, chip 0 extrapolated back
+at the final rate, is clamped to ±8 samples::
 
-After chip 126 the arrival offset is A = o_127 - 508 r_127, the position
-of chip 0 extrapolated back at the final rate. The report gives
-s + (A >>> 16) as the whole arrival (modulo 2^32), A mod 2^16 as its
-fraction, r_127 as the Doppler scale, and the detection's channel, code,
-dilation and magnitude.
+    A_1 = clamp(o_127 - 508 r_127, -8 x 2^16, 8 x 2^16)
+
+Second pass
+~~~~~~~~~~~
+
+The second pass runs chips 0 to 126 again from o_0 = A_1, with R as the
+first pass left it. E, L, P, ``|P|`` and the line sums T and U start at 0.
+Let t_n be 1 when n >= 1 and b_n differs from b_n-1, and 0 otherwise, and
+let k_n be the number of edges t_1 to t_n. For each component the
+despreaders take
+
+::
+
+    p = b_n (y_0 + y_1 + y_2 + y_3)
+    d = t_n b_n (y_0 + y'_3)
+    E = E - (E >>> 1) + p + d
+    L = L - (L >>> 1) + p - d
+    P = P - (P >>> 1) + p
+
+where y'_3 is point 3 of chip n - 1 as interpolated, before despreading.
+Point 0 of a chip and point 3 of the chip before lie half a sample either
+side of the edge between them. At an edge, d is therefore zero when the
+position is right and grows with its error, so ``|E| - |L|`` measures the
+edge's position without a multiplier. The discriminator and loop filter are
+those of the first pass, with V = 256, sp = kp + 3, and si = ki + 2 while
+k_n < 32 and ki + 3 from then on. The rate is never held.
+
+Before the loop filter moves o, each chip adds its position, corrected by
+its discriminator output, to the line sums::
+
+    z_n = o_n - (v << 7)
+    T = T + z_n        33 bits
+    U = U + T          38 bits
+
+After chip 126, T is the sum of z_n and U the sum of (127 - n) z_n. The
+least-squares line through the z_n gives the rate and the arrival offset:
+
+::
+
+    Q = 64 T - U
+    r_fit = clamp((Q K_r + 2^63) >>> 64, 64880, 66192)
+    A = ((8001 U - 341376 T) K_a + 2^63) >>> 64
+
+with K_r = floor(2^64 / 682,752) = 27,018,220,486,662 and
+K_a = floor(2^64 / 21,677,376) = 850,967,574,383. Q is the sum of
+(n - 63) z_n, and the sum of (n - 63)^2 over the 127 chips is 170,688, so
+Q / 682,752 is the line's slope per resampled sample (four a chip) and
+A = T / 127 - 63 Q / 170,688 is the line at chip 0. Both results are
+rounded half up. A is kept in 28 bits.
+
+The products are formed in one sequential shift-add multiplier. It takes
+one bit of U and of T each cycle, least significant first, adds the
+constant products 8001 K_a and -341,376 K_a (or -K_r and 64 K_r for the
+rate) and halves. The sign bits weigh negative. After 38 cycles it holds
+floor(P / 2^38) in 60 bits for the product P, and the result is
+floor(P / 2^64) plus bit 63 of P.
+
+The report gives s + (A >>> 16) as the whole arrival (modulo 2^32), A mod
+2^16 as its fraction, r_fit as the Doppler scale, and the detection's
+channel, code, dilation and magnitude.
 
 Refinement accuracy
 -------------------
 
 The accuracy below holds for a burst alone on its channel, anywhere in the
-±0.6% scale range, with ``kp`` and ``ki`` at their reset values, and at a
-signal-to-noise ratio of at least 17 dB. The ratio is A^2 / 2σ^2 at the
-8-bit sample, for a burst of amplitude A and noise of standard deviation σ
-in each of I and Q, so 17 dB is an amplitude of ten times σ.
+±0.6% scale range, with ``kp`` and ``ki`` at their reset values, every
+dilation enabled, and at a signal-to-noise ratio of at least 17 dB. The
+ratio is A^2 / 2σ^2 at the 8-bit sample, for a burst of amplitude A and
+noise of standard deviation σ in each of I and Q, so 17 dB is an amplitude
+of ten times σ.
 
-======================== ============================== =====================
-quantity                 limit                          rms in the model
-======================== ============================== =====================
-arrival                  0.2 samples (1.25 µs)          0.04 samples
-Doppler scale            0.04% (0.37 dilation steps at  0.011%
-                         D = 12)
-======================== ============================== =====================
+============= ======================= ================= =================
+quantity      limit                   17 dB, rms and    no noise, rms and
+                                      worst             worst
+============= ======================= ================= =================
+arrival       0.2 samples (1.25 µs)   0.019 and 0.097   0.007 and 0.051
+                                      samples           samples
+Doppler scale 0.04% (0.37 dilation    0.0064% and       0.0024% and
+              steps at D = 12)        0.0293%           0.0186%
+============= ======================= ================= =================
 
-The rms figures come from the reference model over random bursts, with
-start, scale, code and carrier phase drawn at random. At 13.5 dB the rms
-scale error is 0.014%.
+The figures come from a survey of the arithmetic above (run record v02) in
+seven runs of 16 to 64 bursts of each of the 129 Gold codes of the
+preferred pair x^7 + x^3 + 1 and x^7 + x^3 + x^2 + x + 1, 47,472 bursts
+in all. Each burst has chip 0 anywhere over eight samples, scale, carrier
+phase and amplitude (20 to 100 in 8-bit units) drawn at random and each
+chip edge spread over one sample, and is detected by the search and peak
+detector arithmetic with replicas without carrier. No burst misses either
+limit. The rms figures are the largest of the runs at each noise level.
+At full scale (amplitude 100 to 127) and 17 dB the worst errors are 0.080
+samples and 0.0264%.
 
 The figures assume a front end whose anti-alias filter spreads each chip
 edge over about one sample, so that the samples of an edge carry its
@@ -229,7 +330,8 @@ position within the sample. With ideal point samples of rectangular chips,
 an edge can move by up to a sample without changing any sample, and in the
 worst case no estimate can resolve the scale of a burst to better than
 about 1 / 508 (0.2%). Bursts of other codes that overlap on the same
-channel are not covered by the figures.
+channel, a residual carrier, dilation masks and other loop gains are not
+covered by the figures.
 
 Loop timing
 -----------
@@ -238,8 +340,11 @@ The loop from o_n to o_n+1 closes in at most 24 core cycles. The
 refinement holds the channel's two banks alone, and prefetches raw samples
 into a window of 16 recent samples ahead of need, since a chip moves the
 position by at most 4 r + 2 samples (a step of 2 samples at kp = 0 in
-stage 0) and by at least 4 r - 2. No SRAM read is therefore inside
-the loop, which closes in 21 cycles: the four sample points, their window
-reads for I and Q, the Farrow coefficients, three multiply-adds, the
-despread and accumulation, the magnitudes, the discriminator and the loop
-filter. The RTL asserts the bound on every chip.
+stage 0) and by at least 4 r - 2. At the start of each phase the window is
+filled again from the phase's first position, so the move to the lag and
+the move back to A_1 need no read inside the loop either. No SRAM read is
+therefore inside the loop, which closes in 21 cycles in every phase: the
+four sample points, their window reads for I and Q, the Farrow
+coefficients, three multiply-adds, the despread and accumulation, the
+magnitudes, the discriminator and the loop filter. The RTL asserts the
+bound on every chip.

@@ -78,9 +78,10 @@ unit                   clock        function
                                     lanes
 ``peak_detector``      core         lane magnitudes, best dilation per code,
                                     held candidates, detection queue of eight
-``refinement_unit``    core         code store, Farrow resampler, early,
-                                    prompt and late despreaders, delay and
-                                    scale loop, report assembly
+``refinement_unit``    core         code store, Farrow resampler, lag
+                                    correlator, early, prompt and late
+                                    despreaders, delay and scale loop, line
+                                    fit, report assembly
 ``report_filter``      core         holds each report until its sidelobe
                                     span has been searched, drops sidelobe
                                     reports (release 1.1)
@@ -105,7 +106,9 @@ hypothesis (a channel and a start sample) in 256 core cycles against all
 candidate per code and queues a detection when a candidate has stayed the
 strongest for 127 hypotheses. The refinement unit takes the oldest
 detection, reads the burst again from the raw buffer of its channel at four
-samples per chip, tracks delay and scale chip by chip and writes a report,
+samples per chip, finds its start over nine lags, tracks delay and scale
+chip by chip in two passes, fits a line to the second pass's positions
+and writes a report,
 which the report filter holds until the search has passed the burst's
 sidelobe span, into the report FIFO, where the host reads it over the ring.
 
@@ -288,8 +291,9 @@ keep the burst that long. A candidate at start s with a hold of H
 hypotheses is released by the hypothesis at start s + 2H, which needs
 N >= s + 2H + 511 sets, and the refinement drops a detection as stale when
 N - s > 980 as it takes it. A detection behind a full queue waits for eight
-refinements of at most 3,048 cycles each, 203 µs, which is 254 sets at the
-bus's maximum rate and 33 at the customer's.
+refinements of at most 5,846 cycles each (section Refinement loop),
+390 µs, which is 488 sets at the bus's maximum rate and 63 at the
+customer's.
 
 =================================== =========== ===========
 quantity                            H = 127     H = 255
@@ -298,11 +302,19 @@ N - s at release                    765         1,021
 sets left before the stale limit    215         none
 =================================== =========== ===========
 
-With H = 255 every detection would be stale on release, and set s - 1, the
-first sample that the refinement reads, is overwritten at N = s + 1023. The
-hold therefore stays at 127, which leaves 215 sets for the wait in the
-queue: about seven refinements at the bus's maximum rate and the whole
-queue at the customer's rate.
+With H = 255 every detection would be stale on release. The hold
+therefore stays at 127, which leaves 215 sets for the wait in the queue:
+about three refinements at the bus's maximum rate and the whole queue at
+the customer's rate.
+
+The stale limit also covers the second pass of the refinement, which reads
+the start of the burst again. Its lowest sample is s - 9, at A_1 = -8
+samples, and it is overwritten when N reaches s + 1016. The second pass
+issues its first read 3,070 cycles after the grant (section Refinement
+loop), and the grant comes at most about 260 cycles after the detection is
+taken, when a hypothesis of the channel is being read. At the bus's
+maximum rate of one set per 96 core cycles at most 35 more sets arrive in
+those 3,330 cycles, so N - s is at most 1,015 when that sample is read.
 
 Refinement unit
 ---------------
@@ -315,17 +327,28 @@ in progress on that channel, and takes no new hypothesis of that channel
 until the refinement ends. From the grant on, both banks of the channel
 belong to the refinement unit.
 
-The unit then runs the 127 chips of the code. It reads the raw samples of
-the burst ahead into a window, interpolates four samples per chip with the
-cubic Farrow resampler, despreads them into early, prompt and late sums,
-and updates position and rate once a chip. The code store holds the
-4 x 127 chips that the host loads. The arithmetic is given in the section
-Signal processing, subsection Refinement, and the cycle budget under
-Refinement loop.
+The unit then reads the burst three times, with the same chip schedule
+each time: an acquisition over chips 0 to 15, a first pass over the 127
+chips with the early-late loop, and a second pass over the 127 chips with
+an edge detector. In every phase it reads the raw samples of the burst
+ahead into a window, which it fills again at the start of each phase,
+interpolates four samples per chip with the cubic Farrow resampler, and
+despreads them. The lag correlator (``lag_correlator``) keeps the nine
+lag sums of the acquisition and picks the lag. Early, prompt and late
+sums drive the discriminator and loop filter in both passes, and the
+second pass adds each position to the sums of the line fit
+(``line_fit``). The line fit forms the reported arrival and scale with one
+sequential shift-add multiplier, whose four addends are constants. The
+code store holds the 4 x 127 chips that the host loads, and gives each
+chip with its neighbours. The arithmetic is given in the section Signal
+processing, subsection Refinement, and the cycle count under Refinement
+loop.
 
-The finished report passes through the report filter into the report FIFO.
-A report that finds the FIFO full is dropped and counted, so the refinement
-never waits for the host.
+The finished report passes through the report filter into the report FIFO,
+with the low 16 bits of the detection's start beside it (``rpt_start``).
+The refinement never waits for the host. A report that finds the FIFO full
+is dropped and counted, unless the report filter holds it (section Report
+filter).
 
 Report filter
 -------------
@@ -337,13 +360,17 @@ own module, ``report_filter``, between the refinement unit and the report
 FIFO. It watches the release step of the peak detector and the first result
 of each hypothesis, and changes nothing upstream.
 
-A report of channel ch, start s and magnitude m is held in one of eight
-places, so that a burst heard on all four channels leaves room for the
-reports of a second one. While it is held, a released detection of the same channel whose
-start lies 256 to 510 raw samples after s (128 to 255 hypotheses) and whose
+A report of channel ch, detection start s and magnitude m is held in one
+of eight places, so that a burst heard on all four channels leaves room
+for the reports of a second one. The place stores s as the 16 bits of
+``rpt_start`` beside the report. Word 0 of the report holds the refined
+arrival, which can lie a few samples either side of s, so the span and the
+end of the hold are never counted from it. While the report is held, a
+released detection of the same channel whose start lies 256 to 510 raw
+samples after s (128 to 255 hypotheses) and whose
 magnitude is at least k times m drops the report. A released detection is
 one that passed the fraction test, whether or not the detection queue then
-had room for it. The report is sent to the FIFO once the search of its
+had room for it. The report falls due once the search of its
 channel starts the hypothesis at s + 766 or later, because every candidate
 with a start up to s + 510 has been released at the hypothesis s + 764. The
 nearer part of the span, up to 127 hypotheses ahead, is left to the
@@ -355,11 +382,12 @@ quantity                 value
 ratio k                  2: the largest sidelobe-to-peak ratio in the
                          span is 0.240 over the survey's 400 bursts, and
                          1/k = 0.5 leaves a margin of 2.09 times
-places                   8 reports of 92 stored bits, 752 flip-flops, and
-                         55 flip-flops that register the release step and
-                         the search progress
+places                   8 reports of 92 stored bits and a 16-bit start,
+                         888 flip-flops with the three flags of each place,
+                         and 55 flip-flops that register the release step
+                         and the search progress
 full                     a report that finds every place taken goes to the
-                         FIFO at once, unfiltered, and is never lost
+                         FIFO at once, unfiltered
 added report latency     256 hypotheses of the channel, less the time in the
                          detection queue and refinement, which is 3.2 ms at
                          the customer's set rate and 2.2 ms where the search
@@ -367,17 +395,32 @@ added report latency     256 hypotheses of the channel, less the time in the
 order                    due reports leave one a cycle, lowest place first,
                          so reports of different channels can change order
 search stopped           with ``CONTROL.search`` clear every held report is
-                         sent at once
+                         due at once
+FIFO full                a report that was held while the search ran, or
+                         that arrives while such a report waits, stays in
+                         its place until the FIFO has room (its ``full``
+                         output low). Any other report that finds the FIFO
+                         full is dropped and counted
 ======================== ===================================================
 
-The rule needs no timing of the report itself. A detection at start s is
-released at the hypothesis s + 254, and its report arrives within eight
-refinements of at most 3,048 cycles, which is 27,432 cycles. A release of
-the same channel with a start of s + 256 or more comes at least 128
-hypotheses of that channel later, at least 32,768 cycles. Every release in
-the span therefore finds the report already held. After an overrun restart
-the search jumps ahead, and this order is not assured, so a sidelobe can
-then pass.
+The reports held while the search runs leave only as the FIFO has room,
+so that the reports that fall due together when the search stops are not
+lost while the host reads. Reports stored with the search stopped and
+nothing waiting, and reports that pass with every place taken, keep the
+FIFO's rule, so the drop count still shows a host that does not read.
+
+A release drops only a report that is already held. A detection at start
+s is released at the hypothesis s + 254. Its report is held when the
+refinements ahead of it and its own have ended, and its own refinement
+holds the channel's search. A release of the same channel with a start of
+s + 256 or more comes at least 128 hypotheses of that channel later, at
+least 32,768 cycles. With at most five refinements ahead of the detection
+(5 x 5,846 = 29,230 cycles) every release in the span therefore finds the
+report held. With six or more ahead, the order holds only while the
+search of the channel keeps pace with the sets. At the customer's rate
+128 hypotheses of a channel take 1.6 ms (192,000 cycles), against 46,768
+cycles for eight refinements. After an overrun restart the search jumps
+ahead, and this order is not assured, so a sidelobe can then pass.
 
 A genuine burst of another code that lies in the span ahead of a strong
 burst on the same channel is reported only if its detection magnitude is
@@ -387,11 +430,11 @@ after a strong burst, and bursts on other channels, are never dropped.
 
 From release 1.2 the data register of each place has a clock gate of its
 own on the group clock of the place, enabled in the cycle in which the
-place stores a report. The gate takes ``scan_en`` on its test enable, so
-the data flops shift with their group, and in capture the gate follows
-the enable as other gated banks do. The ``holding`` and ``ended`` flags
-stay on the ungated group clock, because sending, dropping and the end of
-the hold also change them. Release 1.1 reloads each data register through
+place stores a report and its start. The gate takes ``scan_en`` on its
+test enable, so the data flops shift with their group, and in capture the
+gate follows the enable as other gated banks do. The ``holding``,
+``ended`` and ``searching`` flags stay on the ungated group clock, because
+sending, dropping and the end of the hold also change them. Release 1.1 reloads each data register through
 a hold multiplexer on every edge instead, and the filter behaves the same
 in both releases cycle for cycle.
 
@@ -470,9 +513,9 @@ in hand                              (375 - 256) / 375 = 32%
 ==================================== =============================
 
 The margin also covers the hypotheses of a channel that wait while its
-burst is refined. A refinement takes at most 127 x 24 cycles (3,048
-cycles), about three hypotheses of that channel at full load, which the
-channel catches up on afterwards. When a channel falls behind by more than
+burst is refined. A refinement takes at most 5,846 cycles (section
+Refinement loop), about four hypotheses of that channel at full load,
+which the channel catches up on afterwards. When a channel falls behind by more than
 its buffer holds, the search moves to the newest complete window and counts
 an overrun.
 
@@ -520,6 +563,36 @@ four samples a chip, so the four neighbours of every point are in the
 window before the loop needs them, and a chip takes 21 cycles from one
 position update to the next. The RTL asserts the bound of 24 on each chip,
 and that every point's samples are in the window when it is used.
+
+The chip schedule is fixed. A step count restarts at every position
+update and the update comes at step 20, so every chip of every phase
+takes exactly 21 cycles, and the refinement's length does not depend on
+the burst. Before each phase the unit sets the window's start to the
+phase's first position and reads 16 samples, which takes 24 cycles from
+the position's load to the first chip. A refinement with the search
+stopped takes these cycles from the detection's take to its report:
+
+================================================================ ========
+part                                                             cycles
+================================================================ ========
+take, stale check, channel request and grant                     5
+window fills before the three phases, 3 x 24                     72
+acquisition, 16 chips of 21 cycles                               336
+nine lag magnitudes, the choice and the move to the lag          13
+first pass, 127 chips of 21 cycles                               2,667
+move back by 508 r and the clamp of A_1                          3
+second pass, 127 chips of 21 cycles                              2,667
+line fit, two products of 38 cycles and 4 cycles of control      80
+arrival words and report                                         2
+total                                                            5,845
+================================================================ ========
+
+The next detection can be taken in the cycle in which the report leaves.
+A window fill waits until the reads in flight have landed. Reads issued
+on the last chip of the first pass land up to five cycles later, one
+cycle after the second fill would start, so the worst case is 5,846
+cycles, 48.7 µs at 120 MHz. With the search running, the grant can wait up to 256 more cycles for the last read of a
+hypothesis on the channel.
 
 .. include:: signal_processing.rst
 
@@ -805,12 +878,86 @@ Release 1.3 gates these sets:
      - ``u_discriminator.difference``
      - 18
      - 2
-     - ``early_load || late_load``
+     - ``difference_load``
    * - ``u_refinement.u_point_gate``
      - ``point``
-     - 26
+     - 28
      - 2
-     - ``(running && step == 5'd0) || (running && step < 5'd8 && quadrature)``
+     - ``point_load || (running && step < 5'd8 && quadrature)``
+
+The refinement unit's acquisition, edge detector and line fit have gates
+of their own in group 2, with ``scan_en`` on their test enable like the
+others:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 6 6 30
+
+   * - gate
+     - registers
+     - bits
+     - group
+     - load enable
+   * - ``u_refinement.u_stage_gate``
+     - ``phase_shift, rate_shift, hold_rate, limit``
+     - 13
+     - 2
+     - ``running && step == 5'(STAGE_STEP)``
+   * - ``u_refinement.u_despreader.u_last_i_gate``
+     - ``u_despreader.last_i``
+     - 13
+     - 2
+     - ``clear || (last_load && !quadrature)``
+   * - ``u_refinement.u_despreader.u_last_q_gate``
+     - ``u_despreader.last_q``
+     - 13
+     - 2
+     - ``clear || (last_load && quadrature)``
+   * - ``u_refinement.u_lags.u_sum_i_gate``
+     - ``u_lags.sum_i``
+     - 144
+     - 2
+     - ``clear || (add && !quadrature)``
+   * - ``u_refinement.u_lags.u_sum_q_gate``
+     - ``u_lags.sum_q``
+     - 144
+     - 2
+     - ``clear || (add && quadrature)``
+   * - ``u_refinement.u_lags.u_best_gate``
+     - ``u_lags.best_magnitude, u_lags.largest_lag, u_lags.zero_magnitude``
+     - 40
+     - 2
+     - ``best_load``
+   * - ``u_refinement.u_line_fit.u_position_sum_gate``
+     - ``u_line_fit.position_sum``
+     - 33
+     - 2
+     - ``clear || point_add``
+   * - ``u_refinement.u_line_fit.u_low_gate``
+     - ``u_line_fit.weighted_low, u_line_fit.low_carry``
+     - 20
+     - 2
+     - ``clear || line_add``
+   * - ``u_refinement.u_line_fit.u_high_gate``
+     - ``u_line_fit.weighted_high``
+     - 19
+     - 2
+     - ``clear || high_add``
+   * - ``u_refinement.u_line_fit.u_product_gate``
+     - ``u_line_fit.product``
+     - 60
+     - 2
+     - ``begin_product || busy || store``
+   * - ``u_refinement.u_line_fit.u_arrival_gate``
+     - ``u_line_fit.arrival``
+     - 28
+     - 2
+     - ``store && !rate_product``
+   * - ``u_refinement.u_line_fit.u_scale_gate``
+     - ``u_line_fit.scale``
+     - 17
+     - 2
+     - ``store && rate_product``
 
 The loop filter's ``position`` and ``rate_fine`` pass the rule but stay
 ungated, because their next values exist in the netlist only inside the
@@ -823,8 +970,8 @@ registers, the report FIFO's write pointers, the peak detector's
 ``age[*]`` (sixteen 7-bit registers with a slot enable each),
 ``peak_age[*]``, ``held``, ``any_taken`` and its queue and sequence
 registers, and the refinement unit's ``low``, ``fetched``, ``chip``,
-``step``, ``state``, ``gain``, ``magnitude_source``, ``stale_hit`` and
-``ref_req``. Registers on the ring and sample clocks are left out.
+``step``, ``state``, ``gain``, ``magnitude_prompt``, ``stale_hit``,
+``ref_req``, ``pass`` and ``edges``. Registers on the ring and sample clocks are left out.
 
 Test modes
 ==========
@@ -858,15 +1005,16 @@ group chains   contents
 ===== ======== ======================================================
 0     0, 1     ``test_control``, ``capture_unit`` (with the sample
                domain), ``raw_buffer``, ``mbist_controller``, correlator
-               sequencer, ``replica_bank``, lanes 0 to 7
-1     2, 3     ``control_unit`` (with the ring domain), lanes 8 to 24
-2     4, 5     ``refinement_unit``, lanes 25 to 40
-3     6, 7     ``peak_detector``, lanes 41 to 47
+               sequencer, ``replica_bank``, lanes 0 to 9
+1     2, 3     ``control_unit`` (with the ring domain), lanes 10 to 29
+2     4, 5     ``refinement_unit``, lanes 30 to 38
+3     6, 7     ``peak_detector``, lanes 39 to 47
 ===== ======== ======================================================
 
-The lane ranges are those of 12 dilations. They were set from the flop
-counts of the synthesized die, which put every group within 3% of 2,537
-flops.
+The lane ranges are those of 12 dilations (splits at 5 x 4D / 24,
+5 x 4D / 8 and 13 x 4D / 16). They were set from the scan flops of each
+group in the placed design, which put every group within 0.5% of 2,902
+flops. A lane holds 68 flops.
 
 Staggered shift
 ---------------

@@ -113,6 +113,14 @@ group's slot. In capture each gate follows its register's load enable, so
 such a flop captures only in patterns that make its enable true, and an
 ATPG tool must model each gate as above.
 
+Release 1.4 adds twelve gates of the same cell in the refinement unit, for
+its stage, lag sums, edge term and line fit (listed in the same section),
+with ``scan_en`` on their test enable. It also moves correlator lanes
+between the groups (lanes 0 to 9, 10 to 29, 30 to 38 and 39 to 47 in
+groups 0 to 3), so its chains differ from those of release 1.3 in content
+and length, and a test program takes them from release 1.4's routed
+netlist.
+
 Slots and frames
 ----------------
 

@@ -22,8 +22,8 @@ file                         content
 ============================ ====================================================
 ``tb/rx_model_pkg.sv``       reference model: sample conversion, lane sums, best
                              lane per code, detection steps 1 to 3, refinement
-                             loop, report words, and the host's replica
-                             construction
+                             (acquisition, both passes and line fit), report
+                             words, and the host's replica construction
 ``tb/scene_pkg.sv``          front-end signal: Gold codes, tag bursts with
                              Doppler scale and carrier rotation, Gaussian noise,
                              each sample the mean over its sample period
@@ -129,6 +129,14 @@ random start states 3 and 5 before layout. Mutants and coverage run on the
 1.3 configuration. Mutants of a new gate's enable that the bench does not
 catch are listed in ``signoff/pending`` and not mended in the locked bench.
 
+Release 1.4 changes the refinement unit and the report filter in the
+eighth patch, and the ninth patch changes the model's refinement to match
+and adds the runs ``filter_span`` and ``refine_isolated``, twelve in all.
+Its bench runs on the copy that ``make RELEASE=1.4 eco-source`` builds, in
+the same checks. The twelve runs took 107 s in the sign-off command's
+function check (run record e04), beyond the 40 s budget of
+``design.json``.
+
 Reports are compared as a set keyed by their contents. The order of
 hypotheses across channels depends on timing, but the sequence of starts on
 each channel does not, so the bench waits until the chip has completed
@@ -144,7 +152,9 @@ at least k times its own (k = 2). It falls due when the search of its
 channel reaches its start plus 766, which adds 512 samples of search to
 the report latency, or at once when the search stops. Because most runs
 end before the search gets that far, they clear ``CONTROL.search`` before
-they wait for the last reports.
+they wait for the last reports. Reports held while the search ran leave
+the filter only as the FIFO has room, so none of them is lost when they
+fall due together faster than the host reads.
 
 Every report read is compared with the model's prediction, so each
 verdict of the filter (held and sent, dropped or passed) must match. While
@@ -155,15 +165,16 @@ mismatch there would show as a report that is not predicted. Each run
 prints the most places in use (``FIGURE filter_places_max``) and the
 largest added latency (``FIGURE filter_latency_samples``).
 
-=============== ========== =============== ==========
-run             places max run             places max
-=============== ========== =============== ==========
-``workload``    8          ``reset_pin``   0
-``bursts``      8          ``reset_soft``  4
-``doppler``     4          ``reset_sweep`` 0
-``errors``      8          ``shift``       0
-``silence``     8          ``mbist``       0
-=============== ========== =============== ==========
+=============== ========== =================== ==========
+run             places max run                 places max
+=============== ========== =================== ==========
+``workload``    8          ``reset_pin``       0
+``bursts``      8          ``reset_soft``      4
+``doppler``     4          ``reset_sweep``     0
+``errors``      8          ``shift``           0
+``silence``     8          ``mbist``           0
+``filter_span`` 6          ``refine_isolated`` 1
+=============== ========== =================== ==========
 
 Runs
 ----
@@ -216,6 +227,14 @@ Runs
      - Silent input, threshold 0, dilations 0 and 1 disabled, code and replica memories loaded, 128 hypotheses a channel, the host reading reports.
      - Sixteen detections of magnitude 0 at dilation 2, released in one round. The refinement and the queue keep the first nine in release order (all codes of the first two channels, code 0 of the third), seven are counted as dropped, and every report equals the model's.
      - V4, V5
+   * - ``filter_span``
+     - Weak bursts of code 0 near sample 45 on channels 0 to 2, each with a burst of code 1 more than three times as strong behind it, noise 2 (8-bit units), threshold 3,000, release fraction 2. The detections lie 254, 256 and 252 samples apart. The weak reports' arrivals (word 0) lie two samples before their detections' start on channels 0 and 2 and one sample after it on channel 1. The stream stops one set short of the hypothesis that ends the hold of the weak reports of channels 0 and 2, then takes that set.
+     - The weak report of channel 0 (start 254 samples ahead, arrival 256) reaches the FIFO, and that of channel 1 (start 256 ahead, arrival 255) is dropped and not counted in ``COUNTERS``. The weak reports of channels 0 and 2 are not read before the search starts the hypothesis 766 samples past their start, and are read once it has. Every report, ``COUNTERS`` and ``SET_COUNT``.
+     - Report filter span and hold
+   * - ``refine_isolated``
+     - One burst without noise on channel 0 of the code with words 0x08BB0055, 0xC6BECE4A, 0x64048DCB and 0x0C92CDE8, whose first chips alternate and then run, chip 0 at sample 101.0, scale 0.994, amplitude 60 (8-bit units), carrier phase 3.902 rad, replicas without carrier, threshold 6,000 (about half the best magnitude), 515 sets before the search starts and 470 after.
+     - The search hands over start 98 at dilation 6, three samples and 0.66% from the burst. The report equals the model's and lies within the arrival and scale limits of the specification.
+     - Refinement accuracy, acquisition and both passes
 
 The rate of sidelobe reports in the Mauchline-RX design review (V1) comes from
 ``+test=sidelobe_survey``, which is not one of the listed runs and uses the
@@ -341,8 +360,8 @@ while the correlator reads the same channel happens in the ``bursts`` run
 many times, but the bench cannot see when it happens. MBIST is seen to
 fail on two planted faults, one of each kind, and the SRAM models have no
 other kind. The capture frame's response is shifted out but not compared
-with an expected value. Only the ``doppler``
-run has bursts that fall under the accuracy limits. The bursts of the other
+with an expected value. Only the ``doppler`` and ``refine_isolated``
+runs have bursts that fall under the accuracy limits. The bursts of the other
 runs overlap on their channel, are weaker than 17 dB or use other loop
 gains, and are held to the sanity bounds alone. No run drives the loop
 rate to its limits of ±1% of nominal.
