@@ -17,7 +17,7 @@ proc idle {inst} {
   }
   return 1
 }
-set removed [read_list $::env(LAYOUT_DIR)/eco_removed_cells.txt]
+set removed [read_list $::env(LAYOUT_DIR)/eco_removed_tree.txt]
 set touched {}
 set count 0
 while {1} {

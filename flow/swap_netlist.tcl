@@ -6,7 +6,7 @@ setting GATE_DIODE sg13g2_antennanp
 set db [ord::get_db]
 
 # every cell of the start layout keeps its place from here on, and the places are kept for the last count
-set places [open $::env(LAYOUT_DIR)/eco_start_places.txt w]
+set places [open $::env(LAYOUT_DIR)/eco_start_places_netlist.txt w]
 foreach inst [$block getInsts] {
   puts $places [list [$inst getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -159,7 +159,22 @@ if {[llength $unloaded]} {
 # supplies of the new cells
 global_connect
 
-write_list $::env(LAYOUT_DIR)/eco_removed_cells.txt [lsort -index 0 $removed]
+# a new register that takes the name of a removed one is a new cell, not a moved start cell
+set created_names {}
+foreach line [lsearch -all -inline -index 0 $changes instance] {
+  dict set created_names [db_name [lindex $line 1]] 1
+}
+set kept_places {}
+foreach line [read_list $::env(LAYOUT_DIR)/eco_start_places_netlist.txt] {
+  if {![dict exists $created_names [lindex $line 0]]} {
+    lappend kept_places $line
+  }
+}
+write_list $::env(LAYOUT_DIR)/eco_start_places_netlist.txt $kept_places
+set removed [lmap item $removed {expr {[dict exists $created_names [lindex $item 0]] ? [continue] : $item}}]
+puts "start cells whose names new cells take: [dict size $created_names] names checked, [llength $kept_places] start places kept"
+
+write_list $::env(LAYOUT_DIR)/eco_removed_netlist.txt [lsort -index 0 $removed]
 write_list $::env(LAYOUT_DIR)/eco_netlist_nets.txt [dict keys $touched]
 puts "cells removed [llength $removed], instances created $created, pins moved $moved, nets removed $nets_removed, nets touched [dict size $touched]"
 set by_master {}

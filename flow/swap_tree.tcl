@@ -11,7 +11,7 @@ setting CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # a group whose flops the ECO nearly all replaced gets its tree built anew: the start layout's buffers
 # below the group gate go, every sink hangs on the gate's net, and the tree builder works from that net
 # through the group's gates to their flops, as the clock stage of release 1.0 did
-set removed [read_list $::env(LAYOUT_DIR)/eco_removed_cells.txt]
+set removed [read_list $::env(LAYOUT_DIR)/eco_removed_netlist.txt]
 set touched {}
 set clock_nets {}
 set new_gates {}
@@ -129,7 +129,23 @@ foreach inst [eco_cells] {
 }
 puts "tree buffers added $added, fill cells removed [llength $fill_removed]"
 
-write_list $::env(LAYOUT_DIR)/eco_removed_cells.txt [lsort -index 0 $removed]
+# a new tree buffer that takes the name of a removed one is a new cell, not a moved start cell
+set reused {}
+foreach inst [eco_cells] {
+  dict set reused [$inst getName] 1
+}
+set kept_places {}
+foreach line [read_list $::env(LAYOUT_DIR)/eco_start_places_netlist.txt] {
+  if {![dict exists $reused [lindex $line 0]]} {
+    lappend kept_places $line
+  }
+}
+set before [llength $removed]
+set removed [lmap item $removed {expr {[dict exists $reused [lindex $item 0]] ? [continue] : $item}}]
+puts "removed names that new tree buffers take: [expr {$before - [llength $removed]}]"
+write_list $::env(LAYOUT_DIR)/eco_start_places.txt $kept_places
+
+write_list $::env(LAYOUT_DIR)/eco_removed_tree.txt [lsort -index 0 $removed]
 write_list $::env(LAYOUT_DIR)/eco_tree_fillers.txt $fill_removed
 write_list $::env(LAYOUT_DIR)/eco_tree_nets.txt [dict keys $touched]
 write_list $::env(LAYOUT_DIR)/eco_tree_gates.txt [lmap gate $all_gates {$gate getName}]

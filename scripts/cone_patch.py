@@ -347,9 +347,9 @@ def run(args):
         tie_count += 1
         name = f'r14_tie_{tie_count}'
         pin = 'L_HI' if master == 'sg13g2_tiehi' else 'L_LO'
-        created_nets.add(name)
-        new_instances.append([name, master, {pin: name}])
-        return name
+        created_nets.add(name + '_net')
+        new_instances.append([name, master, {pin: name + '_net'}])
+        return name + '_net'
 
     def pin_net(net):
         if CONSTANT.fullmatch(net) or (net in new.driver and new.driver[net][0] in ties):
