@@ -8,12 +8,7 @@ setting SWAP_GATE_REACH 800.0
 setting SWAP_GATE_ROUNDS 3
 
 # the new gates that the tree stage left on their groups' roots, with their own trees below
-set other_gates {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    lappend other_gates $inst
-  }
-}
+set other_gates [lmap name [read_list $::env(LAYOUT_DIR)/eco_hang_gates.txt] {find_inst $name}]
 puts "new gates to hang: [llength $other_gates]"
 set touched {}
 

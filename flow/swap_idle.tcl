@@ -18,6 +18,10 @@ proc idle {inst} {
   return 1
 }
 set removed [read_list $::env(LAYOUT_DIR)/eco_removed_tree.txt]
+set start {}
+foreach line [read_list $::env(LAYOUT_DIR)/eco_start_places.txt] {
+  dict set start [lindex $line 0] 1
+}
 set touched {}
 set count 0
 while {1} {
@@ -33,7 +37,9 @@ while {1} {
   foreach inst $dead {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
-    lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+    if {[dict exists $start [$inst getName]]} {
+      lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+    }
     odb::dbInst_destroy $inst
     foreach iterm [$output getITerms] {
       set diode [$iterm getInst]

@@ -112,10 +112,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the gates of the rebuilt groups are done, so the hang stage leaves them where they are
-foreach gate $new_gates {
-  $gate setPlacementStatus LOCKED
-}
+
 set added 0
 foreach inst [eco_cells] {
   if {[string match clkbuf_* [$inst getName]]} {
@@ -140,13 +137,15 @@ foreach line [read_list $::env(LAYOUT_DIR)/eco_start_places_netlist.txt] {
     lappend kept_places $line
   }
 }
-set before [llength $removed]
+set taken [lmap item $removed {expr {[dict exists $reused [lindex $item 0]] ? $item : [continue]}}]
 set removed [lmap item $removed {expr {[dict exists $reused [lindex $item 0]] ? [continue] : $item}}]
-puts "removed names that new tree buffers take: [expr {$before - [llength $removed]}]"
+puts "removed names that new tree buffers take: [llength $taken]"
+write_list $::env(LAYOUT_DIR)/eco_reused_tree.txt [lsort -index 0 $taken]
 write_list $::env(LAYOUT_DIR)/eco_start_places.txt $kept_places
 
 write_list $::env(LAYOUT_DIR)/eco_removed_tree.txt [lsort -index 0 $removed]
 write_list $::env(LAYOUT_DIR)/eco_tree_fillers.txt $fill_removed
 write_list $::env(LAYOUT_DIR)/eco_tree_nets.txt [dict keys $touched]
-write_list $::env(LAYOUT_DIR)/eco_tree_gates.txt [lmap gate $all_gates {$gate getName}]
+# the gates of the rebuilt groups are done, and the hang stage takes the others
+write_list $::env(LAYOUT_DIR)/eco_hang_gates.txt [lmap gate $other_gates {$gate getName}]
 write_stage

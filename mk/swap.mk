@@ -142,9 +142,11 @@ $(LAYOUT_DIR)/$(TOP)_final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl flow/ec
 	PICTURE_DEF=$(LAYOUT_DIR)/final.def ECO_START_DEF=$(START_DIR)/final.def PICTURE=$@ \
 	  $(PICTURE) flow/eco_picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1
 
-# the cells that the ECO removes, as the sign-off configuration lists them for the frozen check
+# the cells that the ECO removes and those whose names new cells take, as the sign-off configuration lists
+# them for the frozen check
 FROZEN_EXCEPT := signoff/mauchline_rx_r14.removed.toml
-FROZEN_ARGS = --release 1.4 $(foreach prefix,$(SWAP_PREFIXES),--prefix $(prefix)) --removed $(LAYOUT_DIR)/eco_removed_cells.txt
+FROZEN_ARGS = --release 1.4 $(foreach prefix,$(SWAP_PREFIXES),--prefix $(prefix)) --removed $(LAYOUT_DIR)/eco_removed_cells.txt \
+  --removed $(LAYOUT_DIR)/eco_reused_tree.txt
 .PHONY: frozen-except check-frozen-except
 frozen-except: $(LAYOUT_DIR)/11_6_swap_idle.odb
 	python3 scripts/frozen_except.py $(FROZEN_ARGS) --output $(FROZEN_EXCEPT)

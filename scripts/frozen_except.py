@@ -30,7 +30,7 @@ def read_removed(path, prefixes=()):
             if fields[0].startswith(tuple(prefixes)):
                 fields[0] = next(prefix for prefix in prefixes if fields[0].startswith(prefix)) + "*"
             else:
-                fields[0] = re.sub(r"[\[\]]", "?", fields[0])
+                fields[0] = re.sub(r"[\[\]]", "*", fields[0])
         if not fields:
             continue
         if len(fields) != 2 or not PLAIN.match(fields[0].replace("*", "").replace("?", "")) \
@@ -49,7 +49,7 @@ def render(names, release):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--removed", required=True)
+    parser.add_argument("--removed", required=True, action="append")
     parser.add_argument("--release", choices=sorted(HEADERS), default="1.2")
     parser.add_argument("--prefix", action="append", default=[], help="hierarchy whose removed cells one pattern covers")
     group = parser.add_mutually_exclusive_group(required=True)
@@ -57,7 +57,7 @@ def main():
     group.add_argument("--check")
     args = parser.parse_args()
     try:
-        text = render(read_removed(args.removed, args.prefix), args.release)
+        text = render(sorted(set(name for path in args.removed for name in read_removed(path, args.prefix))), args.release)
     except (OSError, ValueError) as error:
         print(f"FAIL frozen_except: {error}")
         return 1
