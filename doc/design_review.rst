@@ -344,14 +344,37 @@ Design review
        rate winds to its limit: the burst at 101.0 samples and scale 0.994
        was reported 2.33 samples and 0.80% off. D1's fix held only for the
        eight bursts of ``doppler``.
-     - Open. The release 1.4 candidate in ``eco/`` adds an acquisition
-       over nine lags, keeps release 1.3's loop as a first pass and adds a
-       second pass with an edge detector and a line fit (run record e04).
-       It misses 3 of 18,576 isolated bursts in the survey, worst 0.077%
-       in scale at 17 dB.
-     - Bench run ``refine_isolated`` of the candidate (that burst, within
-       0.2 samples and 0.04%); survey v01, where release 1.3's arithmetic
-       misses 89 of each set of 8,256 bursts.
+     - Release 1.4 adds an acquisition over nine lags, keeps release 1.3's
+       loop as a first pass with its later stages at chips 48 and 96, and
+       adds a second pass with an edge detector and a line fit
+       (specification, section Refinement; run records e04 and v02).
+     - Bench run ``refine_isolated`` (that burst, within 0.2 samples and
+       0.04%); survey v02, where no isolated burst of 47,472 misses and
+       release 1.3's arithmetic misses 89 of each set of 8,256 (v01).
+   * - D7
+     - serious
+     - In the release 1.4 ECO, the new flops of group 2, whose start flops
+       nearly all went, were first hung one level below the idle leaves
+       of the old tree and from branch buffers higher up. By the placement
+       estimate they arrived from 1.75 to 4.3 ns against 2.74 to 3.0 ns
+       for the kept flops, and repair added 5,334 hold buffers.
+     - Group 2's tree is built anew by the tree builder, first under every
+       new gate and then from the group gate, so that it counts the gates'
+       trees. The other groups' new gates hang where their flops meet the
+       group's mean latency (Mauchline-RX layout manual, section Release
+       1.4 ECO).
+     - Run record e05: every core flop within 2.74 to 3.31 ns by the
+       placement estimate, 13 hold buffers; the skew target of the
+       closing run.
+   * - D8
+     - minor
+     - The release 1.4 ECO's new registers and rebuilt tree buffers keep
+       the names of the cells they replace. The final stage counted 1,559
+       of them as moved start cells, and sign-off's frozen check 108.
+     - The stages drop such names from the start places and list them as
+       the frozen check's exceptions (``make RELEASE=1.4 frozen-except``).
+     - The final stage's count of moved start cells (0) and sign-off's
+       frozen check.
 
 Release 1.2 plan review
 -----------------------
@@ -490,9 +513,9 @@ filter's order and the queue, the line fit's formula, constants and
 widths, and the lag sums' chip assignment, and ran the plan's arithmetic
 over all 129 codes with start errors up to 3.6 samples and scale errors
 up to 0.68% without a miss. The cases below were fixed in the plan. The
-changes that the bench forced afterwards (V14, V15: the first pass and the
-lag rule of the candidate, and the filter's hold on the FIFO) have not
-been through that review.
+changes made afterwards (V14, V15, the first pass's later stages and the
+new lane split of the shift groups) were reviewed in the same way once
+they were written (section Release 1.4 change review).
 
 .. list-table::
    :header-rows: 1
@@ -596,6 +619,96 @@ been through that review.
      - The plan quoted the same failing burst with two results.
      - Each figure names its conditions (with or without noise).
      - Plan text.
+
+Release 1.4 change review
+-------------------------
+
+The changes made to release 1.4 after its plan review (the filter's rule
+for reports held while the search ran, the acquisition's lag rule, the
+first pass's stages by chip number and the shift groups' new lane split)
+were reviewed by one reviewer with only the requirements and the
+specification, interface and signal-processing documents. The review
+recomputed the refinement's schedule and host waits, the stale rule, the
+filter's hold order and flop count, the ranges of the lag sums, the loop's
+sums and the line fit, and ran the survey at 17 dB over further seeds
+without a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - From release 1.3's chain counts and the new lane split, the review
+       estimated groups of 2,954, 2,949, 2,783 and 2,922 scan flops, so
+       chains 6.2% apart, against the requirement's 5%.
+     - None needed in the RTL: the release 1.4 layout's chain report gives
+       the groups 2,954, 2,949, 2,952 and 2,922 flops and the eight chains
+       1,461 to 1,477 flops, within 1.1%, because the refinement adds more
+       flops to group 2 than the estimate took. The specification now
+       gives these counts.
+     - Run record e05 (chain report of the final stage); the project's
+       chain check in the closing run.
+   * - R2
+     - medium, open
+     - A weak burst of code 1 at amplitude 10, detected at 2,298 with
+       magnitude 2,184, is held while the search passes its span. A strong
+       burst of code 3 at amplitude 100 starting at 3,000 has a sidelobe of
+       code 8 at start 2,736 and magnitude 4,561, released at hypothesis
+       2,990, 438 samples after the weak burst and more than twice as
+       strong, so it drops the weak burst's report. The strong burst's
+       release then drops the sidelobe's. A genuine burst 512 to 1,020
+       samples ahead of one about 8.3 times as strong can be lost so,
+       beyond the limit stated for the span (V1).
+     - None in release 1.4, which mends only the start the filter counts
+       from. The limit is stated in the interface, section Reports, and
+       the README lists it as open.
+     - Not covered by a bench run (the review's model of the detection
+       arithmetic).
+   * - R3
+     - medium
+     - The interface said that a report arriving while a held report
+       waits for FIFO room waits too and is never lost, where the RTL and
+       the specification drop a report that finds every place taken and
+       the FIFO full, as the bench run ``errors`` expects.
+     - The interface states the RTL's rule.
+     - Bench run ``errors`` (its ninth report dropped and counted).
+   * - R4
+     - medium
+     - The interface stated the hold and the drop of sidelobes without
+       their exceptions: a report that finds every place taken passes at
+       once, a search clear makes held reports due at once, and with six
+       or more refinements ahead or after an overrun restart the order is
+       not assured.
+     - The interface lists the exceptions.
+     - Interface text; bench run ``bursts`` (search stopped with reports
+       held).
+   * - R5
+     - minor
+     - The outcome when one FIFO entry frees in the cycle that a report
+       arrives with every place taken, while due reports wait, was not
+       stated.
+     - The interface states the RTL's priority.
+     - Interface text.
+   * - R6
+     - minor
+     - Due reports leave lowest place first, so two reports of one channel
+       can leave in another order than their starts.
+     - The interface states the order rule.
+     - Interface text.
+   * - R7
+     - minor
+     - The queue-wait figures left out the grant wait of up to 256 cycles
+       while the search runs: eight queued refinements take 48,816 cycles,
+       not 46,768, and the hold order's bound is 30,771 cycles, not 29,230
+       (still under 32,768).
+     - The figures are corrected.
+     - Specification text.
 
 Verification findings
 ---------------------
@@ -746,12 +859,12 @@ Verification findings
        start, so a report 254 samples ahead of a stronger detection was
        dropped, one 256 ahead was sent, and a hold could end a hypothesis
        early.
-     - In the release 1.4 candidate the refinement unit passes the
-       detection's start (16 bits) with the report, and each place stores
-       it beside the report. Not yet laid out.
-     - Bench run ``filter_span`` of the candidate: both placements across
-       the span's edge and the end of the hold; release 1.3's RTL fails it
-       (run record e04).
+     - In release 1.4 the refinement unit passes the detection's start
+       (16 bits) with the report, and each place stores it beside the
+       report.
+     - Bench run ``filter_span``: both placements across the span's edge
+       and the end of the hold; release 1.3's RTL fails it (run record
+       e04).
    * - V13
      - minor
      - The candidate's refinement takes about twice as long, so a

@@ -543,6 +543,81 @@ stage on the routed database with one copied cell left without a load
 (``tests/cases/bank_unloaded_cell.txt``), and the proof on the netlist
 with one accumulator's clear tied off (``tests/cases/bank_clear_dropped.txt``).
 
+Release 1.4 ECO
+===============
+
+Release 1.4 replaces the refinement unit and the report filter (the
+eighth patch in ``eco/``; the ninth holds the bench and the model) as a
+functional ECO on the routed layout of release 1.3. A fresh layout of its
+RTL would start at about 57% utilization at the frozen outline, against
+53%, so the ECO keeps release 1.0's floorplan. ``make RELEASE=1.4 layout``
+builds the 1.3 layout first if it is missing or out of date, synthesizes
+the patched RTL under ``build/r14`` and runs nine stages on 1.3's final
+database. The configuration is ``signoff/mauchline_rx_r14.toml``, with its
+goals in ``signoff/mauchline_rx_r14.limits.toml`` and the removed cells in
+``signoff/mauchline_rx_r14.removed.toml`` (``make RELEASE=1.4
+frozen-except``).
+
+================ ======================= =================================
+stage            script                  work
+================ ======================= =================================
+edit list        ``cone_patch.py``       the old units' cells out, the new
+                                         netlist's cones in, lanes to
+                                         their new gates, chains joined
+                                         round the removed flops
+netlist          ``swap_netlist.tcl``    the list applied, start cells
+                                         locked, nets without a driver
+                                         removed
+place            ``swap_place.tcl``      new cells placed round their
+                                         neighbours, new flops made scan
+                                         flops and spliced into their
+                                         groups' chains
+tree             ``swap_tree.tcl``       group 2's tree built anew, and a
+                                         tree under every new gate
+clock            ``swap_clock.tcl``      the other groups' new flops and
+                                         the moved lanes on free leaf loads
+hang             ``swap_hang.tcl``       the other groups' new gates hung
+                                         at their groups' mean latency
+idle             ``swap_idle.tcl``       clock buffers left without a load
+                                         removed
+repair           ``eco_repair.tcl``      as in release 1.1
+global route,    ``eco_route.tcl``       as in release 1.1
+detailed route
+final            ``gate_finish.tcl``     as in release 1.2
+================ ======================= =================================
+
+The edit list cuts the start netlist and synthesis of the patched RTL at
+their registers, clock gates, memories and pads, which keep their names in
+both (a register whose enable release 1.3 moved into a gate is found under
+its other type suffix). Every register and gate under
+``u_core.u_refinement`` and ``u_core.u_report_filter`` is new. So is any
+other register that the start netlist lacks, such as raw-buffer read bits
+that release 1.3's refinement left unread. Every endpoint whose cone in
+either netlist reaches a new register gets synthesis's cone, copied cell
+for cell under ``r14_`` names, with one tie cell for each constant pin.
+Named cells outside the two units that both netlists hold, such as the
+reset multiplexer, are taken as they stand. Start cells that only the old
+units loaded are swept, and a scan input that a removed flop fed takes the
+scan input of the first flop kept before it. The correlator lanes that the
+patch moves to another shift group keep their flops, whose clock pins move
+to their new group's lane gates. ``make RELEASE=1.4 equiv-eco`` proves the
+netlist stage's netlist equal to the patched RTL with ``scan_en`` at 0.
+
+Group 2 loses nearly all its flops, so its tree is built anew: the start
+buffers below its group gate go, every sink hangs on the gate's net, the
+tree builder first builds a tree under each new gate and then the group's
+tree, which counts those trees when it balances. The place stage gives
+each new flop the nearest scan-enable net with a free load within 80 um,
+and the rest new ``sg13g2_buf_2`` enable buffers, eight flops each, since
+the start layout's enable nets have too few free loads. One chain of
+group 2 loses every flop; its new flops are spliced in from its scan
+input. New cells that take a removed cell's name are counted as new, not
+as moved start cells.
+
+``make RELEASE=1.4 swap-edits-case`` runs the edit list on a start netlist
+whose group 2 gate has another name, and passes only if the script stops
+on the missing cut point.
+
 Target checks
 =============
 
