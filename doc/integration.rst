@@ -437,9 +437,10 @@ ECO on the routed release 1.3 layout. What the host sees changes:
 * The report filter counts its span and the end of its hold from the
   detection's start, which can differ from the arrival in word 0 by a few
   samples.
-* A report that the filter held while the search ran, or one that arrives
+* A report that the filter stored while the search ran, or one stored
   while such a report waits, waits until the report queue has room. Any
-  other report that finds the queue full is dropped and counted.
+  other report that finds the queue full is dropped and counted,
+  including one that arrives with all eight places of the filter taken.
 
 The layout figures of release 1.4 are not yet measured, and the figures
 above are those of release 1.3.

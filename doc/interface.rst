@@ -295,16 +295,41 @@ can differ from it by a few samples, is the reference for this rule and
 the next. A report whose detection has a released detection of the same
 channel at least twice as strong 256 to 510 samples (128 to 255
 hypotheses) after its start is taken for a correlation sidelobe and never
-reaches the queue, and it is not counted. Reports of different channels
-can therefore reach the queue out of arrival order.
+reaches the queue, and it is not counted. Up to eight reports are held
+for these two rules.
 
-A report that was held while the search ran waits until the queue has
-room, and so does one that arrives while such a report waits. No report
-is then lost when the search stops and the held reports fall due
-together. Any other report that finds the queue full is dropped and
-counted in ``COUNTERS`` 23:16. The receiver never waits for the host. The
-rules and their limits are in the Mauchline-RX specification, section
-Report filter.
+The hold and the sidelobe drop have three exceptions:
+
+* A report that arrives while eight reports are held goes to the queue at
+  once, unfiltered, ahead of every held report.
+* When ``CONTROL.search`` is cleared, every held report falls due at once
+  and can no longer be dropped. The peak detector releases the stronger
+  detection only after ``search`` is set again, so a sidelobe held at the
+  clear is reported.
+* The drop is assured only while at most five refinements are ahead of
+  the detection. With six or more ahead it holds only while the search of
+  the channel keeps pace with the sets, and after an overrun restart the
+  search jumps ahead, so a sidelobe can then be reported.
+
+Due reports go to the queue one a core cycle, the lowest of the eight
+places first. A report takes the lowest free place, so a place says
+nothing of a report's age. While the search runs and the queue has room,
+the reports of one channel fall due at different hypotheses and reach the
+queue in the order of their starts. When several are due together, as
+after the search is cleared, after an overrun restart or while they wait
+for room, they leave by place. Their order is then free within a channel
+as well as between channels.
+
+A report stored while the search runs waits in its place until the queue
+has room, and so does one stored while such a report waits, because the
+held reports fall due together when the search stops. Any other report
+that finds the queue full is dropped and counted in ``COUNTERS`` 23:16.
+This covers a report that arrives while eight are held, and one stored
+with the search stopped and no report waiting. In a cycle in which a
+report arrives while eight are held, no held report is sent, so when a
+queue entry frees in that cycle the arriving report takes it and the due
+reports wait. The receiver never waits for the host. The limits of these
+rules are in the Mauchline-RX specification, section Report filter.
 
 Contention
 ----------
@@ -320,10 +345,19 @@ channel                          reading, then hands the channel over; it takes
                                  no new hypothesis of that channel until the
                                  refinement ends
 memory load while searching      refused (above)
-report queue full                a report held while the search ran,
-                                 or arriving while such a report
-                                 waits, waits for room. Any other is
-                                 dropped and counted
+report queue full                a report stored while the search ran,
+                                 or while such a report waits, waits
+                                 for room. Any other is dropped and
+                                 counted
+report arriving with eight held  goes to the queue at once, unfiltered,
+                                 and is dropped and counted if the
+                                 queue is full
+queue entry frees as a report    the arriving report takes the entry and
+arrives with eight held and due  the due reports wait
+reports wait
+several held reports due         one a cycle, lowest place first
+``search`` cleared with reports  every held report falls due at once and
+held                             can no longer be dropped as a sidelobe
 detection queue full             detection dropped and counted
 report read while none waits     refused, data 0
 two reads of ``REPORT3``         each removes one report, oldest first

@@ -291,9 +291,10 @@ keep the burst that long. A candidate at start s with a hold of H
 hypotheses is released by the hypothesis at start s + 2H, which needs
 N >= s + 2H + 511 sets, and the refinement drops a detection as stale when
 N - s > 980 as it takes it. A detection behind a full queue waits for eight
-refinements of at most 5,846 cycles each (section Refinement loop),
-390 µs, which is 488 sets at the bus's maximum rate and 63 at the
-customer's.
+refinements of at most 5,846 cycles each, and while the search runs each
+grant can wait up to 256 cycles more (section Refinement loop). The wait
+is 8 x (5,846 + 256) = 48,816 cycles, 406.8 µs, which is 509 sets at the
+bus's maximum rate and 66 at the customer's.
 
 =================================== =========== ===========
 quantity                            H = 127     H = 255
@@ -387,17 +388,22 @@ places                   8 reports of 92 stored bits and a 16-bit start,
                          and 55 flip-flops that register the release step
                          and the search progress
 full                     a report that finds every place taken goes to the
-                         FIFO at once, unfiltered
+                         FIFO at once, unfiltered, and no place sends in
+                         that cycle. When a FIFO entry frees in that cycle,
+                         the passing report takes it and the due reports
+                         wait
 added report latency     256 hypotheses of the channel, less the time in the
                          detection queue and refinement, which is 3.2 ms at
                          the customer's set rate and 2.2 ms where the search
                          runs at its own limit
-order                    due reports leave one a cycle, lowest place first,
-                         so reports of different channels can change order
+order                    due reports leave one a cycle, lowest place first.
+                         A report takes the lowest free place, so reports
+                         that are due together leave in no set order,
+                         within a channel as well as between channels
 search stopped           with ``CONTROL.search`` clear every held report is
-                         due at once
-FIFO full                a report that was held while the search ran, or
-                         that arrives while such a report waits, stays in
+                         due on the next cycle and can no longer be dropped
+FIFO full                a report that was stored while the search ran, or
+                         while such a report waits, stays in
                          its place until the FIFO has room (its ``full``
                          output low). Any other report that finds the FIFO
                          full is dropped and counted
@@ -408,19 +414,36 @@ so that the reports that fall due together when the search stops are not
 lost while the host reads. Reports stored with the search stopped and
 nothing waiting, and reports that pass with every place taken, keep the
 FIFO's rule, so the drop count still shows a host that does not read.
+A report that arrives with all eight places held while the FIFO is full
+is therefore dropped and counted.
+
+While the search runs and the FIFO has room, reports of one channel fall
+due at different hypotheses of the channel, at least 256 cycles apart,
+and each leaves a few cycles after it falls due, so they leave in the
+order of their starts. Several reports are due together after the search
+is cleared, after an overrun restart and while they wait for FIFO room.
+They then leave by place, and the place does not follow their age.
+
+A held report falls due on the cycle after ``CONTROL.search`` is cleared.
+The peak detector keeps its held candidates through the clear and
+releases them only after the search is set again, so a sidelobe report
+held at the clear leaves before its stronger detection can be released,
+and passes.
 
 A release drops only a report that is already held. A detection at start
 s is released at the hypothesis s + 254. Its report is held when the
 refinements ahead of it and its own have ended, and its own refinement
 holds the channel's search. A release of the same channel with a start of
 s + 256 or more comes at least 128 hypotheses of that channel later, at
-least 32,768 cycles. With at most five refinements ahead of the detection
-(5 x 5,846 = 29,230 cycles) every release in the span therefore finds the
-report held. With six or more ahead, the order holds only while the
-search of the channel keeps pace with the sets. At the customer's rate
-128 hypotheses of a channel take 1.6 ms (192,000 cycles), against 46,768
-cycles for eight refinements. After an overrun restart the search jumps
-ahead, and this order is not assured, so a sidelobe can then pass.
+least 32,768 cycles. With at most five refinements ahead of the detection,
+each with its grant wait, and the take and grant of its own
+(5 x 6,102 + 261 = 30,771 cycles), every release in the span therefore
+finds the report held. With six or more ahead, the order holds only while
+the search of the channel keeps pace with the sets. At the customer's rate
+128 hypotheses of a channel take 1.6 ms (192,000 cycles), against 48,816
+cycles for eight refinements with their grant waits. After an overrun
+restart the search jumps ahead, and this order is not assured, so a
+sidelobe can then pass.
 
 A genuine burst of another code that lies in the span ahead of a strong
 burst on the same channel is reported only if its detection magnitude is
@@ -1000,21 +1023,27 @@ floor(c / 2). The chains are within 5% of each other in length, and the
 groups are balanced by moving lanes between them with the lane splits in
 ``rx_pkg``.
 
-===== ======== ======================================================
-group chains   contents
-===== ======== ======================================================
-0     0, 1     ``test_control``, ``capture_unit`` (with the sample
-               domain), ``raw_buffer``, ``mbist_controller``, correlator
-               sequencer, ``replica_bank``, lanes 0 to 9
-1     2, 3     ``control_unit`` (with the ring domain), lanes 10 to 29
-2     4, 5     ``refinement_unit``, lanes 30 to 38
-3     6, 7     ``peak_detector``, lanes 39 to 47
-===== ======== ======================================================
+===== ======== ============ ===============================================
+group chains   scan flops   contents
+===== ======== ============ ===============================================
+0     0, 1     1,477 and    ``test_control``, ``capture_unit`` (with the
+               1,477        sample domain), ``raw_buffer``,
+                            ``mbist_controller``, correlator sequencer,
+                            ``replica_bank``, lanes 0 to 9
+1     2, 3     1,475 and    ``control_unit`` (with the ring domain), lanes
+               1,474        10 to 29
+2     4, 5     1,476 and    ``refinement_unit``, lanes 30 to 38
+               1,476
+3     6, 7     1,461 and    ``peak_detector``, lanes 39 to 47
+               1,461
+===== ======== ============ ===============================================
 
 The lane ranges are those of 12 dilations (splits at 5 x 4D / 24,
 5 x 4D / 8 and 13 x 4D / 16). They were set from the scan flops of each
-group in the placed design, which put every group within 0.5% of 2,902
-flops. A lane holds 68 flops.
+group in a trial placement. The chain report of the release 1.4 layout
+gives the groups 2,954, 2,949, 2,952 and 2,922 scan flops and the chain
+lengths in the table above, so groups and chains are each within 1.1%
+(run record e05). A lane holds 68 flops.
 
 Staggered shift
 ---------------
