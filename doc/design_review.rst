@@ -674,10 +674,12 @@ without a miss.
      - medium
      - The interface said that a report arriving while a held report
        waits for FIFO room waits too and is never lost, where the RTL and
-       the specification drop a report that finds every place taken and
-       the FIFO full, as the bench run ``errors`` expects.
+       the specification pass a report that finds every place taken
+       straight to the FIFO, which drops it when full.
      - The interface states the RTL's rule.
-     - Bench run ``errors`` (its ninth report dropped and counted).
+     - Interface text. Bench run ``errors`` drops its ninth report at the
+       full FIFO after the search clear; no run takes every place with the
+       FIFO full.
    * - R4
      - medium
      - The interface stated the hold and the drop of sidelobes without
