@@ -257,9 +257,9 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/10_8_bank_final.odb
 	cp $(LAYOUT_DIR)/10_8_bank_final.v $(LAYOUT_DIR)/final.v
 	cp $< $@
 else
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/11_10_swap_final.odb
-	cp $(LAYOUT_DIR)/11_10_swap_final.def $(LAYOUT_DIR)/final.def
-	cp $(LAYOUT_DIR)/11_10_swap_final.v $(LAYOUT_DIR)/final.v
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/11_11_swap_final.odb
+	cp $(LAYOUT_DIR)/11_11_swap_final.def $(LAYOUT_DIR)/final.def
+	cp $(LAYOUT_DIR)/11_11_swap_final.v $(LAYOUT_DIR)/final.v
 	cp $< $@
 endif
 

@@ -18,8 +18,8 @@ SIDE_CORES := 5
 SIDE_SLOTS := 3
 SIGNOFF_SLOTS := 2
 IN_SIGNOFF_SLOT = scripts/in_slot.sh $(SIGNOFF_OUT)/slots $(SIGNOFF_SLOTS)
-# the four function runs side by side
-FUNCTION_CORES := 4
+# the five function runs side by side
+FUNCTION_CORES := 3
 
 .PHONY: bench function function-all early ci checks signoff-runs signoff release release-runs
 
@@ -69,9 +69,10 @@ function-all:
 	@$(MAKE) --no-print-directory RELEASE=1.1 eco-source
 	@$(MAKE) --no-print-directory RELEASE=1.2 eco-source
 	@$(MAKE) --no-print-directory RELEASE=1.3 eco-source
-	@$(MAKE) --no-print-directory -j4 -Otarget function-1.0 function-1.1 function-1.2 function-1.3
+	@$(MAKE) --no-print-directory RELEASE=1.4 eco-source
+	@$(MAKE) --no-print-directory -j5 -Otarget function-1.0 function-1.1 function-1.2 function-1.3 function-1.4
 
-function-1.0 function-1.1 function-1.2 function-1.3: function-%:
+function-1.0 function-1.1 function-1.2 function-1.3 function-1.4: function-%:
 	@$(MAKE) --no-print-directory RELEASE=$* SIGNOFF_CORES=$(FUNCTION_CORES) function
 
 # the specification's scope: every configuration's bench, mutants and coverage, and the tree's flow through
@@ -168,7 +169,7 @@ readme-bank-gates-picture: $(LAYOUT_DIR)/$(TOP)_final.png
 
 # signal wiring on Metal1 to Metal5, with only the bond pads above; it stands in for the
 # sign-off routing check's top-layer item, which counts the bond pads as signal metal
-.PHONY: check-signal-layers check-signal-layers-case function-1.0 function-1.1 function-1.2 function-1.3 \
+.PHONY: check-signal-layers check-signal-layers-case function-1.0 function-1.1 function-1.2 function-1.3 function-1.4 \
   release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 release-signoff-1.3 release-signoff-1.4 release-1.0 \
   release-1.1 release-1.2 release-1.3 release-1.4 hashes
 check-signal-layers: $(LAYOUT_DIR)/final.def

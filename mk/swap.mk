@@ -1,7 +1,7 @@
 # release 1.4 as a functional ECO on the routed layout of release 1.3, each stage a database of its own:
 # the refinement unit and the report filter taken out and put back as synthesis of the patched RTL gives them
 
-.PHONY: swap-edits swap-netlist swap-place swap-tree swap-clock swap-hang swap-idle swap-repair swap-grt swap-route swap-layout \
+.PHONY: swap-edits swap-netlist swap-place swap-tree swap-clock swap-hang swap-idle swap-repair swap-grt swap-route swap-eco swap-layout \
   swap-edits-cases eco-picture rerouted-nets
 
 SWAP_FLOW := $(FLOW_COMMON) flow/eco_common.tcl
@@ -100,18 +100,27 @@ $(LAYOUT_DIR)/11_9_swap_route.odb: $(STAMP_DIR)/swap_route.md5
 	ROUTE_STEP=detailed FROM_DB=$(LAYOUT_DIR)/11_8_swap_grt.odb STAGE=$(LAYOUT_DIR)/11_9_swap_route \
 	  $(LAYOUT) flow/eco_route.tcl 2>&1 | tee $(LAYOUT_DIR)/11_9_swap_route.log
 
+# a repair round on the routed layout's own parasitics, with a wider slew margin, since sign-off's
+# extraction reads the new cells' macro pins up to a tenth slower
+$(STAMP_DIR)/swap_eco.md5: $(LAYOUT_DIR)/11_9_swap_route.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/11_9_swap_route.def $(SCENES) flow/eco_common.tcl flow/swap_eco.tcl)
+
+$(LAYOUT_DIR)/11_10_swap_eco.odb: $(STAMP_DIR)/swap_eco.md5
+	FROM_DB=$(LAYOUT_DIR)/11_9_swap_route.odb STAGE=$(LAYOUT_DIR)/11_10_swap_eco \
+	  $(LAYOUT) flow/swap_eco.tcl 2>&1 | tee $(LAYOUT_DIR)/11_10_swap_eco.log
+
 # the last stage traces the chains from their first flops after the place stage, and counts hold buffers
 # with those of the start layout
 SWAP_START := $(LAYOUT_DIR)/start
-$(STAMP_DIR)/swap_finish.md5: $(LAYOUT_DIR)/11_9_swap_route.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/11_9_swap_route.def $(START_DIR)/final.def $(SCENES) flow/eco_common.tcl flow/gate_finish.tcl)
+$(STAMP_DIR)/swap_finish.md5: $(LAYOUT_DIR)/11_10_swap_eco.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/11_10_swap_eco.def $(START_DIR)/final.def $(SCENES) flow/eco_common.tcl flow/gate_finish.tcl)
 
-$(LAYOUT_DIR)/11_10_swap_final.odb: $(STAMP_DIR)/swap_finish.md5
+$(LAYOUT_DIR)/11_11_swap_final.odb: $(STAMP_DIR)/swap_finish.md5
 	@mkdir -p $(SWAP_START)
 	cp $(LAYOUT_DIR)/eco_place_chains.txt $(SWAP_START)/scan_chains.rpt
 	cp $(START_DIR)/hold_buffers.txt $(SWAP_START)/hold_buffers.txt
-	FROM_DB=$(LAYOUT_DIR)/11_9_swap_route.odb STAGE=$(LAYOUT_DIR)/11_10_swap_final ECO_START_DIR=$(SWAP_START) \
-	  $(LAYOUT) flow/gate_finish.tcl 2>&1 | tee $(LAYOUT_DIR)/11_10_swap_final.log
+	FROM_DB=$(LAYOUT_DIR)/11_10_swap_eco.odb STAGE=$(LAYOUT_DIR)/11_11_swap_final ECO_START_DIR=$(SWAP_START) \
+	  $(LAYOUT) flow/gate_finish.tcl 2>&1 | tee $(LAYOUT_DIR)/11_11_swap_final.log
 
 swap-netlist: $(LAYOUT_DIR)/11_1_swap_netlist.odb
 swap-place: $(LAYOUT_DIR)/11_2_swap_place.odb
@@ -122,7 +131,8 @@ swap-idle: $(LAYOUT_DIR)/11_6_swap_idle.odb
 swap-repair: $(LAYOUT_DIR)/11_7_swap_repair.odb
 swap-grt: $(LAYOUT_DIR)/11_8_swap_grt.odb
 swap-route: $(LAYOUT_DIR)/11_9_swap_route.odb
-swap-layout: $(LAYOUT_DIR)/11_10_swap_final.odb
+swap-eco: $(LAYOUT_DIR)/11_10_swap_eco.odb
+swap-layout: $(LAYOUT_DIR)/11_11_swap_final.odb
 
 # the ECO's new cells in red over the start layout
 $(LAYOUT_DIR)/$(TOP)_eco.png: $(LAYOUT_DIR)/final.odb scripts/eco_picture.py
@@ -132,7 +142,7 @@ $(LAYOUT_DIR)/$(TOP)_eco.png: $(LAYOUT_DIR)/final.odb scripts/eco_picture.py
 eco-picture: $(LAYOUT_DIR)/$(TOP)_eco.png
 
 SWAP_STAGE_DEFS = $(foreach stage,11_1_swap_netlist 11_2_swap_place 11_3_swap_tree 11_4_swap_clock 11_5_swap_hang \
-  11_6_swap_idle 11_7_swap_repair 11_8_swap_grt 11_9_swap_route 11_10_swap_final,$(LAYOUT_DIR)/$(stage).def)
+  11_6_swap_idle 11_7_swap_repair 11_8_swap_grt 11_9_swap_route 11_10_swap_eco 11_11_swap_final,$(LAYOUT_DIR)/$(stage).def)
 rerouted-nets: $(LAYOUT_DIR)/final.odb
 	python3 scripts/rerouted_nets.py --start $(START_DIR)/final.def --final $(LAYOUT_DIR)/final.def \
 	  --stages $(SWAP_STAGE_DEFS) --listed $(LAYOUT_DIR)/eco_rerouted_nets.txt

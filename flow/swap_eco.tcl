@@ -1,0 +1,140 @@
+source [file dirname [info script]]/scenes.tcl
+source [file dirname [info script]]/eco_common.tcl
+
+setting FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+setting ANTENNA_DIODE sg13g2_antennanp
+setting ANTENNA_MARGIN 30
+setting HOLD_SLACK_MARGIN 0.05
+setting SWAP_ECO_SLEW_MARGIN 15
+
+set report $::env(LAYOUT_DIR)/swap_eco.rpt
+file delete $report
+
+# the routed layout's own parasitics; sign-off's extraction reads slews up to a tenth higher at the new
+# cells' macro pins, so the repair keeps a wider margin to the limits than the repair stage does
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(STAGE)_before.spef
+read_spef $::env(STAGE)_before.spef
+puts "before the round"
+report_scenes $report
+
+# the new cells and their nets only; every start cell and every net without a new cell stays, with the
+# fill out of the way
+set fill [take_out_fill]
+set start {}
+foreach line [read_list $::env(LAYOUT_DIR)/eco_start_places.txt] {
+  dict set start [lindex $line 0] 1
+}
+set open_nets {}
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set open_nets [$net getName] 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $open_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(SWAP_ECO_SLEW_MARGIN)
+set hold_misses 0
+foreach mode $::env(TIMING_MODES) {
+  if {[sta::worst_slack -min -scene ${mode}_fast] < 0.0} {
+    incr hold_misses
+  }
+}
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+if {$hold_misses} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+set hold_buffers [read_list $::env(LAYOUT_DIR)/eco_hold_buffers.txt]
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    lappend hold_buffers [$inst getName]
+  }
+}
+write_list $::env(LAYOUT_DIR)/eco_hold_buffers.txt $hold_buffers
+
+# wires of every net whose pins changed are taken up and routed anew
+set touched {}
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name]} {
+      lappend added $name
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+set removed [put_back_fill $fill]
+filler_placement -prefix FILLER_SWAP_ $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc $::env(LAYOUT_DIR)/swap_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+check_placement -verbose
+
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set file [open $report a]
+puts $file "cells added [llength $added], nets routed anew [dict size $touched], fill cells removed [llength $removed]"
+close $file
+write_list $::env(LAYOUT_DIR)/eco_swap_added.txt $added
+write_list $::env(LAYOUT_DIR)/eco_repair2_nets.txt [dict keys $touched]
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(STAGE).spef
+read_spef $::env(STAGE).spef
+puts "after the round"
+report_scenes $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+write_stage
