@@ -272,7 +272,8 @@ GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg
   $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 GDS_FILL_MARGIN ?= 70.0
 
-GDS_REFILL = $(if $(filter 1.1 1.2 1.3 1.4,$(RELEASE)),-rd refill="$$(cat $(LAYOUT_DIR)/eco_region.txt)")
+GDS_REFILL = $(if $(filter 1.1 1.2 1.3 1.4,$(RELEASE)),-rd refill="$$(cat $(LAYOUT_DIR)/eco_region.txt)") \
+  $(if $(filter 1.4,$(RELEASE)),-rd refill_layers="67 10")
 
 $(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(if $(filter 1.1 1.2 1.3 1.4,$(RELEASE)),$(LAYOUT_DIR)/$(TOP)_eco.png)
 	$(KLAYOUT) flow/gds.py -rd def=$(LAYOUT_DIR)/final.def -rd output=$(LAYOUT_DIR)/merged.gds $(GDS_REFILL) \

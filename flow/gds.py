@@ -130,13 +130,18 @@ for number, vertical, ring in ((8, False, False), (10, True, False), (30, False,
     print(f"metal {number} filled")
 
 # where an ECO's wires cut up the Metal5 fill, 1 um squares take the gaps that the 2 um pattern left,
-# inside the ECO's region alone (-rd refill="X1 Y1 X2 Y2" in um), so that the fill elsewhere stays
+# inside the ECO's region alone (-rd refill="X1 Y1 X2 Y2" in um), so that the fill elsewhere stays;
+# -rd refill_layers="67 10" refills Metal2 there too, whose gaps a large ECO's wiring leaves under its
+# coverage floor
 if globals().get("refill"):
     x1, y1, x2, y2 = [round(float(value) * 1000) for value in refill.split()]
-    keepout = region(67, (0, 2, 4)).sized(430) + region(67, (23,)) + marks
-    free = (inner & pya.Region(pya.Box(x1, y1, x2, y2))) - bond_exits - pads - keepout - placed((67, 22), 0.45)
-    fill_strips((67, 22), (1.0, 1.0), 0.45, free, "67_refill")
-    print(f"metal 67 refilled in {refill}")
+    for number in [int(value) for value in globals().get("refill_layers", "67").split()]:
+        keepout = region(number, (0, 2, 4)).sized(430) + region(number, (23,)) + marks
+        free = (inner & pya.Region(pya.Box(x1, y1, x2, y2))) - bond_exits - pads - keepout - placed((number, 22), 0.45)
+        if number != 67:
+            free -= macros
+        fill_strips((number, 22), (1.0, 1.0), 0.45, free, f"{number}_refill")
+        print(f"metal {number} refilled in {refill}")
 
 # top metals: 5 x 10 um on 3.05 um spacing, 3 um from the grid
 for number in (126, 134):

@@ -126,7 +126,20 @@ foreach inst [eco_cells] {
 }
 puts "tree buffers added $added, fill cells removed [llength $fill_removed]"
 
-# a new tree buffer that takes the name of a removed one is a new cell, not a moved start cell
+# a new tree buffer that the builder named as a removed one gets a name of its own, so that no start cell
+# seems moved or resized
+set start_names {}
+foreach line [read_list $::env(LAYOUT_DIR)/eco_start_places_netlist.txt] {
+  dict set start_names [lindex $line 0] 1
+}
+set renamed 0
+foreach inst [eco_cells] {
+  if {[string match clkbuf_* [$inst getName]] && [dict exists $start_names [$inst getName]]} {
+    $inst rename "[$inst getName]_r14"
+    incr renamed
+  }
+}
+puts "tree buffers renamed $renamed"
 set reused {}
 foreach inst [eco_cells] {
   dict set reused [$inst getName] 1

@@ -182,3 +182,9 @@ swap-edits-case: $(START_DIR)/final.v $(NETLIST)
 	else \
 	  echo "renamed group gate: failed, but not on the missing gate"; tail -5 $(SWAP_CASE_DIR)/case.log; exit 1; \
 	fi
+
+# the README's pictures of release 1.4: the final layout, and the ECO's new cells over the start layout
+.PHONY: readme-release14-pictures
+readme-release14-pictures: $(LAYOUT_DIR)/$(TOP)_final.png $(LAYOUT_DIR)/$(TOP)_eco.png
+	convert $(LAYOUT_DIR)/$(TOP)_final.png -resize 560x560 -strip -colors 64 doc/images/$(TOP)_release14.png
+	convert $(LAYOUT_DIR)/$(TOP)_eco.png -resize 420x420 -strip -colors 16 doc/images/$(TOP)_release14_eco.png
