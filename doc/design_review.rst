@@ -375,6 +375,36 @@ Design review
        the frozen check's exceptions (``make RELEASE=1.4 frozen-except``).
      - The final stage's count of moved start cells (0) and sign-off's
        frozen check.
+   * - D9
+     - medium, open
+     - Release 1.4's new cells took the sites that fill cells held over
+       the ECO's region, and Metal2 fill keeps 1 um from every
+       transistor, so two 800 um windows there hold 21.7% to 24.2% of
+       Metal2 against the kit's floor of 25% (M2Fil.h).
+     - The GDS refills the ECO's region on Metal2 with 1 um squares,
+       which gains about one point. Open: the new cells need spreading
+       over more of the core.
+     - Sign-off's DRC (run records e05 and f12).
+   * - D10
+     - minor, open
+     - A copied ``sg13g2_o21ai_1`` drives a raw-buffer macro's address
+       pin over a long wire: sign-off's extraction reads 0.627 ns of slew
+       at the slow corner against the pin's 0.595 ns, the router's own
+       extraction 0.568 ns.
+     - The post-route repair round with a 15% margin left the net as it
+       was. Open: a buffer at the macro pin, or repair on sign-off's
+       parasitics.
+     - Sign-off's electrical check (run record f12).
+   * - D11
+     - medium, open
+     - Release 1.4 draws 55.61 mW at the functional peak against the
+       ECO's goal of 55.0 mW, which estimated the new refinement at 1 mW;
+       the workload refines for about twice as many cycles a burst, and
+       the new units add about 800 flops, 599 of them on group 2's root.
+       The core clock domain's skew is 0.618 ns against 0.6 ns.
+     - Open. Fewer ungated flops in the new refinement, and the hang
+       stage's target, are the next steps.
+     - Sign-off's goals and the project's skew check (run record f12).
 
 Release 1.2 plan review
 -----------------------

@@ -99,4 +99,36 @@ mended, the second sign-off failed electrical on one pin::
 The router's extraction gives that pin 0.568 ns, so the flow's own checks
 pass it. The pin is driven by a copied ``sg13g2_o21ai_1`` over the wire
 to the macro. A repair round on the routed layout's own parasitics, with a
-slew margin of 15%, now follows the route (stage ``swap_eco``).
+slew margin of 15%, now follows the route (stage ``swap_eco``); it added
+one buffer elsewhere and left this net as it was, and the closing run f12
+read the pin at 0.627 ns again. The second sign-off's other failures:
+
+::
+
+  fail rule/M2Fil.h: 2 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 800.00) in mauchline_rx, (1600.00, 1200.00) in mauchline_rx
+  fail cells_moved: 1559 (at most 0)
+  fail cells_resized: 104 (at most 0)
+  fail power_mw: 55.606 (at most 55)
+
+A window count on the GDS puts Metal2 at 21.7% to 24.2% in the 800 um
+windows between x = 1,000 and 2,000 um and y = 400 and 1,600 um, where the
+new logic took the sites of fill cells; Metal2 fill keeps 1 um from every
+transistor, so the standard cells leave it no room. Refilling the ECO's
+region with 1 um squares raised those windows by about one point, not
+enough. The moved cells are new registers that keep the RTL names of the
+registers they replace, and the resized ones rebuilt tree buffers that the
+tree builder named after the buffers they replace; the latter now get a
+suffix. The power rests on an own goal of 55.0 mW that estimated the new
+refinement at 1 mW; the workload refines in about twice as many cycles a
+burst.
+
+Not done
+--------
+
+The address pin's slew, the Metal2 coverage, the power goal and the skew
+of 0.618 ns (run record f12) are open. A fix of the first needs the repair
+to read sign-off's parasitics or a buffer at the macro pin; of the second,
+new cells spread over more of the core; of the third, fewer ungated flops
+in the new refinement. The ECO's registers could keep the start cells
+where the names match, instead of replacing them, which would also leave
+the moved-cell goal at 0.
