@@ -37,6 +37,9 @@ f08    2026-12-24 f1b1e38  sign-off,    0.893 func slow      0          0.071 fa
                            release 1.0
 f08    2026-12-24 f1b1e38  sign-off,    0.893 func slow      0          0.072 fast   0        0      1,152,244
                            release 1.1
+e05    2026-12-25 d0ee59d  ECO, final   0.685 func slow      0          0.014 fast   21       0      n/a
+f12    2026-12-25 d68e2cd  sign-off,    n/a                  n/a        n/a          n/a      n/a    n/a
+                           unfinished
 ====== ========== ======== ============ ==================== ========== ============ ======== ====== ===========
 
 The commits of r01 to f02 are those of the checkout, with RTL edits of the
@@ -92,6 +95,12 @@ e04     2026-12-25 e4e2a28  fresh layout of release 1.3's RTL (the seven patches
                             25 passed; lock, slack, clocks, electrical and record
                             failed; after the ECO round on its parasitics, slack
                             and electrical passed (--only)
+e05     2026-12-25 d68e2cd  release 1.4 ECO, second attempt's layout judged alone:
+                            SIGNOFF FAIL, 27 passed; drc, electrical, goals and
+                            record failed
+f12     2026-12-25 d68e2cd  release 1.4: own checks stopped at the skew target;
+                            sign-off not ended when recorded (26 passed, electrical
+                            failed)
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to
@@ -129,3 +138,10 @@ byte (run record f11). rel6 applied the release bars to f11's layouts of
 releases 1.3 and 1.1 (run record rel6). e04 holds the release 1.4 candidate's bench
 forms, its synthesis and the trial layout of release 1.3's RTL at the
 frozen outline, and v01 the refinement survey (run records e04 and v01).
+v02 is the survey after the first pass's later stages moved to chips 48
+and 96, e05 the ECO of release 1.4 on the 1.3 layout in its attempts, the
+first sign-off of its layout among them, and f12 release 1.4's closing
+run (run records v02, e05 and f12). For e05 the overflow column counts
+the gcells in the ECO's global-route congestion report, and the area is
+left out, since the final stage counts only the cells it added (385,997
+um2).

@@ -1,0 +1,63 @@
+==================================
+f12: closing run of release 1.4
+==================================
+
+A clean clone of commit d68e2cd, with ``build/`` a link to an empty folder
+under /var/cache, ran one command::
+
+  make signoff THREADS=8 SIGNOFF_ARGS=--record
+
+It built release 1.0 from the tree and the ECOs of 1.1 to 1.4 each on the
+one before, then ran release 1.4's own scripts and its whole sign-off. Release 1.4's final DEF equals byte for byte the
+one that the ECO's attempts built in the working checkout (run record
+e05). For its first hour the machine also ran the continuous-integration
+sequence of commit d0ee59d from a clean clone, which passed (exit 0, 22
+min 34 s).
+
+Own scripts
+-----------
+
+The bench from random start states 3 and 5 (every run BENCH PASS), the
+bench with the kit's SRAM models (every run's log equal to the project's
+models', the two planted faults aside), the hand-off views with the
+pinout and floorplan checks, and the pinout check's bad cases passed. The
+target script failed on skew, and the checks after it in the list (the
+target bad cases, the wiring-layer check, the four-state reset, the scan
+shift, the netlist MBIST, the gate-level bad cases, the ECO netlist's
+proof, the edit list's bad case and the removed-cell list) did not run::
+
+  FIGURE clock_skew_func_slow_clk_core_ns 0.618
+  FAIL skew: clk_core in func_slow spreads 0.618 ns, over 0.6 ns
+  FAIL skew: clk_scan_g1 in shift_slow spreads 0.618 ns, over 0.6 ns
+  FIGURE insertion_delay_ns 2.855
+  FIGURE hold_buffer_area_pct 2.76
+  FIGURE scan_chain_length_min 1461
+  FIGURE scan_chain_length_max 1477
+
+Sign-off
+--------
+
+When this record was written, the workload sign-off had passed 26 checks
+(among them slack, frozen, equivalence, rtl, LVS, power, IR, gate-level
+simulation, bench, coverage and mutants) and failed electrical on one pin,
+which the post-route repair round did not reach (design review D10)::
+
+  fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_raw_buffer.gen_macro[7].u_sram.u_macro/A_ADDR[0] 0.6269 ns (at most 0.5952)
+
+Its DRC was still running, and the goals, the record row, the shift
+workload's power and IR, the hand-off reports and the hashes had not run.
+The same layout less the post-route round failed M2Fil.h in two windows
+and the goals on power (55.61 mW) and on the new cells that keep start
+names (run record e05), which this run's figures are expected to repeat.
+
+Release 1.4 is therefore not signed off. The commit after d68e2cd that
+renames group 2's rebuilt tree buffers removes the cells-resized count
+and changes no place or wire; the one that refills Metal2 in the ECO's
+region changes the GDS only, and does not clear M2Fil.h by the window
+count of run record e05. Neither has been judged by sign-off.
+
+Not run
+-------
+
+``make signoff-earlier`` (releases 1.0 to 1.3) and ``make release`` were
+not run at this commit; f11 and rel6 are their last runs.
