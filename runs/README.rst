@@ -38,8 +38,7 @@ f08    2026-12-24 f1b1e38  sign-off,    0.893 func slow      0          0.071 fa
 f08    2026-12-24 f1b1e38  sign-off,    0.893 func slow      0          0.072 fast   0        0      1,152,244
                            release 1.1
 e05    2026-12-25 d0ee59d  ECO, final   0.685 func slow      0          0.014 fast   21       0      n/a
-f12    2026-12-25 d68e2cd  sign-off,    n/a                  n/a        n/a          n/a      n/a    n/a
-                           unfinished
+f12    2026-12-25 d68e2cd  sign-off     0.033 func slow      0          0.011 fast   n/a      n/a    n/a
 ====== ========== ======== ============ ==================== ========== ============ ======== ====== ===========
 
 The commits of r01 to f02 are those of the checkout, with RTL edits of the
@@ -98,9 +97,8 @@ e04     2026-12-25 e4e2a28  fresh layout of release 1.3's RTL (the seven patches
 e05     2026-12-25 d68e2cd  release 1.4 ECO, second attempt's layout judged alone:
                             SIGNOFF FAIL, 27 passed; drc, electrical, goals and
                             record failed
-f12     2026-12-25 d68e2cd  release 1.4: own checks stopped at the skew target;
-                            sign-off not ended when recorded (26 passed, electrical
-                            failed)
+f12     2026-12-25 d68e2cd  release 1.4: SIGNOFF FAIL, 27 passed; drc, electrical
+                            and goals failed; own checks stopped at the skew target
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to

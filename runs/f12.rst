@@ -37,24 +37,33 @@ proof, the edit list's bad case and the removed-cell list) did not run::
 Sign-off
 --------
 
-When this record was written, the workload sign-off had passed 26 checks
-(among them slack, frozen, equivalence, rtl, LVS, power, IR, gate-level
-simulation, bench, coverage and mutants) and failed electrical on one pin,
-which the post-route repair round did not reach (design review D10)::
+::
 
+  SIGNOFF FAIL mauchline_rx_r14-workload (not signed off): 27 passed; failed: drc, electrical, goals; not applicable: rebuilt, levels, faults, record
+  fail rule/M2Fil.h: 2 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 800.00) in mauchline_rx, (1600.00, 1200.00) in mauchline_rx
   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_raw_buffer.gen_macro[7].u_sram.u_macro/A_ADDR[0] 0.6269 ns (at most 0.5952)
+  fail cells_moved: 1559 (at most 0)
+  fail cells_resized: 104 (at most 0)
+  fail power_mw: 55.606 (at most 55)
 
-Its DRC was still running, and the goals, the record row, the shift
-workload's power and IR, the hand-off reports and the hashes had not run.
-The same layout less the post-route round failed M2Fil.h in two windows
-and the goals on power (55.61 mW) and on the new cells that keep start
-names (run record e05), which this run's figures are expected to repeat.
+The 27 passed checks include slack (setup +0.033 ns at the slow corner,
+hold +0.011 ns at the fast), frozen, equivalence, rtl, LVS, power and IR
+(0.51%), gate-level simulation, bench, coverage and mutants. Its figures
+equal those of the second sign-off of run record e05, on the layout less
+the post-route round, except the macro pin's slew (0.6269 against 0.6265
+ns). ``--record`` wrote release 1.4's 20 figures into runs/signoff.csv.
+The post-route repair round did not reach the macro pin (design review
+D10). The moved and resized cells are new cells with start cells' names
+(design review D8), the Metal2 coverage is design review D9, and the power
+D11.
 
 Release 1.4 is therefore not signed off. The commit after d68e2cd that
 renames group 2's rebuilt tree buffers removes the cells-resized count
 and changes no place or wire; the one that refills Metal2 in the ECO's
 region changes the GDS only, and does not clear M2Fil.h by the window
-count of run record e05. Neither has been judged by sign-off.
+count of run record e05. Neither has been judged by sign-off. The shift workload's run
+(``--only power,ir``) passed both checks at 59.57 mW, against 54.34 mW for
+release 1.3 in f11, and the hand-off reports and the hashes followed.
 
 Not run
 -------
