@@ -1,11 +1,11 @@
 # release 1.1: the tree with the first five patches of eco/, laid out as an ECO on the routed layout of 1.0;
 # release 1.2: with the sixth too, laid out as an ECO on the routed layout of 1.1;
 # release 1.3: with the seventh too, laid out as an ECO on the routed layout of 1.2;
-# release 1.4: with the eighth and ninth too, laid out as an ECO on the routed layout of 1.3
+# release 1.4: with the eighth to eleventh too, laid out as an ECO on the routed layout of 1.3
 
 ifeq ($(RELEASE),1.4)
 ECO_BUILD := $(BUILD)/r14
-ECO_PATCHES := $(sort $(wildcard eco/[1-9]_*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/[1-9]_*.patch)) $(sort $(wildcard eco/1[0-9]_*.patch))
 START_DIR := $(BUILD)/eco3/layout
 START_RELEASE := 1.3
 else ifeq ($(RELEASE),1.3)
