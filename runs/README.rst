@@ -142,4 +142,5 @@ first sign-off of its layout among them, and f12 release 1.4's closing
 run (run records v02, e05 and f12). For e05 the overflow column counts
 the gcells in the ECO's global-route congestion report, and the area is
 left out, since the final stage counts only the cells it added (385,997
-um2).
+um2). v03 is the survey and scan after the acquisition's lag rule
+changed (run record v03).

@@ -83,21 +83,21 @@ def burst(code, start, scale, amplitude, phase, sigma, length, rng):
 
 
 def bench_burst(code, start, scale, amplitude, phase, length):
-    # the testbench's scene: exact sample-period means, 16-bit samples, and the 8-bit sample at shift 0
-    re = np.zeros(length, dtype=np.int64)
-    im = np.zeros(length, dtype=np.int64)
-    sign_of = lambda c: 0.0 if c < 0 or c >= CHIPS else (-1.0 if code[c] else 1.0)
-    for n in range(length):
-        t = n - start
-        level = 0.0
-        if t + 0.5 > 0.0 and t - 0.5 < 4.0 * CHIPS * scale:
-            chip = int(np.floor((t + 0.5) / (4.0 * scale)))
-            boundary = chip * 4.0 * scale
-            level = sign_of(chip)
-            if boundary > t - 0.5:
-                level = (boundary - t + 0.5) * sign_of(chip - 1) + (t + 0.5 - boundary) * level
-        re[n] = int(np.floor(level * amplitude * 256.0 * np.cos(phase) + 0.5))
-        im[n] = int(np.floor(level * amplitude * 256.0 * np.sin(phase) + 0.5))
+    # the testbench's scene: exact sample-period means, 16-bit samples, and the 8-bit sample at shift 0,
+    # one burst a row
+    start, scale, amplitude, phase = (np.atleast_1d(np.asarray(v, dtype=np.float64))[:, None]
+                                      for v in (start, scale, amplitude, phase))
+    signs = np.concatenate([[0.0], 1.0 - 2.0 * code, [0.0]])
+    sign_of = lambda c: signs[np.clip(c + 1, 0, CHIPS + 1)]
+    t = np.arange(length, dtype=np.float64)[None, :] - start
+    chip = np.floor((t + 0.5) / (4.0 * scale)).astype(np.int64)
+    boundary = chip * 4.0 * scale
+    level = np.where(boundary > t - 0.5,
+                     (boundary - t + 0.5) * sign_of(chip - 1) + (t + 0.5 - boundary) * sign_of(chip),
+                     sign_of(chip))
+    level = np.where((t + 0.5 > 0.0) & (t - 0.5 < 4.0 * CHIPS * scale), level, 0.0)
+    re = np.floor(level * amplitude * 256.0 * np.cos(phase) + 0.5).astype(np.int64)
+    im = np.floor(level * amplitude * 256.0 * np.sin(phase) + 0.5).astype(np.int64)
     return np.clip(re >> 8, -128, 127), np.clip(im >> 8, -128, 127)
 
 
@@ -108,19 +108,21 @@ def magnitude(re, im):
 
 
 def detect(xi, xq, table, near, span=48):
-    # the first strict maximum in start order, the lowest dilation winning a tie
-    best = (-1, 0, 0)
-    for s in range(max(0, int(near) - span) & ~1, int(near) + span + 1, 2):
-        rows = s + 2 * np.arange(ROWS)
-        lanes = magnitude(table.T @ xi[rows], table.T @ xq[rows])
-        d = int(np.argmax(lanes))
-        if lanes[d] > best[0]:
-            best = (int(lanes[d]), d, s)
-    return best
+    # the first strict maximum in start order, the lowest dilation winning a tie, one burst a row
+    near = np.asarray(near).astype(np.int64)
+    first = np.maximum(0, near - span) & ~1
+    starts = np.arange(first.min(), near.max() + span + 1, 2)
+    lanes = np.stack([magnitude(xi[:, rows] @ table, xq[:, rows] @ table)
+                      for rows in starts[:, None] + 2 * np.arange(ROWS)], axis=1)
+    inside = (starts[None, :] >= first[:, None]) & (starts[None, :] <= near[:, None] + span)
+    lanes = np.where(inside[:, :, None], lanes, -1).reshape(len(near), -1)
+    best = np.argmax(lanes, axis=1)
+    return lanes[np.arange(len(near)), best], best % D, starts[best // D]
 
 
 def bit_length(values):
-    return np.array([int(v).bit_length() for v in values], dtype=np.int64)
+    # exact for values below 2^53
+    return np.frexp(values.astype(np.float64))[1].astype(np.int64)
 
 
 def farrow(xi, xq, s, q):
@@ -223,14 +225,12 @@ def track(xi, xq, s, codes, o, rate, kp, ki, first, second):
     return o, rate, line_t, line_u
 
 
-def refine_14(xi, xq, s, d, codes, kp=2, ki=6):
+def acquire(xi, xq, s, codes, rate, detected):
     count = xi.shape[0]
     chip = lambda n: 1 - 2 * codes[:, n] if 0 <= n < CHIPS else np.zeros(count, dtype=np.int64)
-    rate = np.array([initial_rate(int(x)) for x in d], dtype=np.int64) << 8
     r = rate >> 8
     o = np.zeros(count, dtype=np.int64)
 
-    # acquisition
     lag_sums = {j: [np.zeros(count, dtype=np.int64), np.zeros(count, dtype=np.int64)] for j in LAG_ORDER}
     for n in range(16):
         y = points(xi, xq, s, o, r)
@@ -239,6 +239,8 @@ def refine_14(xi, xq, s, d, codes, kp=2, ki=6):
                 for m in range(4):
                     lag_sums[j][k] = lag_sums[j][k] + chip(n + (2 * m + 1 - 2 * j) // 8) * y[m][k]
         o = o + 4 * r
+
+    # largest lag in the judging order
     chosen = np.zeros(count, dtype=np.int64)
     zero = magnitude(*lag_sums[0])
     top = zero.copy()
@@ -246,7 +248,17 @@ def refine_14(xi, xq, s, d, codes, kp=2, ki=6):
         value = magnitude(*lag_sums[j])
         chosen = np.where(value > top, j, chosen)
         top = np.maximum(value, top)
-    chosen = np.where(top > 2 * zero, chosen, 0)
+
+    # a lag is taken only when it is over 9/8 of lag 0 and at least 3/8 of the detection's magnitude,
+    # about 3/4 of what 16 chips give at the burst's own lag, so another code's burst rarely wins
+    chosen = np.where((8 * top > 9 * zero) & (8 * top >= 3 * detected), chosen, 0)
+    lags = np.array([magnitude(*lag_sums[j]) for j in range(-4, 5)])
+    return chosen, lags
+
+
+def refine_14(xi, xq, s, d, detected, codes, kp=2, ki=6):
+    rate = np.array([initial_rate(int(x)) for x in d], dtype=np.int64) << 8
+    chosen, _ = acquire(xi, xq, s, codes, rate, detected)
 
     # the first pass from chip 0 at the lag, the second from its arrival, and the line
     o, rate = loop_13(xi, xq, s, codes, chosen << 16, rate, kp, ki, FIRST_PASS_STAGES)
@@ -263,7 +275,6 @@ def make_bursts(job):
     index, seed, per_code, snr_db, low, high = job
     rng = np.random.default_rng([seed, index])
     code = CODES[index]
-    table = replicas(code)
     made = []
     for _ in range(per_code):
         start = 100.0 + rng.uniform(0.0, 8.0)
@@ -272,16 +283,53 @@ def make_bursts(job):
         amplitude = rng.uniform(low, high)
         sigma = amplitude / np.sqrt(2.0 * 10.0 ** (snr_db / 10.0)) if snr_db is not None else 0.0
         xi, xq = burst(code, start, scale, amplitude, phase, sigma, 1400, rng)
-        _, d, s = detect(xi, xq, table, start)
-        made.append((xi, xq, s, d, code, start, scale))
-    return made
+        made.append((xi, xq, start, scale))
+    xi, xq, start, scale = (np.array([item[k] for item in made]) for k in range(4))
+    detected, d, s = detect(xi, xq, replicas(code), start)
+    return xi, xq, s, d, detected, np.repeat(code[None], per_code, axis=0), start, scale
 
 
-def refine_chunk(job):
-    xi, xq, s, d, codes = job
+def refine_both(xi, xq, s, d, detected, codes, start, scale):
     old = refine_13(xi, xq, s, d, codes)
-    new = refine_14(xi, xq, s, d, codes)
-    return old, new
+    new = refine_14(xi, xq, s, d, detected, codes)
+    return s, d, start, scale, old, new
+
+
+def survey_code(job):
+    return refine_both(*make_bursts(job))
+
+
+def scan_grid():
+    # chip 0 over two samples and the scale over 0.15% around the refine_long_runs burst
+    positions = (10400 + np.arange(201)) / 100.0
+    scales = (19870 + np.arange(31)) / 20000.0
+    amplitudes = (30.0, 50.0, 68.0, 90.0)
+    phases = (0.5, 2.124, 3.5, 5.0)
+    return np.array([(position, scale, amplitude, phase)
+                     for amplitude in amplitudes for phase in phases for scale in scales for position in positions])
+
+
+def scan_chunk(grid):
+    code = code_from_words(LONG_RUNS_WORDS)
+    xi, xq = bench_burst(code, grid[:, 0], grid[:, 1], grid[:, 2], grid[:, 3], 1400)
+    detected, d, s = detect(xi, xq, replicas(code), grid[:, 0])
+    return refine_both(xi, xq, s, d, detected, np.repeat(code[None], len(grid), axis=0), grid[:, 0], grid[:, 1])
+
+
+def single_case(words, start, scale, amplitude, phase):
+    code = code_from_words(words)
+    xi, xq = bench_burst(code, start, scale, amplitude, phase, 1400)
+    detected, d, s = detect(xi, xq, replicas(code), [start])
+    print(f"detection: start {s[0]}, dilation {d[0]}, magnitude {detected[0]}")
+    rate = np.array([initial_rate(int(d[0]))], dtype=np.int64) << 8
+    chosen, lags = acquire(xi, xq, s, code[None], rate, detected)
+    print(f"release 1.4 lags -4 to 4: {' '.join(str(int(v)) for v in lags[:, 0])}, lag {int(chosen[0])} taken")
+    reports = (("release 1.3", refine_13(xi, xq, s, d, code[None])), ("release 1.4", refine_14(xi, xq, s, d, detected, code[None])))
+    for name, (arrival, rate) in reports:
+        whole = s[0] + (int(arrival[0]) >> 16)
+        print(f"{name}: arrival {whole}+{int(arrival[0]) & 65535}/65536 scale {int(rate[0])}, "
+              f"errors {whole + (int(arrival[0]) & 65535) / 65536.0 - start:+.3f} samples, {100 * (rate[0] / 65536.0 / scale - 1):+.4f}%")
+    return 0
 
 
 def summary(name, arrival_error, scale_error):
@@ -291,7 +339,31 @@ def summary(name, arrival_error, scale_error):
           f"{int(np.sum(np.abs(arrival_error) > ARRIVAL_LIMIT)):7d} {int(np.sum(np.abs(scale_error) > SCALE_LIMIT)):7d} {misses:7d}")
 
 
+def results_table(results, show_misses, describe):
+    s, d, start, scale = (np.concatenate([part[k] for part in results]) for k in range(4))
+    handoff_start = s - start
+    handoff_scale = np.array([dilation_scale(int(x)) for x in d]) / scale - 1.0
+    print(f"hand-off: start error up to {np.max(np.abs(handoff_start)):.2f} samples, scale error up to {100 * np.max(np.abs(handoff_scale)):.3f}%")
+    print(f"{'loop':<12} {'arr rms':>8} {'arr max':>8} {'scale rms':>9} {'scale max':>9} {'arr out':>7} {'sc out':>7} {'misses':>7}")
+    errors = {}
+    for name, which in (("release 1.3", 4), ("release 1.4", 5)):
+        arrival = np.concatenate([part[which][0] for part in results])
+        rate = np.concatenate([part[which][1] for part in results])
+        errors[name] = (s + arrival / 65536.0 - start, rate / 65536.0 / scale - 1.0)
+        summary(name, *errors[name])
+
+    arrival_error, scale_error = errors["release 1.4"]
+    line = lambda i: f"burst {i}, {describe(i)}, detection {s[i]} at dilation {d[i]}, errors {arrival_error[i]:+.3f} samples, {100 * scale_error[i]:+.4f}%"
+    print(f"worst arrival: {line(np.argmax(np.abs(arrival_error)))}")
+    print(f"worst scale: {line(np.argmax(np.abs(scale_error)))}")
+    if show_misses:
+        for i in np.nonzero((np.abs(arrival_error) > ARRIVAL_LIMIT) | (np.abs(scale_error) > SCALE_LIMIT))[0]:
+            print(f"miss: {line(i)}")
+
+
 CODES = gold_codes()
+REFINE_ISOLATED_WORDS = (0x08BB0055, 0xC6BECE4A, 0x64048DCB, 0x0C92CDE8)
+LONG_RUNS_WORDS = (0x7D7960FE, 0xBAFE03C4, 0x1B727992, 0x28355C40)
 
 
 def main():
@@ -302,47 +374,35 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--bench-case", action="store_true", help="the testbench's refine_isolated burst only")
+    parser.add_argument("--long-runs-case", action="store_true", help="the testbench's refine_long_runs burst only")
+    parser.add_argument("--scan", action="store_true",
+                        help="a grid of bench bursts around the refine_long_runs burst instead of random bursts")
     parser.add_argument("--show-misses", action="store_true", help="list the bursts outside the limits")
     args = parser.parse_args()
 
     if args.bench_case:
-        code = code_from_words([0x08BB0055, 0xC6BECE4A, 0x64048DCB, 0x0C92CDE8])
-        xi, xq = bench_burst(code, 101.0, 0.994, 60.0, 3.902, 1400)
-        found, d, s = detect(xi, xq, replicas(code), 101.0)
-        print(f"detection: start {s}, dilation {d}, magnitude {found}")
-        for name, refine in (("release 1.3", refine_13), ("release 1.4", refine_14)):
-            arrival, rate = refine(xi[None], xq[None], np.array([s]), np.array([d]), code[None])
-            whole = s + (int(arrival[0]) >> 16)
-            print(f"{name}: arrival {whole}+{int(arrival[0]) & 65535}/65536 scale {int(rate[0])}, "
-                  f"errors {whole + (int(arrival[0]) & 65535) / 65536.0 - 101.0:+.3f} samples, {100 * (rate[0] / 65536.0 / 0.994 - 1):+.4f}%")
+        return single_case(REFINE_ISOLATED_WORDS, 101.0, 0.994, 60.0, 3.902)
+    if args.long_runs_case:
+        return single_case(LONG_RUNS_WORDS, 105.05, 0.994, 68.0, 2.124)
+
+    if args.scan:
+        grid = scan_grid()
+        with multiprocessing.Pool(args.jobs) as pool:
+            results = pool.map(scan_chunk, [grid[i:i + 256] for i in range(0, len(grid), 256)])
+        print(f"{len(grid)} bench bursts of the refine_long_runs code, no noise, chip 0 at 104 to 106, scale 0.9935 to 0.995, "
+              f"amplitude 30 50 68 90, phase 0.5 2.124 3.5 5")
+        describe = lambda i: f"start {grid[i, 0]:.2f}, scale {grid[i, 1]:.5f}, amplitude {grid[i, 2]:g}, phase {grid[i, 3]:g}"
+        results_table(results, args.show_misses, describe)
         return 0
 
     jobs = [(i, args.seed, args.per_code, args.snr_db, args.amplitude[0], args.amplitude[1]) for i in range(len(CODES))]
     with multiprocessing.Pool(args.jobs) as pool:
-        made = [item for part in pool.map(make_bursts, jobs) for item in part]
-    xi, xq, s, d, codes, start, scale = (np.array([item[k] for item in made]) for k in range(7))
-    chunks = [(xi[i:i + 256], xq[i:i + 256], s[i:i + 256], d[i:i + 256], codes[i:i + 256]) for i in range(0, len(s), 256)]
-    with multiprocessing.Pool(args.jobs) as pool:
-        results = pool.map(refine_chunk, chunks)
-
-    handoff_start = s - start
-    handoff_scale = np.array([dilation_scale(int(x)) for x in d]) / scale - 1.0
+        results = pool.map(survey_code, jobs)
+    start, scale = (np.concatenate([part[k] for part in results]) for k in (2, 3))
     noise = "no noise" if args.snr_db is None else f"{args.snr_db:g} dB"
-    print(f"{len(s)} bursts, {len(CODES)} codes, {noise}, amplitude {args.amplitude[0]:g} to {args.amplitude[1]:g}, seed {args.seed}")
-    print(f"hand-off: start error up to {np.max(np.abs(handoff_start)):.2f} samples, scale error up to {100 * np.max(np.abs(handoff_scale)):.3f}%")
-    print(f"{'loop':<12} {'arr rms':>8} {'arr max':>8} {'scale rms':>9} {'scale max':>9} {'arr out':>7} {'sc out':>7} {'misses':>7}")
-    errors = {}
-    for name, which in (("release 1.3", 0), ("release 1.4", 1)):
-        arrival = np.concatenate([part[which][0] for part in results])
-        rate = np.concatenate([part[which][1] for part in results])
-        errors[name] = (s + arrival / 65536.0 - start, rate / 65536.0 / scale - 1.0)
-        summary(name, *errors[name])
-
-    if args.show_misses:
-        arrival_error, scale_error = errors["release 1.4"]
-        for i in np.nonzero((np.abs(arrival_error) > ARRIVAL_LIMIT) | (np.abs(scale_error) > SCALE_LIMIT))[0]:
-            print(f"miss: burst {i}, code {i // args.per_code}, start {start[i]:.3f}, scale {scale[i]:.5f}, "
-                  f"detection {s[i]} at dilation {d[i]}, errors {arrival_error[i]:+.3f} samples, {100 * scale_error[i]:+.4f}%")
+    print(f"{len(start)} bursts, {len(CODES)} codes, {noise}, amplitude {args.amplitude[0]:g} to {args.amplitude[1]:g}, seed {args.seed}")
+    describe = lambda i: f"code {i // args.per_code}, start {start[i]:.3f}, scale {scale[i]:.5f}"
+    results_table(results, args.show_misses, describe)
     return 0
 
 
