@@ -430,7 +430,7 @@ ECO on the routed release 1.3 layout. What the host sees changes:
 
 * A refinement takes at most 5,846 core cycles (48.7 µs) with the search
   stopped, and its report is within the accuracy limits for every
-  isolated burst of the refinement survey (run record v02).
+  isolated burst of the refinement survey (run record v03).
 * After clearing ``CONTROL.search`` the host waits 450 us before it loads
   the code memory (Mauchline-RX interface, section Loads during the
   search).

@@ -177,10 +177,20 @@ would cover it if the burst started j raw samples later than o says:
 After chip 15 the lags are judged in the order 0, -1, 1, -2, 2, -3, 3,
 -4, 4, and a later lag replaces the largest so far only when its
 ``|C_j|`` is strictly larger. The position moves to the largest lag j only
-when ``|C_j|`` exceeds twice ``|C_0|``, and otherwise stays at lag 0. The
-first pass then starts again at chip 0 with o = j 2^16 and R as at the
-start. The test against lag 0 keeps a burst of another code on the same
-channel from pulling the start away from the detection.
+when
+
+::
+
+    8 |C_j| > 9 |C_0|    and    8 |C_j| >= 3 M
+
+for the detection's magnitude M, and otherwise stays at lag 0. The first
+pass then starts again at chip 0 with o = j 2^16 and R as at the start.
+Sixteen chips at the burst's own lag give about M / 2, so the second test
+asks for three quarters of that, and the first for a lag clear of lag 0.
+A burst of another code on the same channel then rarely pulls the start
+away from the detection, while a code whose first chips are long runs, and
+whose lag 0 keeps much of its correlation a few samples from the burst,
+still moves to its lag.
 
 First pass
 ~~~~~~~~~~
@@ -307,22 +317,29 @@ of ten times σ.
 quantity      limit                   17 dB, rms and    no noise, rms and
                                       worst             worst
 ============= ======================= ================= =================
-arrival       0.2 samples (1.25 µs)   0.019 and 0.097   0.007 and 0.051
+arrival       0.2 samples (1.25 µs)   0.019 and 0.120   0.007 and 0.071
                                       samples           samples
-Doppler scale 0.04% (0.37 dilation    0.0064% and       0.0024% and
-              steps at D = 12)        0.0293%           0.0186%
+Doppler scale 0.04% (0.37 dilation    0.0064% and       0.0023% and
+              steps at D = 12)        0.0391%           0.0276%
 ============= ======================= ================= =================
 
-The figures come from a survey of the arithmetic above (run record v02) in
-seven runs of 16 to 64 bursts of each of the 129 Gold codes of the
-preferred pair x^7 + x^3 + 1 and x^7 + x^3 + x^2 + x + 1, 47,472 bursts
-in all. Each burst has chip 0 anywhere over eight samples, scale, carrier
-phase and amplitude (20 to 100 in 8-bit units) drawn at random and each
-chip edge spread over one sample, and is detected by the search and peak
-detector arithmetic with replicas without carrier. No burst misses either
-limit. The rms figures are the largest of the runs at each noise level.
-At full scale (amplitude 100 to 127) and 17 dB the worst errors are 0.080
-samples and 0.0264%.
+The figures come from a survey of the arithmetic above (run record v03)
+over the 129 Gold codes of the preferred pair x^7 + x^3 + 1 and
+x^7 + x^3 + x^2 + x + 1, with 1,900 bursts of each code without noise and
+1,900 at 17 dB at amplitudes of 20 to 100 (8-bit units), and 400 at 17 dB
+at full scale (amplitude 100 to 127), 541,800 bursts in all. Each burst
+has chip 0 anywhere over eight samples, scale, carrier phase and amplitude
+drawn at random and each chip edge spread over one sample, and is detected
+by the search and peak detector arithmetic with replicas without carrier.
+The table gives the runs at amplitudes of 20 to 100. No burst without noise
+misses either limit, and all 296,700 bursts at 17 dB lie within both. At
+full scale and 17 dB the worst errors are 0.102 samples and 0.0359%.
+
+A scan of 99,696 bursts without noise, of one code whose first chips are
+long runs and with the testbench's sample formula, places chip 0 at 104.00
+to 106.00 samples in steps of 0.01 and the scale at 0.9935 to 0.9950 in
+steps of 0.00005, each at four amplitudes and four carrier phases. No burst
+of the scan misses either limit (worst 0.049 samples and 0.0183%).
 
 The figures assume a front end whose anti-alias filter spreads each chip
 edge over about one sample, so that the samples of an edge carry its
