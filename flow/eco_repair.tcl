@@ -10,9 +10,19 @@ file delete $report
 
 set fill [take_out_fill]
 
+# an ECO that keeps start registers in place (eco_kept_cells.txt) lets repair buffer and reconnect
+# their pins, but no flop or clock gate may change its master
+set kept {}
+if {[file exists $::env(LAYOUT_DIR)/eco_kept_cells.txt]} {
+  foreach line [read_list $::env(LAYOUT_DIR)/eco_kept_cells.txt] {
+    dict set kept [lindex $line 0] [find_inst [lindex $line 0]]
+  }
+  set_dont_use {sg13g2_sdf* sg13g2_df* sg13g2_slgcp* sg13g2_lgcp*}
+}
+
 # repair reaches only the new cells and the nets they join: every other cell and net is dont_touch
 set eco_nets {}
-foreach inst [eco_cells] {
+foreach inst [concat [eco_cells] [dict values $kept]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -22,7 +32,7 @@ foreach inst [eco_cells] {
 }
 set held_cells {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {LOCKED FIRM FIXED COVER}} {
+  if {[$inst getPlacementStatus] in {LOCKED FIRM FIXED COVER} && ![dict exists $kept [$inst getName]]} {
     $inst setDoNotTouch 1
     lappend held_cells $inst
   }

@@ -6,6 +6,8 @@ setting ANTENNA_DIODE sg13g2_antennanp
 setting ANTENNA_MARGIN 30
 setting HOLD_SLACK_MARGIN 0.05
 setting SWAP_ECO_SLEW_MARGIN 15
+setting SWAP_ECO_MACRO_SLEW 0.45
+setting SWAP_ECO_MACRO_BUFFER sg13g2_buf_4
 
 set report $::env(LAYOUT_DIR)/swap_eco.rpt
 file delete $report
@@ -25,6 +27,11 @@ set start {}
 foreach line [read_list $::env(LAYOUT_DIR)/eco_start_places.txt] {
   dict set start [lindex $line 0] 1
 }
+# start registers that the place stage kept stay open to buffering, but keep their masters
+foreach line [read_list $::env(LAYOUT_DIR)/eco_kept_cells.txt] {
+  dict unset start [lindex $line 0]
+}
+set_dont_use {sg13g2_sdf* sg13g2_df* sg13g2_slgcp* sg13g2_lgcp*}
 set open_nets {}
 set held_cells {}
 foreach inst [$block getInsts] {
@@ -59,6 +66,42 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin $::env(SWAP_ECO_SLEW_MARGIN)
+
+# repair_design judges a net's slew at its driver, while a new net that runs far to an SRAM pin
+# reaches sign-off's limit at the pin itself; such a pin gets a buffer of its own beside it
+set db [ord::get_db]
+set macro_buffer [$db findMaster $::env(SWAP_ECO_MACRO_BUFFER)]
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [list [$inst getName]/[[$iterm getMTerm] getName]]]
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(SWAP_ECO_MACRO_SLEW)} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $macro_buffer "macro_pin_buffer_[incr macro_buffers]"]
+    set output [odb::dbNet_create $block "macro_pin_buffer_net_$macro_buffers"]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+    $inst setDoNotTouch $held
+    $buffer setLocation [expr {$x - [$macro_buffer getWidth] / 2}] [expr {$y - [$macro_buffer getHeight]}]
+    $buffer setPlacementStatus PLACED
+    puts "macro pin [$inst getName]/[[$iterm getMTerm] getName]: slew $slew ns, buffered"
+  }
+}
+puts "macro pins buffered: $macro_buffers"
 set hold_misses 0
 foreach mode $::env(TIMING_MODES) {
   if {[sta::worst_slack -min -scene ${mode}_fast] < 0.0} {

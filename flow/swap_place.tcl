@@ -49,6 +49,42 @@ foreach line [lsearch -all -inline -index 0 $changes regroup] {
   lappend chain_flops [list [find_inst [lindex $line 1]] [lindex $line 2]]
 }
 
+# a new flop or clock gate that has a start cell's name and master takes that cell's place and stays
+# there, locked like the start layout, so the register is the start layout's cell on new wires
+set start_places {}
+set def [open $::env(ECO_START_DEF)]
+set in_components 0
+while {[gets $def line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} {
+    set in_components 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
+      $line -> name master x y orient]} {
+    dict set start_places [string map {\\ {}} $name] [list $master $x $y $orient]
+  }
+}
+close $def
+set orients {N R0 S R180 FN MY FS MX}
+set kept {}
+foreach inst [eco_cells] {
+  set name [string map {\\ {}} [$inst getName]]
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_sdf* $master] && ![string match sg13g2_slgcp* $master]} {
+    continue
+  }
+  if {![dict exists $start_places $name] || [lindex [dict get $start_places $name] 0] ne $master} {
+    continue
+  }
+  lassign [dict get $start_places $name] - x y orient
+  $inst setOrient [dict get $orients $orient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  lappend kept [list [$inst getName] {*}[$inst getLocation] [$inst getOrient] PLACED]
+}
+puts "new flops and clock gates kept at their start cells' places: [llength $kept]"
+write_list $::env(LAYOUT_DIR)/eco_kept_cells.txt $kept
+
 # start places: each new cell at the centre of the pins it joins, found by rounds of averaging, since
 # most new cells join only other new cells; wide nets such as clocks and resets do not pull
 set new [eco_cells]

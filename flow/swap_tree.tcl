@@ -12,6 +12,17 @@ setting CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # below the group gate go, every sink hangs on the gate's net, and the tree builder works from that net
 # through the group's gates to their flops, as the clock stage of release 1.0 did
 set removed [read_list $::env(LAYOUT_DIR)/eco_removed_netlist.txt]
+set kept_cells [read_list $::env(LAYOUT_DIR)/eco_kept_cells.txt]
+set kept {}
+foreach line $kept_cells {
+  dict set kept [lindex $line 0] 1
+}
+# a clock gate of the new netlist, placed by the place stage or kept at its start cell's place
+proc new_gate {inst} {
+  global kept
+  expr {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]
+        && ([$inst getPlacementStatus] eq "PLACED" || [dict exists $kept [$inst getName]])}
+}
 set touched {}
 set clock_nets {}
 set new_gates {}
@@ -40,7 +51,7 @@ foreach group $::env(SWAP_TREE_GROUPS) {
     $iterm disconnect
     $iterm connect $root
     set inst [$iterm getInst]
-    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[new_gate $inst]} {
       lappend new_gates $inst
     }
   }
@@ -90,8 +101,7 @@ proc build_tree {nets} {
 # the new gates of the other groups, still on their groups' roots
 set other_gates {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"
-      && [lsearch -exact $new_gates $inst] < 0} {
+  if {[new_gate $inst] && [lsearch -exact $new_gates $inst] < 0} {
     lappend other_gates $inst
   }
 }
@@ -144,7 +154,7 @@ set reused {}
 foreach inst [eco_cells] {
   dict set reused [$inst getName] 1
 }
-set kept_places {}
+set kept_places $kept_cells
 foreach line [read_list $::env(LAYOUT_DIR)/eco_start_places_netlist.txt] {
   if {![dict exists $reused [lindex $line 0]]} {
     lappend kept_places $line

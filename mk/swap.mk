@@ -32,10 +32,10 @@ $(LAYOUT_DIR)/11_1_swap_netlist.odb $(LAYOUT_DIR)/11_1_swap_netlist.v &: $(STAMP
 	  $(LAYOUT) flow/swap_netlist.tcl 2>&1 | tee $(LAYOUT_DIR)/11_1_swap_netlist.log
 
 $(STAMP_DIR)/swap_place.md5: $(LAYOUT_DIR)/11_1_swap_netlist.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/11_1_swap_netlist.def $(LAYOUT_DIR)/swap_chains.rpt $(SWAP_FLOW) flow/swap_place.tcl)
+	$(call stamp,$(LAYOUT_DIR)/11_1_swap_netlist.def $(LAYOUT_DIR)/swap_chains.rpt $(START_DIR)/final.def $(SWAP_FLOW) flow/swap_place.tcl)
 
 $(LAYOUT_DIR)/11_2_swap_place.odb: $(STAMP_DIR)/swap_place.md5
-	ECO_CHANGES=$(SWAP_EDITS) ECO_START_CHAINS=$(LAYOUT_DIR)/swap_chains.rpt \
+	ECO_CHANGES=$(SWAP_EDITS) ECO_START_CHAINS=$(LAYOUT_DIR)/swap_chains.rpt ECO_START_DEF=$(START_DIR)/final.def \
 	  FROM_DB=$(LAYOUT_DIR)/11_1_swap_netlist.odb STAGE=$(LAYOUT_DIR)/11_2_swap_place \
 	  $(LAYOUT) flow/swap_place.tcl 2>&1 | tee $(LAYOUT_DIR)/11_2_swap_place.log
 
