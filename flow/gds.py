@@ -105,6 +105,12 @@ def fill_strips(pattern_layer, size, spacing, free, name):
 # 2 um squares and bars 1 um apart.
 marks = pya.Region(top.begin_shapes_rec(layer(26))).sized(1000) + pya.Region(top.begin_shapes_rec(layer(160)))
 bond_exits = bond_pads.sized(15000)
+refill_region = pya.Region()
+refill_numbers = []
+if globals().get("refill"):
+    x1, y1, x2, y2 = [round(float(value) * 1000) for value in refill.split()]
+    refill_region = pya.Region(pya.Box(x1, y1, x2, y2))
+    refill_numbers = [int(value) for value in globals().get("refill_layers", "67").split()]
 for number, vertical, ring in ((8, False, False), (10, True, False), (30, False, True), (50, True, True),
                                (67, False, True)):
     keepout = region(number, (0, 2, 4)).sized(430) + region(number, (23,)) + marks
@@ -113,6 +119,8 @@ for number, vertical, ring in ((8, False, False), (10, True, False), (30, False,
         free -= pads
     if number != 67:
         free -= macros
+    if number != 67 and number in refill_numbers:
+        free -= refill_region
     pattern = (number, 22)
     if number == 67:
         passes = [("square", (2.0, 2.0), 1.0), ("bar", (2.0, 1.0), 1.0)]
@@ -130,18 +138,31 @@ for number, vertical, ring in ((8, False, False), (10, True, False), (30, False,
     print(f"metal {number} filled")
 
 # where an ECO's wires cut up the Metal5 fill, 1 um squares take the gaps that the 2 um pattern left,
-# inside the ECO's region alone (-rd refill="X1 Y1 X2 Y2" in um), so that the fill elsewhere stays;
-# -rd refill_layers="67 10" refills Metal2 there too, whose gaps a large ECO's wiring leaves under its
-# coverage floor
-if globals().get("refill"):
-    x1, y1, x2, y2 = [round(float(value) * 1000) for value in refill.split()]
-    for number in [int(value) for value in globals().get("refill_layers", "67").split()]:
-        keepout = region(number, (0, 2, 4)).sized(430) + region(number, (23,)) + marks
-        free = (inner & pya.Region(pya.Box(x1, y1, x2, y2))) - bond_exits - pads - keepout - placed((number, 22), 0.45)
-        if number != 67:
-            free -= macros
+# inside the ECO's region alone (-rd refill="X1 Y1 X2 Y2" in um), so that the fill elsewhere stays.
+# -rd refill_layers="67 10" fills Metal2 there too, where a large ECO's cells leave too few runs of
+# filler cells for the tiles to reach the coverage floor: the free area itself, less what is under
+# 1 um wide, cut on a 5.45 um grid into pieces of at most 5 um, takes the gaps the tiles cannot
+for number in refill_numbers:
+    keepout = region(number, (0, 2, 4)).sized(430) + region(number, (23,)) + marks
+    free = (inner & refill_region) - bond_exits - pads - keepout - placed((number, 22), 0.45)
+    if number == 67:
         fill_strips((number, 22), (1.0, 1.0), 0.45, free, f"{number}_refill")
-        print(f"metal {number} refilled in {refill}")
+    else:
+        free -= macros
+        box = refill_region.bbox()
+        cuts = pya.Region()
+        for x in range(box.left + 5000, box.right, 5450):
+            cuts.insert(pya.Box(x, box.bottom, x + 450, box.top))
+        for y in range(box.bottom + 5000, box.top, 5450):
+            cuts.insert(pya.Box(box.left, y, box.right, y + 450))
+        pieces = (free.sized(-500).sized(500) - cuts).sized(-500).sized(500)
+        # a piece that the cuts or the keepouts leave too close to another or too narrow goes
+        for check in (lambda shapes: shapes.space_check(420), lambda shapes: shapes.width_check(1000)):
+            pieces -= pieces.interacting(check(pieces).polygons())
+        cell = layout.create_cell(f"FILL_{number}_refill")
+        cell.shapes(layer(number, 22)).insert(pieces)
+        top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
+    print(f"metal {number} refilled in {refill}")
 
 # top metals: 5 x 10 um on 3.05 um spacing, 3 um from the grid
 for number in (126, 134):
