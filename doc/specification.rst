@@ -981,11 +981,21 @@ others:
      - 17
      - 2
      - ``store && rate_product``
+   * - ``u_refinement.u_busy_gate``
+     - ``taps, fraction``, every register of ``u_farrow``, ``u_magnitude``, ``u_late_magnitude`` and ``u_loop_filter``
+     - 423
+     - 2
+     - ``state != IDLE``
 
-The loop filter's ``position`` and ``rate_fine`` pass the rule but stay
-ungated, because their next values exist in the netlist only inside the
-hold logic on the loop filter's critical path, and the ECO's copies of
-them missed setup. The other core-clock registers with an enable stay
+The busy gate stops the datapath's pipelines and the loop filter while
+the unit is idle. The pipelines are at most six stages deep to ``y`` and
+refill in the seven or more cycles from leaving ``IDLE`` to the first chip
+(an assertion in the refinement unit holds this), and the loop filter
+holds its values while idle, so the unit's outputs are those of the
+ungated pipelines. The loop filter's ``position`` and ``rate_fine`` pass
+the load-enable rule but have no load-enable gate, because their next
+values exist in the netlist only inside the hold logic on the loop
+filter's critical path, and the ECO's copies of them missed setup. The other core-clock registers with an enable stay
 ungated because no set reaches 12 bits: the correlator's address and row
 counters (``raw_rd_index``, ``issue_row``, ``rep_rd_row``, which also load
 on most cycles while searching) and ``result_count``, the memory test's

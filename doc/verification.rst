@@ -131,9 +131,11 @@ catch are listed in ``signoff/pending`` and not mended in the locked bench.
 
 Release 1.4 changes the refinement unit and the report filter in the
 eighth patch, and the ninth patch changes the model's refinement to match
-and adds the runs ``filter_span`` and ``refine_isolated``. The tenth patch
-changes the refinement's choice of lag, and the eleventh changes the
-model's to match and adds the run ``refine_long_runs``, thirteen in all.
+and adds the runs ``filter_span`` and ``refine_isolated``, twelve in all,
+the most that the sign-off command takes. The tenth patch changes the
+refinement's choice of lag, the eleventh changes the model's to match and
+adds a second burst to ``refine_isolated``, and the twelfth stops the
+refinement's datapath clock while the unit is idle.
 Its bench runs on the copy that ``make RELEASE=1.4 eco-source`` builds, in
 the same checks. The twelve runs of the ninth patch took 107 s in the
 sign-off command's function check (run record e04), beyond the 40 s budget
@@ -167,17 +169,16 @@ mismatch there would show as a report that is not predicted. Each run
 prints the most places in use (``FIGURE filter_places_max``) and the
 largest added latency (``FIGURE filter_latency_samples``).
 
-=============== ========== ==================== ==========
-run             places max run                  places max
-=============== ========== ==================== ==========
-``workload``    8          ``reset_pin``        0
-``bursts``      8          ``reset_soft``       4
-``doppler``     4          ``reset_sweep``      0
-``errors``      8          ``shift``            0
-``silence``     8          ``mbist``            0
-``filter_span`` 6          ``refine_isolated``  1
-\                          ``refine_long_runs`` 1
-=============== ========== ==================== ==========
+=============== ========== =================== ==========
+run             places max run                 places max
+=============== ========== =================== ==========
+``workload``    8          ``reset_pin``       0
+``bursts``      8          ``reset_soft``      4
+``doppler``     4          ``reset_sweep``     0
+``errors``      8          ``shift``           0
+``silence``     8          ``mbist``           0
+``filter_span`` 6          ``refine_isolated`` 2
+=============== ========== =================== ==========
 
 Runs
 ----
@@ -235,13 +236,9 @@ Runs
      - The weak report of channel 0 (start 254 samples ahead, arrival 256) reaches the FIFO, and that of channel 1 (start 256 ahead, arrival 255) is dropped and not counted in ``COUNTERS``. The weak reports of channels 0 and 2 are not read before the search starts the hypothesis 766 samples past their start, and are read once it has. Every report, ``COUNTERS`` and ``SET_COUNT``.
      - Report filter span and hold
    * - ``refine_isolated``
-     - One burst without noise on channel 0 of the code with words 0x08BB0055, 0xC6BECE4A, 0x64048DCB and 0x0C92CDE8, whose first chips alternate and then run, chip 0 at sample 101.0, scale 0.994, amplitude 60 (8-bit units), carrier phase 3.902 rad, replicas without carrier, threshold 6,000 (about half the best magnitude), 515 sets before the search starts and 470 after.
-     - The search hands over start 98 at dilation 6, three samples and 0.66% from the burst. The report equals the model's and lies within the arrival and scale limits of the specification.
-     - Refinement accuracy, acquisition and both passes
-   * - ``refine_long_runs``
-     - One burst without noise on channel 0 of the code with words 0x7D7960FE, 0xBAFE03C4, 0x1B727992 and 0x28355C40, whose first 16 chips are mostly long runs (0111111100000110), chip 0 at sample 105.05, scale 0.994, amplitude 68 (8-bit units), carrier phase 2.124 rad, replicas without carrier, threshold 8,098 (half the best magnitude), 515 sets before the search starts and 470 after.
-     - The best magnitude is 16,196 and the search hands over start 102 at dilation 6, three samples and 0.66% from the burst. The acquisition moves to lag 3. The report equals the model's and lies within 0.2 samples and 0.04% of the burst.
-     - Refinement accuracy, acquisition's lag rule
+     - Two bursts without noise, each alone on its channel, replicas without carrier, threshold 6,000, 515 sets before the search starts and 470 after. Channel 0 carries code 0 (words 0x08BB0055, 0xC6BECE4A, 0x64048DCB and 0x0C92CDE8, whose first chips alternate and then run) with chip 0 at sample 101.0, scale 0.994, amplitude 60 (8-bit units) and carrier phase 3.902 rad. Channel 1 carries code 1 (words 0x7D7960FE, 0xBAFE03C4, 0x1B727992 and 0x28355C40, whose first 16 chips are mostly long runs, 0111111100000110) with chip 0 at sample 105.05, scale 0.994, amplitude 68 and carrier phase 2.124 rad.
+     - The threshold is about half channel 0's best magnitude, and channel 1's best magnitude is 16,196. The search hands over start 98 on channel 0 and start 102 on channel 1, both at dilation 6, three samples and 0.66% from their bursts. On channel 1 the acquisition moves to lag 3. Both reports equal the model's and lie within 0.2 samples and 0.04% of their bursts.
+     - Refinement accuracy, acquisition and its lag rule, both passes
 
 The rate of sidelobe reports in the Mauchline-RX design review (V1) comes from
 ``+test=sidelobe_survey``, which is not one of the listed runs and uses the
@@ -367,8 +364,8 @@ while the correlator reads the same channel happens in the ``bursts`` run
 many times, but the bench cannot see when it happens. MBIST is seen to
 fail on two planted faults, one of each kind, and the SRAM models have no
 other kind. The capture frame's response is shifted out but not compared
-with an expected value. Only the ``doppler``, ``refine_isolated`` and
-``refine_long_runs`` runs have bursts that fall under the accuracy limits.
+with an expected value. Only the ``doppler`` and ``refine_isolated`` runs
+have bursts that fall under the accuracy limits.
 The bursts of the other runs overlap on their channel, are weaker than
 17 dB or use other loop gains, and are held to the sanity bounds alone. No run drives the loop
 rate to its limits of ±1% of nominal.

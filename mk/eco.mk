@@ -1,7 +1,7 @@
 # release 1.1: the tree with the first five patches of eco/, laid out as an ECO on the routed layout of 1.0;
 # release 1.2: with the sixth too, laid out as an ECO on the routed layout of 1.1;
 # release 1.3: with the seventh too, laid out as an ECO on the routed layout of 1.2;
-# release 1.4: with the eighth to eleventh too, laid out as an ECO on the routed layout of 1.3
+# release 1.4: with the eighth to twelfth too, laid out as an ECO on the routed layout of 1.3
 
 ifeq ($(RELEASE),1.4)
 ECO_BUILD := $(BUILD)/r14

@@ -34,7 +34,9 @@ Sixteen chips at the burst's own lag give about M / 2, so the second test
 asks for three quarters of that, and the first for a lag clear of lag 0.
 The tenth patch in ``eco/`` gives the lag correlator the detection's
 magnitude and both tests, and the eleventh changes the reference model to
-match and adds the bench run ``refine_long_runs`` with the burst above. The
+match and puts the burst above on channel 1 of the bench run
+``refine_isolated``, beside that run's burst on channel 0, since the
+sign-off command takes twelve runs at most. The
 survey script takes the same rule, keeps the detection's magnitude with
 each burst, and gains ``--long-runs-case`` (that burst alone) and
 ``--scan``.
@@ -96,7 +98,7 @@ carrier phases 0.5, 2.124, 3.5 and 5.0 rad. The scan runs in 25 s and each
 random survey of 245,100 bursts in about a minute. Two of the outputs after
 the change::
 
-  99696 bench bursts of the refine_long_runs code, no noise, chip 0 at 104 to 106, scale 0.9935 to 0.995, amplitude 30 50 68 90, phase 0.5 2.124 3.5 5
+  99696 bench bursts of the long-run code, no noise, chip 0 at 104 to 106, scale 0.9935 to 0.995, amplitude 30 50 68 90, phase 0.5 2.124 3.5 5
   hand-off: start error up to 3.25 samples, scale error up to 0.709%
   loop          arr rms  arr max scale rms scale max arr out  sc out  misses
   release 1.3     0.141    1.210    0.0806    0.6112    5087   12766   12766
@@ -115,12 +117,14 @@ run's worst is one burst of code 12 in both forms, detected 1.4 samples
 early. It now moves to lag 1 (1.16 times lag 0), and its scale error grows
 from 0.0344% to 0.0359%.
 
-In the simulator, on the copy with the eleven patches, the new run gives
-the script's report. On patches 1 to 9 with the new run added, whose RTL
-and model keep the old rule, it fails::
+In the simulator, on the copy with the eleven patches, ``refine_isolated``
+gives the script's report on channel 1. On patches 1 to 9 with the eleventh
+added, whose RTL keeps the old rule, it fails on that report, against the
+model and against the limits, while channel 0's report is unchanged::
 
-  refine_long_runs: ch 0 code 0 dil 6 mag 16196 arrival 105+4945/65536 scale 65135, arrival error 0.025 samples, scale error -0.0119%
-  ERROR 2968410000: refinement outside its accuracy (arrival 0.120 samples, scale 0.0470%): ch 0 code 0 dil 6 mag 16196 arrival 105+11115/65536 scale 65112
+  refine_isolated: ch 0 code 0 dil 6 mag 13113 arrival 101+230/65536 scale 65142, arrival error 0.004 samples, scale error -0.0012%
+  ERROR 2990810000: refine_isolated: report ch 1 code 1 dil 6 mag 16196 arrival 105+11115/65536 scale 65112, model ch 1 code 1 dil 6 mag 16196 arrival 105+4945/65536 scale 65135
+  ERROR 2990810000: refinement outside its accuracy (arrival 0.120 samples, scale 0.0470%): ch 1 code 1 dil 6 mag 16196 arrival 105+11115/65536 scale 65112
 
 Every bench run passes on the patched copy with the RTL equal to the model
 in every report, and ``--bench-case`` still gives the ``refine_isolated``

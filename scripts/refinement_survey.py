@@ -300,7 +300,7 @@ def survey_code(job):
 
 
 def scan_grid():
-    # chip 0 over two samples and the scale over 0.15% around the refine_long_runs burst
+    # chip 0 over two samples and the scale over 0.15% around the second burst of the bench run refine_isolated
     positions = (10400 + np.arange(201)) / 100.0
     scales = (19870 + np.arange(31)) / 20000.0
     amplitudes = (30.0, 50.0, 68.0, 90.0)
@@ -374,9 +374,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--bench-case", action="store_true", help="the testbench's refine_isolated burst only")
-    parser.add_argument("--long-runs-case", action="store_true", help="the testbench's refine_long_runs burst only")
+    parser.add_argument("--long-runs-case", action="store_true", help="the second burst of the testbench's refine_isolated run only")
     parser.add_argument("--scan", action="store_true",
-                        help="a grid of bench bursts around the refine_long_runs burst instead of random bursts")
+                        help="a grid of bench bursts around the second burst of the bench run refine_isolated instead of random bursts")
     parser.add_argument("--show-misses", action="store_true", help="list the bursts outside the limits")
     args = parser.parse_args()
 
@@ -389,7 +389,7 @@ def main():
         grid = scan_grid()
         with multiprocessing.Pool(args.jobs) as pool:
             results = pool.map(scan_chunk, [grid[i:i + 256] for i in range(0, len(grid), 256)])
-        print(f"{len(grid)} bench bursts of the refine_long_runs code, no noise, chip 0 at 104 to 106, scale 0.9935 to 0.995, "
+        print(f"{len(grid)} bench bursts of the long-run code, no noise, chip 0 at 104 to 106, scale 0.9935 to 0.995, "
               f"amplitude 30 50 68 90, phase 0.5 2.124 3.5 5")
         describe = lambda i: f"start {grid[i, 0]:.2f}, scale {grid[i, 1]:.5f}, amplitude {grid[i, 2]:g}, phase {grid[i, 3]:g}"
         results_table(results, args.show_misses, describe)
