@@ -37,8 +37,6 @@ def read_removed(path, prefixes=()):
                 or not fields[1].startswith("sg13g2_"):
             raise ValueError(f"{path}:{number}: not a plain cell name and master: {line.strip()}")
         names.append(fields[0])
-    if not names:
-        raise ValueError(f"{path}: no removed cells")
     return sorted(set(names))
 
 
@@ -57,7 +55,10 @@ def main():
     group.add_argument("--check")
     args = parser.parse_args()
     try:
-        text = render(sorted(set(name for path in args.removed for name in read_removed(path, args.prefix))), args.release)
+        names = sorted(set(name for path in args.removed for name in read_removed(path, args.prefix)))
+        if not names:
+            raise ValueError(f"no removed cells in {', '.join(args.removed)}")
+        text = render(names, args.release)
     except (OSError, ValueError) as error:
         print(f"FAIL frozen_except: {error}")
         return 1
