@@ -8,6 +8,8 @@ setting HOLD_SLACK_MARGIN 0.05
 setting SWAP_ECO_SLEW_MARGIN 15
 setting SWAP_ECO_MACRO_SLEW 0.45
 setting SWAP_ECO_MACRO_BUFFER sg13g2_buf_4
+setting SWAP_ECO_FANOUT 8
+setting SWAP_ECO_FANOUT_BUFFER sg13g2_buf_2
 
 set report $::env(LAYOUT_DIR)/swap_eco.rpt
 file delete $report
@@ -65,6 +67,63 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# repair leaves a net alone where the modes' case analysis holds it constant, such as the test enable
+# of the refinement's clock gates, but sign-off judges its slew; every new net over the fanout limit
+# gets a buffer for each group of loads, nearest in x and y together
+set db [ord::get_db]
+set fanout_buffer [$db findMaster $::env(SWAP_ECO_FANOUT_BUFFER)]
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= $::env(SWAP_ECO_FANOUT)} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [dict exists $start [[$driver getInst] getName]]} {
+    continue
+  }
+  if {[llength [lmap iterm $loads {
+      expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]}}]]} {
+    continue
+  }
+  set places [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y [expr {$x + $y}]
+  }]
+  set places [lsort -integer -index 3 $places]
+  set groups [expr {([llength $places] + $::env(SWAP_ECO_FANOUT) - 1) / $::env(SWAP_ECO_FANOUT)}]
+  if {$groups > $::env(SWAP_ECO_FANOUT)} {
+    error "net [$net getName]: [llength $loads] loads need more than one level of buffers"
+  }
+  set size [expr {([llength $places] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $places]} {incr first $size} {
+    set group [lrange $places $first [expr {$first + $size - 1}]]
+    set cx [expr {round([tcl::mathop::+ 0.0 {*}[lmap item $group {lindex $item 1}]] / [llength $group])}]
+    set cy [expr {round([tcl::mathop::+ 0.0 {*}[lmap item $group {lindex $item 2}]] / [llength $group])}]
+    set buffer [odb::dbInst_create $block $fanout_buffer "fanout_buffer_[incr fanout_buffers]"]
+    set output [odb::dbNet_create $block "fanout_buffer_net_$fanout_buffers"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach item $group {
+      set iterm [lindex $item 0]
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $output
+      $inst setDoNotTouch $held
+    }
+    $buffer setLocation [expr {$cx - [$fanout_buffer getWidth] / 2}] [expr {$cy - [$fanout_buffer getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "net [$net getName]: [llength $loads] loads on $groups buffers"
+}
+puts "fanout buffers: $fanout_buffers"
+
 repair_design -slew_margin $::env(SWAP_ECO_SLEW_MARGIN)
 
 # repair_design judges a net's slew at its driver, while a new net that runs far to an SRAM pin

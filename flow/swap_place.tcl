@@ -49,8 +49,9 @@ foreach line [lsearch -all -inline -index 0 $changes regroup] {
   lappend chain_flops [list [find_inst [lindex $line 1]] [lindex $line 2]]
 }
 
-# a new flop or clock gate that has a start cell's name and master takes that cell's place and stays
-# there, locked like the start layout, so the register is the start layout's cell on new wires
+# a new flop or clock gate that has a start cell's name and master, or the same cell in another drive
+# strength, takes that cell's master, place and orientation and stays there, locked like the start
+# layout, so the register is the start layout's cell on new wires
 set start_places {}
 set def [open $::env(ECO_START_DEF)]
 set in_components 0
@@ -73,10 +74,17 @@ foreach inst [eco_cells] {
   if {![string match sg13g2_sdf* $master] && ![string match sg13g2_slgcp* $master]} {
     continue
   }
-  if {![dict exists $start_places $name] || [lindex [dict get $start_places $name] 0] ne $master} {
+  if {![dict exists $start_places $name]} {
     continue
   }
-  lassign [dict get $start_places $name] - x y orient
+  lassign [dict get $start_places $name] start_master x y orient
+  # another drive strength of the same flop takes the start cell's
+  if {$start_master ne $master} {
+    if {[regsub {_\d+$} $start_master {}] ne [regsub {_\d+$} $master {}]} {
+      continue
+    }
+    $inst swapMaster [$db findMaster $start_master]
+  }
   $inst setOrient [dict get $orients $orient]
   $inst setLocation $x $y
   $inst setPlacementStatus LOCKED
