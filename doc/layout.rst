@@ -547,12 +547,13 @@ Release 1.4 ECO
 ===============
 
 Release 1.4 replaces the refinement unit and the report filter (the
-eighth patch in ``eco/``; the ninth holds the bench and the model) as a
-functional ECO on the routed layout of release 1.3. A fresh layout of its
+eighth, tenth and twelfth patches in ``eco/``; the ninth and eleventh hold
+the bench and the model) as a functional ECO on the routed layout of
+release 1.3. A fresh layout of its
 RTL would start at about 57% utilization at the frozen outline, against
 53%, so the ECO keeps release 1.0's floorplan. ``make RELEASE=1.4 layout``
 builds the 1.3 layout first if it is missing or out of date, synthesizes
-the patched RTL under ``build/r14`` and runs nine stages on 1.3's final
+the patched RTL under ``build/r14`` and runs ten stages on 1.3's final
 database. The configuration is ``signoff/mauchline_rx_r14.toml``, with its
 goals in ``signoff/mauchline_rx_r14.limits.toml`` and the removed cells in
 ``signoff/mauchline_rx_r14.removed.toml`` (``make RELEASE=1.4
@@ -568,10 +569,12 @@ edit list        ``cone_patch.py``       the old units' cells out, the new
 netlist          ``swap_netlist.tcl``    the list applied, start cells
                                          locked, nets without a driver
                                          removed
-place            ``swap_place.tcl``      new cells placed round their
-                                         neighbours, new flops made scan
-                                         flops and spliced into their
-                                         groups' chains
+place            ``swap_place.tcl``      new flops made scan flops, those
+                                         with a start cell's name and
+                                         master put at its place, the
+                                         other new cells placed round
+                                         their neighbours, new flops
+                                         spliced into their groups' chains
 tree             ``swap_tree.tcl``       group 2's tree built anew, and a
                                          tree under every new gate
 clock            ``swap_clock.tcl``      the other groups' new flops and
@@ -583,6 +586,10 @@ idle             ``swap_idle.tcl``       clock buffers left without a load
 repair           ``eco_repair.tcl``      as in release 1.1
 global route,    ``eco_route.tcl``       as in release 1.1
 detailed route
+post-route       ``swap_eco.tcl``        a repair round on the routed
+repair                                   layout's own parasitics, and a
+                                         buffer beside each SRAM input pin
+                                         of a new net over 0.45 ns of slew
 final            ``gate_finish.tcl``     as in release 1.2
 ================ ======================= =================================
 
@@ -611,8 +618,29 @@ each new flop the nearest scan-enable net with a free load within 80 um,
 and the rest new ``sg13g2_buf_2`` enable buffers, eight flops each, since
 the start layout's enable nets have too few free loads. One chain of
 group 2 loses every flop; its new flops are spliced in from its scan
-input. New cells that take a removed cell's name are counted as new, not
-as moved start cells.
+input.
+
+A new flop or clock gate whose name and master a start cell has (1,426 of
+them, most of the two units' registers) takes that cell's place and
+orientation and stays locked, so it is the start layout's cell on new
+wires and no start cell moves. Repair may buffer and reconnect its pins,
+but no flop or gate changes its master in any stage. Other new cells that
+take a removed cell's name, such as tree buffers that the builder names
+after removed ones, get names of their own.
+
+The post-route round buffers an SRAM input pin because repair judges a
+net's slew at its driver, while a long new wire to a raw-buffer address
+pin reached the pin's limit of 0.595 ns at the slow corner by sign-off's
+extraction, which reads up to a tenth more than the router's.
+
+The new cells take most runs of filler cells over the ECO's region, and
+Metal2 fill must keep 1 um from any transistor, so tiles of 1 um or more
+left an 800 um window there at 22.6% of Metal2 against the kit's floor
+of 25%. In the ECO's region the GDS therefore fills Metal2 with the free
+area itself, less whatever is under 1 um wide, cut on a 5.45 um grid into
+pieces of at most 5 um, and drops any piece closer than 0.42 um to
+another. That window then holds 35.4% by the project's own measure of the
+GDS (a sum over 800 um windows on a 400 um step).
 
 ``make RELEASE=1.4 swap-edits-case`` runs the edit list on a start netlist
 whose group 2 gate has another name, and passes only if the script stops
