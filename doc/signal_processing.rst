@@ -306,12 +306,14 @@ channel, code, dilation and magnitude.
 Refinement accuracy
 -------------------
 
-The accuracy below holds for a burst alone on its channel, anywhere in the
-±0.6% scale range, with ``kp`` and ``ki`` at their reset values, every
-dilation enabled, and at a signal-to-noise ratio of at least 17 dB. The
-ratio is A^2 / 2σ^2 at the 8-bit sample, for a burst of amplitude A and
-noise of standard deviation σ in each of I and Q, so 17 dB is an amplitude
-of ten times σ.
+The limits below apply to a burst alone on its channel, anywhere in the
+±0.6% scale range, with ``kp`` and ``ki`` at their reset values and every
+dilation enabled. Without noise they hold for every such burst of the
+survey and scan below. With noise a bound holds only for the bursts
+surveyed: at a signal-to-noise ratio of 17 dB the table gives the
+survey's rms and worst errors. The ratio is A^2 / 2σ^2 at the 8-bit
+sample, for a burst of amplitude A and noise of standard deviation σ in
+each of I and Q, so 17 dB is an amplitude of ten times σ.
 
 ============= ======================= ================= =================
 quantity      limit                   17 dB, rms and    no noise, rms and
