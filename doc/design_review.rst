@@ -368,43 +368,63 @@ Design review
        closing run.
    * - D8
      - minor
-     - The release 1.4 ECO's new registers and rebuilt tree buffers keep
-       the names of the cells they replace. The final stage counted 1,559
-       of them as moved start cells, and sign-off's frozen check 108.
-     - The stages drop such names from the start places and list them as
-       the frozen check's exceptions (``make RELEASE=1.4 frozen-except``).
+     - The release 1.4 ECO's new registers and rebuilt tree buffers kept
+       the names of the cells they replaced, at new places. Sign-off's
+       goals counted 1,559 moved and 104 resized start cells in f12.
+     - A new register or gate with a start cell's name and cell, in any
+       drive strength, takes that cell's master, place and orientation
+       (1,454 cells); rebuilt tree buffers get names of their own (run
+       record e06).
      - The final stage's count of moved start cells (0) and sign-off's
-       frozen check.
+       goals in the closing run f13 (0 moved, 0 resized).
    * - D9
-     - medium, open
+     - medium
      - Release 1.4's new cells took the sites that fill cells held over
        the ECO's region, and Metal2 fill keeps 1 um from every
-       transistor, so two 800 um windows there hold 21.7% to 24.2% of
-       Metal2 against the kit's floor of 25% (M2Fil.h).
-     - The GDS refills the ECO's region on Metal2 with 1 um squares,
-       which gains about one point. Open: the new cells need spreading
-       over more of the core.
-     - Sign-off's DRC (run records e05 and f12).
+       transistor, so two 800 um windows there held 21.7% to 24.2% of
+       Metal2 against the kit's floor of 25% (M2Fil.h) in f12.
+     - Over the ECO's region the GDS fills Metal2 with the free area
+       itself, cut into pieces of at most 5 um, where tiles of 1 um and
+       more found no room: the worst window holds 35.5% by the project's
+       own measure (run record e06).
+     - Sign-off's DRC in the closing run f13 (M2Fil.h passes).
    * - D10
-     - minor, open
-     - A copied ``sg13g2_o21ai_1`` drives a raw-buffer macro's address
-       pin over a long wire: sign-off's extraction reads 0.627 ns of slew
-       at the slow corner against the pin's 0.595 ns, the router's own
-       extraction 0.568 ns.
-     - The post-route repair round with a 15% margin left the net as it
-       was. Open: a buffer at the macro pin, or repair on sign-off's
-       parasitics.
-     - Sign-off's electrical check (run record f12).
+     - minor
+     - A copied ``sg13g2_o21ai_1`` drove a raw-buffer macro's address pin
+       over a long wire: sign-off's extraction read 0.627 ns of slew at
+       the slow corner against the pin's 0.595 ns. A net of 35 clock-gate
+       test enables, which case analysis holds constant, reached 2.915 ns
+       against 2.507 ns, since repair gives a constant net no slew.
+     - The post-route round buffers each SRAM input pin of a new net over
+       0.45 ns by the router's extraction, and splits every new non-clock
+       net over eight loads behind buffers (run record e06).
+     - Sign-off's electrical check in the closing run f13 (37 of 37 items).
    * - D11
-     - medium, open
-     - Release 1.4 draws 55.61 mW at the functional peak against the
-       ECO's goal of 55.0 mW, which estimated the new refinement at 1 mW;
-       the workload refines for about twice as many cycles a burst, and
-       the new units add about 800 flops, 599 of them on group 2's root.
-       The core clock domain's skew is 0.618 ns against 0.6 ns.
-     - Open. Fewer ungated flops in the new refinement, and the hang
-       stage's target, are the next steps.
-     - Sign-off's goals and the project's skew check (run record f12).
+     - medium
+     - Release 1.4 drew 55.61 mW at the functional peak in f12 against
+       the ECO's goal of 55.0 mW, which estimated the new refinement at
+       1 mW; the new units add about 800 flops, 657 of them on group 2's
+       root. The core clock domain's skew was 0.618 ns against 0.6 ns.
+     - A busy gate stops the refinement's pipelines and loop filter (423
+       flops) while the unit is idle (twelfth patch); the kept registers
+       shorten group 2's tree (run record e06).
+     - Sign-off's goals and the project's skew check in the closing run f13 (53.51 mW against 55.0 mW; skew 0.439 ns).
+   * - D12
+     - serious
+     - Release 1.4's acquisition moved to its largest lag only when that
+       lag exceeded twice lag 0. For a code whose first 16 chips are
+       mostly long runs, lag 0 keeps much of its correlation three samples
+       from the burst: the burst of code 0x7D7960FE... at 105.05 samples
+       and scale 0.994, detected at start 102 and dilation 6, gave lag 3 at
+       1.50 times lag 0, stayed at lag 0, and was reported 0.120 samples
+       and 0.047% off. The survey found 2 such misses in 245,100 bursts
+       without noise and a scan around the burst 1,123 in 99,696.
+     - The position moves to the largest lag when that lag exceeds 9/8 of
+       lag 0 and reaches 3/8 of the detection's magnitude (signal
+       processing, section Acquisition; run record v03). A rule on lag 0
+       alone put bench reports of ``bursts`` at the rate's limit.
+     - Bench run ``refine_isolated`` (its burst on channel 1, which fails
+       with the old rule); survey v03 and its scan, without a miss.
 
 Release 1.2 plan review
 -----------------------

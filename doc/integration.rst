@@ -6,10 +6,13 @@ seal ring and fill. It has 55 pads and four corner cells, and no other
 connection. Its ports and registers are given in the Mauchline-RX
 interface, and its test access in the Mauchline-RX test-mode note. Every
 figure below names the layout run that it comes from. The delivered
-release is 1.3, laid out as an ECO on the routed release 1.2 layout. It
-puts 33 more sets of enable-loaded core registers, 709 flops, behind clock
-gates of their own, and keeps the die, pads, pin order, ports and modes
-of 1.2. Run f10 is the closing run of the four releases, a clean build
+release is 1.4, laid out as an ECO on the routed release 1.3 layout. It
+replaces the refinement unit and the report filter, and keeps the die,
+pads, pin order, ports, registers and modes of 1.3. Run f13 is its closing
+run, a clean build and whole sign-off of commit 59b79cf (run record f13).
+Release 1.3 puts 33 more sets of enable-loaded core registers, 709 flops,
+behind clock gates of their own, as an ECO on the routed release 1.2
+layout. Run f10 is the closing run of the four earlier releases, a clean build
 and whole sign-off of commit 66c29fe, which built release 1.0 from the
 tree and releases 1.1, 1.2 and 1.3 each as an ECO on the one before, and
 ran the project's own checks on the four layouts. Its 1.0, 1.1 and 1.2
@@ -109,6 +112,8 @@ hold VDD at the pads within the range above.
 ================== ======= ========== ========== ============== ============== =====
 workload           release power      clock      VDD drop       VSS drop       run
 ================== ======= ========== ========== ============== ============== =====
+functional peak    1.4     53.51 mW   13.27 mW   0.47%, 5.67 mV 0.49%, 5.89 mV f13
+shift              1.4     59.33 mW   12.86 mW   0.50%, 5.98 mV 0.42%, 5.04 mV f13
 functional peak    1.3     53.94 mW   13.64 mW   0.48%, 5.74 mV 0.49%, 5.92 mV f10
 shift              1.3     54.34 mW   9.23 mW    0.44%, 5.30 mV 0.38%, 4.58 mV f10
 functional peak    1.2     57.43 mW   13.94 mW   0.51%, 6.10 mV 0.51%, 6.17 mV f09
@@ -122,7 +127,9 @@ most 0.51% and 0.40% of drop, and release 1.1 drew 62.86 mW and
 54.11 mW with at most 0.55% and 0.44% (f09, and the same in f10). The
 report filter's 807 flops and their clock add the difference to 1.0. The
 clock gates of release 1.2 take 5.43 mW of it back in the functional
-workload, and those of release 1.3 a further 3.50 mW. The sign-off's
+workload, and those of release 1.3 a further 3.50 mW. Release 1.4's
+refinement adds about 800 flops, and its busy gate stops 423 of them while
+the unit is idle. The sign-off's
 power analysis counts each flop's clock-pin energy about 1.7 times (run
 record h02), so every figure here is pessimistic by about the clock pins'
 share.
@@ -160,10 +167,12 @@ clock          frequency source                        pad   port timing against
                                                              the next one
 ============== ========= ============================= ===== ======================================
 
-The clock trees reach their registers at most 2.641 ns after the clock pad
-with a skew of at most 0.396 ns within each domain and shift group, as
-the project's skew script reads the final latency report (f10). Sign-off's
-clock check reads 0.345 ns on the same layout (f10). Release 1.2 reads
+In release 1.4 the clock trees reach their registers at most 2.653 ns
+after the clock pad with a skew of at most 0.439 ns within each domain
+and shift group, as the project's skew script reads the final latency
+report (f13). Sign-off's clock check reads 0.347 ns on the same layout
+(f13). Release 1.3 reads 2.641 ns and 0.396 ns, and sign-off 0.345 ns
+(f10). Release 1.2 reads
 2.620 ns and 0.365 ns (f09), and release 1.0 2.460 ns and 0.265 ns (f04
 and f09). Release 1.1 hung the report filter's flops from the nearest
 leaf buffers of the 1.0 trees, which widened its skew to 0.560 ns. In
@@ -222,21 +231,24 @@ Hand-off views
 --------------
 
 Every view is built by the Makefile from a final database and written
-beside it. The delivered release 1.3 is built with ``RELEASE=1.3``, from
-``build/eco3/layout/final.odb`` into ``build/eco3/handoff``. With
-``RELEASE=1.2`` and ``RELEASE=1.1`` the same targets build the views of
-those releases into ``build/eco2/handoff`` and ``build/eco/handoff``, and
+beside it. The delivered release 1.4 is built with ``RELEASE=1.4``, from
+``build/r14/layout/final.odb`` into ``build/r14/handoff``. With
+``RELEASE=1.3``, ``RELEASE=1.2`` and ``RELEASE=1.1`` the same targets
+build the views of those releases into ``build/eco3/handoff``,
+``build/eco2/handoff`` and ``build/eco/handoff``, and
 without ``RELEASE`` release 1.0's into ``build/handoff``. None of them is
-kept in the repository. ``make RELEASE=1.3 handoff`` brings the 1.0, 1.1
-and 1.2 layouts that it starts from up to date, builds release 1.3's
-layout to GDS and then runs ``handoff-views`` and ``handoff-timing``. The
-timing and IR reports read the sign-off runs of the same final layout, so
-``make RELEASE=1.3 handoff-timing handoff-ir`` is run after the sign-off.
-``make signoff`` runs it at its end, as it did in f10. ``make RELEASE=1.3
+kept in the repository. ``make RELEASE=1.4 handoff`` brings the 1.0 to
+1.3 layouts that it starts from up to date, builds release 1.4's layout to
+GDS and then runs ``handoff-views`` and ``handoff-timing``. The timing and
+IR reports read the sign-off runs of the same final layout, so ``make
+RELEASE=1.4 handoff-timing handoff-ir`` is run after the sign-off. ``make
+signoff`` runs it at its end, as it did in f13. ``make RELEASE=1.4
 handoff-record RUN=NAME`` then writes short excerpts of the reports to
 ``runs/NAME_timing.txt`` and ``runs/NAME_ir.txt``.
 
-The views below were written on release 1.3's layout in run f10, by
+The views of release 1.4 were written the same way in run f13, with the
+same LEF and pad-order file as release 1.3's, and the pinout check passed on its pad-order file. The views below
+were written on release 1.3's layout in run f10, by
 ``handoff-views`` among the release's own checks and by ``handoff-timing``
 and ``handoff-ir`` at the end of ``make signoff``. Beside them each
 session leaves its log (``CORNER.log``, ``design.log`` and
@@ -442,13 +454,32 @@ ECO on the routed release 1.3 layout. What the host sees changes:
   other report that finds the queue full is dropped and counted,
   including one that arrives with all eight places of the filter taken.
 
-The layout figures of release 1.4 are not yet measured, and the figures
-above are those of release 1.3.
+Release 1.4's layout figures come from its closing run f13 (run record
+f13): the power and drop of both workloads and the clock trees are given
+above, setup is +0.187 ns at the slow corner and hold +0.015 ns at the
+fast corner by sign-off, and every port meets its budget. The tightest
+ports in the hand-off reports of f13 are ``smp_frame`` (setup 16.38 ns in
+func and mbist) and ``ring_rx_frame`` (hold 1.72 ns at the fast corner),
+and in shift and capture ``ring_rx_frame`` (setup 6.41 ns) and
+``smp_frame`` (hold 0.12 ns at the fast corner). The port table below
+gives the earlier releases; runs/f13_timing.txt holds release 1.4's
+excerpt.
 
 Status
 ------
 
-Release 1.3 is signed off and is the delivered release. Run f10 (run
+Release 1.4 is signed off and is the delivered release. Run f13 (run
+record f13) built it from a clean clone of commit 59b79cf with ``make
+signoff THREADS=8 SIGNOFF_ARGS=--record``, after release 1.0 from the tree
+and releases 1.1 to 1.3 each as an ECO on the one before. It gave SIGNOFF
+PASS for 1.4 with 29 checks, the frozen check and the ECO's goals among
+them, and every one of the project's own scripts passed on 1.4, the
+netlist's shift and MBIST simulations and the four-state reset included.
+Its shift power and IR run passed both of its checks. The figures of
+release 1.4 above are those of f13. Releases 1.0 to 1.3 were last signed
+off in run f11, and their sign-offs were not run again at commit 59b79cf.
+
+Release 1.3 was signed off by run f10 (run
 record f10) built it from a clean clone of commit 66c29fe with ``make
 signoff THREADS=8 SIGNOFF_ARGS=--record``, after release 1.0 from the
 tree and releases 1.1 and 1.2 each as an ECO on the one before. It gave SIGNOFF PASS for 1.3

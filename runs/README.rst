@@ -39,6 +39,8 @@ f08    2026-12-24 f1b1e38  sign-off,    0.893 func slow      0          0.072 fa
                            release 1.1
 e05    2026-12-25 d0ee59d  ECO, final   0.685 func slow      0          0.014 fast   21       0      n/a
 f12    2026-12-25 d68e2cd  sign-off     0.033 func slow      0          0.011 fast   n/a      n/a    n/a
+e06    2026-12-26 59b79cf  ECO, final   0.568 func slow      0          0.017 fast   n/a      n/a    n/a
+f13    2026-12-26 59b79cf  sign-off     0.187 func slow      0          0.015 fast   n/a      n/a    n/a
 ====== ========== ======== ============ ==================== ========== ============ ======== ====== ===========
 
 The commits of r01 to f02 are those of the checkout, with RTL edits of the
@@ -99,6 +101,11 @@ e05     2026-12-25 d68e2cd  release 1.4 ECO, second attempt's layout judged alon
                             record failed
 f12     2026-12-25 d68e2cd  release 1.4: SIGNOFF FAIL, 27 passed; drc, electrical
                             and goals failed; own checks stopped at the skew target
+e06     2026-12-26 67087a4  release 1.4 ECO's first rebuild, --only power, timing,
+                            electrical, frozen, goals, clocks: SIGNOFF FAIL, 9
+                            passed; electrical and goals failed
+f13     2026-12-26 59b79cf  release 1.4: SIGNOFF PASS, 29 passed; shift power and
+                            ir passed; every own script passed
 ======= ========== ======== ========================================================
 
 e01 is the ECO of release 1.1 on the release 1.0 layout, in attempts a1 to
@@ -143,4 +150,6 @@ run (run records v02, e05 and f12). For e05 the overflow column counts
 the gcells in the ECO's global-route congestion report, and the area is
 left out, since the final stage counts only the cells it added (385,997
 um2). v03 is the survey and scan after the acquisition's lag rule
-changed (run record v03).
+changed (run record v03), e06 the ECO rebuilt for f12's misses, with a
+quick sign-off of its first rebuild (run record e06), and f13 release
+1.4's closing run, whose layout is e06's last rebuild (run record f13).

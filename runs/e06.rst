@@ -102,8 +102,8 @@ skew, core domain            0.618          0.583                0.439
 SRAM pins buffered           0              7                    3
 fanout buffers               0              0                    5
 Metal2 in worst window       22.6% (own)    35.4% (own)          35.5% (own)
-power at the functional peak 55.61 mW       53.89 mW (quick)     see f13
-start cells moved, resized   1,559, 104     28, 28 (quick)       see f13
+power at the functional peak 55.61 mW       53.89 mW (quick)     53.51 mW (f13)
+start cells moved, resized   1,559, 104     28, 28 (quick)       0, 0 (f13)
 (sign-off's goals)
 ============================ ============== ==================== ====================
 

@@ -80,7 +80,7 @@ mauchline_rx_eco3-workload,setup_slack_ns,0.309939
 mauchline_rx_eco3-workload,synth_cells,40918
 mauchline_rx_eco3-workload,timed_endpoints,122891
 mauchline_rx_eco3-workload,wire_length_um,3.44562e+06
-mauchline_rx_r14-shift,power_mw,59.569
+mauchline_rx_r14-shift,power_mw,59.3343
 mauchline_rx_r14-workload,bench_filter_latency_samples,0
 mauchline_rx_r14-workload,bench_filter_places_max,8
 mauchline_rx_r14-workload,bench_hypothesis_cycles,256
@@ -88,16 +88,16 @@ mauchline_rx_r14-workload,bench_near_sidelobe_reports,2
 mauchline_rx_r14-workload,bench_sidelobe_reports,0
 mauchline_rx_r14-workload,bench_window_end_ns,2.67732e+06
 mauchline_rx_r14-workload,bench_window_start_ns,839519
-mauchline_rx_r14-workload,cell_area_um2,1.25571e+06
+mauchline_rx_r14-workload,cell_area_um2,1.25416e+06
 mauchline_rx_r14-workload,core_area_um2,3.45826e+06
 mauchline_rx_r14-workload,die_area_um2,6.43534e+06
 mauchline_rx_r14-workload,excepted_endpoints,34696
 mauchline_rx_r14-workload,exceptions,20
-mauchline_rx_r14-workload,hold_slack_ns,0.010865
+mauchline_rx_r14-workload,hold_slack_ns,0.01529
 mauchline_rx_r14-workload,max_delays_ns,8.333
 mauchline_rx_r14-workload,period_ns,8.333
-mauchline_rx_r14-workload,power_mw,55.6056
-mauchline_rx_r14-workload,setup_slack_ns,0.033372
-mauchline_rx_r14-workload,synth_cells,45625
-mauchline_rx_r14-workload,timed_endpoints,132123
-mauchline_rx_r14-workload,wire_length_um,3.78134e+06
+mauchline_rx_r14-workload,power_mw,53.512
+mauchline_rx_r14-workload,setup_slack_ns,0.186927
+mauchline_rx_r14-workload,synth_cells,45559
+mauchline_rx_r14-workload,timed_endpoints,132127
+mauchline_rx_r14-workload,wire_length_um,3.75358e+06
